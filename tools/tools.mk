@@ -1,0 +1,18 @@
+# Tool commands and options
+
+THREADS ?= 8
+
+# Synthesis. A warning that something was dropped or guessed ends the run, but for the RTL's
+# assertions, which are for the simulator and are not built.
+SYNTH      = gatesyn
+SYNTH_RUN  = $(SYNTH) --no-guess --allow GUESS-109 tools/synth.tcl
+
+# Layout, with OpenROAD's Tcl. A warning that something was dropped or guessed ends the run.
+LAYOUT     = laypnr --no-guess -no_init -no_splash -threads $(THREADS) -exit
+
+# Simulation
+SIM        = poppy
+
+# Equivalence, with its reference written by synthesis
+EQUIV      = eqcheck
+EQUIV_RUN  = tools/equiv.sh
