@@ -1,0 +1,116 @@
+# Spodumene-MRE
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+include flow/config.mk
+include tools/tools.mk
+
+export DESIGN RTL_FILES COPY_FIFO_DEPTH FUNC_SDC SHIFT_SDC BUILD THREADS
+export PLATFORM_DIR TECH_LEF CELL_LEF MACRO_LEF MACRO_LIB SLOW_LIB RC_TCL SYNTH_DONT_USE PLACE_DONT_USE
+export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_KEEPOUT SITE TAP_CELL TAP_DISTANCE M7_RESERVED_STEP
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED
+
+.PHONY: synth floorplan pdn scan global place ci-flow check-floorplan check-floorplan-bad equiv early picture FORCE
+
+synth: $(BUILD)/synth/$(DESIGN).v
+floorplan: $(BUILD)/floorplan/$(DESIGN).odb
+pdn: $(BUILD)/pdn/$(DESIGN).odb
+scan: $(BUILD)/scan/$(DESIGN).odb
+global: $(BUILD)/global/$(DESIGN).odb
+place: $(BUILD)/place/$(DESIGN).odb
+
+# Record what a stage reads, and touch the record only when that content changes
+define record_inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+LAYOUT_VIEWS = flow/setup.tcl $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) $(SLOW_LIB) $(MACRO_LIB)
+
+# Synthesis
+$(BUILD)/synth/inputs.sha: $(RTL_FILES) FORCE
+	$(call record_inputs,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(SLOW_LIB) $(MACRO_LIB),$(COPY_FIFO_DEPTH) $(SYNTH_DONT_USE) $(SYNTH_RUN))
+
+$(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
+	rm -rf $(@D)/stages
+	$(SYNTH_RUN) $(@D) $(COPY_FIFO_DEPTH) 2>&1 | tee $(@D)/synth.log
+	test -s $@
+
+# Floorplan: outline, macros, rows, taps, pins and the M7 reservation
+$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(DESIGN).v FORCE
+	$(call record_inputs,$< $(FUNC_SDC) flow/floorplan.py flow/pins.py flow/floorplan.tcl $(LAYOUT_VIEWS),$(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN) $(MACRO_KEEPOUT) $(TAP_DISTANCE) $(M7_RESERVED_STEP))
+
+$(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha
+	python3 flow/floorplan.py $(BUILD)/synth/$(DESIGN).v $(@D)/plan.tcl
+	python3 flow/pins.py $(BUILD)/synth/$(DESIGN).v $(@D)/plan.json $(@D)/pins.tcl
+	$(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(@D)/floorplan.log
+
+# Power grid
+$(BUILD)/pdn/inputs.sha: $(BUILD)/floorplan/$(DESIGN).odb FORCE
+	$(call record_inputs,$< flow/pdn.tcl $(LAYOUT_VIEWS),)
+
+$(BUILD)/pdn/$(DESIGN).odb: $(BUILD)/pdn/inputs.sha
+	$(LAYOUT) flow/pdn.tcl 2>&1 | tee $(@D)/pdn.log
+
+# Scan flop swap
+$(BUILD)/scan/inputs.sha: $(BUILD)/pdn/$(DESIGN).odb FORCE
+	$(call record_inputs,$< flow/scan_swap.tcl $(LAYOUT_VIEWS),)
+
+$(BUILD)/scan/$(DESIGN).odb: $(BUILD)/scan/inputs.sha
+	$(LAYOUT) flow/scan_swap.tcl 2>&1 | tee $(@D)/scan.log
+
+# Global placement, scan stitching and the flow's checks
+$(BUILD)/global/inputs.sha: $(BUILD)/scan/$(DESIGN).odb FORCE
+	$(call record_inputs,$< $(FUNC_SDC) flow/place_global.tcl flow/scan_stitch.tcl $(LAYOUT_VIEWS),$(PLACE_DENSITY) $(PLACE_SEED) $(PLACE_DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+
+$(BUILD)/global/$(DESIGN).odb: $(BUILD)/global/inputs.sha
+	$(LAYOUT) flow/place_global.tcl 2>&1 | tee $(@D)/global.log
+
+# Detailed placement
+$(BUILD)/place/inputs.sha: $(BUILD)/global/$(DESIGN).odb FORCE
+	$(call record_inputs,$< $(FUNC_SDC) flow/place.tcl $(LAYOUT_VIEWS),$(PLACE_DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+
+$(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha
+	$(LAYOUT) flow/place.tcl 2>&1 | tee $(@D)/place.log
+
+# Floorplan and scan targets on the placed design
+CHECK_LEF = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)
+check-floorplan: $(BUILD)/place/$(DESIGN).odb
+	python3 flow/check_floorplan.py --def $(BUILD)/place/$(DESIGN).def --plan $(BUILD)/floorplan/plan.json \
+	  --config flow/config.mk --lef $(CHECK_LEF) | tee $(BUILD)/check_floorplan.log
+
+# The same check must fail on a bad floorplan, naming each kind of miss
+BAD_CASE = tests/cases/floorplan_bad
+check-floorplan-bad:
+	@mkdir -p $(BUILD)
+	! python3 flow/check_floorplan.py --def $(BAD_CASE)/bad.def --plan $(BAD_CASE)/plan.json \
+	  --config flow/config.mk --lef $(CHECK_LEF) > $(BUILD)/check_floorplan_bad.log
+	@for miss in 'starting utilization' 'is not turned' 'keep-out' 'on the west edge' 'every flop is a scan flop' \
+	  'chains from scan_in' 'every third M7 track'; do \
+	  grep -q "MISS.*$$miss" $(BUILD)/check_floorplan_bad.log || { echo "check-floorplan-bad: no miss for '$$miss'"; exit 1; }; \
+	done
+	@echo "check-floorplan-bad: the bad case fails as it should"
+
+# Sign-off's early checks on the placed design
+early: $(BUILD)/place/$(DESIGN).odb
+	signoff run signoff/mre.toml --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/early | tee $(BUILD)/early.log
+	tail -n 1 $(BUILD)/early.log | grep -q '^SIGNOFF PARTIAL'
+
+# Pictures of the floorplan and of the placed design
+picture: $(BUILD)/floorplan/$(DESIGN).odb $(BUILD)/place/$(DESIGN).odb
+	for stage in floorplan place; do \
+	  PICTURE_DEF=$(BUILD)/$$stage/$(DESIGN).def PICTURE=$(BUILD)/$$stage/$(DESIGN).png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/picture.tcl || exit 1; \
+	done
+
+# The flow through placement and its checks
+ci-flow: check-floorplan-bad place check-floorplan equiv early
+
+# Equivalence of the flow's last netlist with the RTL
+EQUIV_NETLIST ?= $(BUILD)/place/$(DESIGN).v
+equiv: $(BUILD)/place/$(DESIGN).odb
+	$(EQUIV_RUN) $(EQUIV_NETLIST) $(BUILD)/synth/stages $(BUILD)/equiv 2>&1 | tee $(BUILD)/equiv.log
+
+FORCE:

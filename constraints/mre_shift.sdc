@@ -1,0 +1,91 @@
+# Spodumene-MRE scan shift mode
+
+set shift_period 10000
+
+# Core clock, shifting chains 0 to 14
+create_clock -name clk -period $shift_period [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Fabric clock, shifting chain 15
+create_clock -name hclk -period $shift_period [get_ports hclk]
+set_clock_uncertainty -setup 27 [get_clocks hclk]
+set_clock_uncertainty -hold 8 [get_clocks hclk]
+
+# Hold the scan enable high, because this mode shifts the chains
+set_case_analysis 1 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Derate the macros by 10%, because their views are typical only
+set sram_cells [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64 */fakeram_256x128 */fakeregfile_64x64}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+
+# Port drivers and loads
+set clock_ports [get_ports {clk hclk}]
+set data_inputs [get_ports {rst_n ing_* eg_credit eqm_drop* hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready scan_*}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $clock_ports
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports -filter "direction == input" $data_inputs]
+set_load 4 [all_outputs]
+
+# Every port has a fifth of the period outside, counted from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set fabric [at_mean_arrival hclk]
+set budget [expr {0.2 * $shift_period}]
+
+# Core inputs and outputs, with the scan ports of chains 0 to 14
+set core_in [get_ports {rst_n ing_valid ing_last ing_data* ing_desc* eg_credit eqm_drop* scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_out [get_ports {ing_ready eg_valid eg_hdr* eg_desc* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$core -max $budget $core_in
+set_input_delay {*}$core -min 0 $core_in
+set_output_delay {*}$core -max $budget $core_out
+set_output_delay {*}$core -min 0 $core_out
+
+# Fabric inputs and outputs, with the scan ports of chain 15
+set fabric_in [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready scan_in[15]}]
+set fabric_out [get_ports {hreadyout hresp hrdata* scan_out[15]}]
+set_input_delay {*}$fabric -max $budget $fabric_in
+set_input_delay {*}$fabric -min 0 $fabric_in
+set_output_delay {*}$fabric -max $budget $fabric_out
+set_output_delay {*}$fabric -min 0 $fabric_out
+
+# Core reset: rst_n is asynchronous at the pin and reaches only its synchronizer (u_rst_sync).
+# The input delay above gives it a reference; the bound below replaces it, and hold is not checked
+# because the synchronizer takes the release in any cycle.
+set clk_period 889
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# Crossings keep their functional bound of one core period while the chains shift
+
+# Control request into the core: one flop, taken through the u_req_sync synchronizer
+set control_request [get_cells {u_control.u_slave.req$*}]
+set_max_delay $clk_period -ignore_clock_latency -from $control_request -to [get_pins {u_control.u_req_sync.meta*/D}]
+set_false_path -hold -from $control_request -to [get_pins {u_control.u_req_sync.meta*/D}]
+
+# Held request data: stable from before the request rises until the acknowledge falls, and read
+# on clk only in the cycle after the synchronized request, so one clk period bounds its skew
+set request_data [get_cells {u_control.u_slave.req_write* u_control.u_slave.req_region* u_control.u_slave.req_index* u_control.u_slave.req_wdata*}]
+set_max_delay $clk_period -ignore_clock_latency -from $request_data -to [get_clocks clk]
+set_false_path -hold -from $request_data -to [get_clocks clk]
+
+# Acknowledge back to the fabric side, through the u_ack_sync synchronizer
+set control_ack [get_cells {u_control.u_sequencer.ack$*}]
+set_max_delay $clk_period -ignore_clock_latency -from $control_ack -to [get_pins {u_control.u_ack_sync.meta*/D}]
+set_false_path -hold -from $control_ack -to [get_pins {u_control.u_ack_sync.meta*/D}]
+
+# Held response data: written before the acknowledge rises and read on hclk after the synchronized acknowledge
+set response_data [get_cells {u_control.u_sequencer.rsp_data*}]
+set_max_delay $clk_period -ignore_clock_latency -from $response_data -to [get_clocks hclk]
+set_false_path -hold -from $response_data -to [get_clocks hclk]
+
+# Core-in-reset status to the fabric side, through the u_reset_sync synchronizer
+set core_reset [get_cells {u_control.reset$*}]
+set_max_delay $clk_period -ignore_clock_latency -from $core_reset -to [get_pins {u_control.u_reset_sync.meta*/D}]
+set_false_path -hold -from $core_reset -to [get_pins {u_control.u_reset_sync.meta*/D}]

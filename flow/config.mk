@@ -1,0 +1,50 @@
+# Spodumene-MRE flow settings
+
+# Design
+DESIGN          = mre
+RTL_FILES      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+COPY_FIFO_DEPTH ?= 16
+FUNC_SDC        = constraints/mre_func.sdc
+SHIFT_SDC       = constraints/mre_shift.sdc
+BUILD          ?= build/flow
+
+# Kit
+PLATFORM_DIR    = $(FLOW_HOME)/platforms/asap7
+LIB_DIR         = $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF        = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEF        = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+MACROS          = fakeram7_64x256 fakeram_256x64 fakeram_256x128 fakeregfile_64x64
+MACRO_LEF       = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+MACRO_LIB       = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+RC_TCL          = $(PLATFORM_DIR)/setRC.tcl
+
+# LVT logic; the RVT sequential view is read for the clock gate that the wrappers instantiate
+SLOW_LIB        = $(LIB_DIR)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+                  $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+
+# Synthesis: flops with QN only, so that each has an SDFH twin
+SYNTH_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASR* DHL* DLL* DFF*_R
+
+# Floorplan
+CORE_UTILIZATION = 48
+CORE_ASPECT      = 1.6
+CORE_MARGIN      = 2.16
+MACRO_KEEPOUT    = 2.16
+SITE             = asap7sc7p5t
+TAP_CELL         = TAPCELL_ASAP7_75t_L
+TAP_DISTANCE     = 25
+M7_RESERVED_STEP = 3
+
+# Routing layers
+MIN_ROUTING_LAYER = M2
+MAX_ROUTING_LAYER = M7
+
+# Placement
+PLACE_DENSITY   = 0.62
+PLACE_SEED      = 1
+PLACE_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF* DFF* DHL* DLL* ICG*
