@@ -1,0 +1,31 @@
+// Single-port RAM, 256x64
+module mre_ram_256x64 (
+  input  logic         clk,
+  input  logic         scan_en,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [63:0]  wdata,
+  output logic [63:0]  rdata
+);
+
+  // Clock the macro only on an access, because its views charge clock energy on every edge
+  logic macro_clk;
+
+  mre_clock_gate u_clock_gate (
+    .clk     (clk),
+    .en      (ce),
+    .scan_en (scan_en),
+    .gclk    (macro_clk)
+  );
+
+  fakeram_256x64 u_macro (
+    .clk     (macro_clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
