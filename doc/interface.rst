@@ -17,7 +17,7 @@ Name                    Value       Meaning
 ``hclk``                4 ns        fabric clock, asynchronous to ``clk``
 ``SLOTS``               64          header and descriptor slots
 ``EG_CREDITS``          16          egress credits after a core reset
-``COPY_FIFO_DEPTH``     16          copy FIFO entries (8 to 32, set at synthesis)
+``COPY_FIFO_DEPTH``     32          copy FIFO entries (8 to 32, set at synthesis)
 ======================  ==========  ==============================================
 
 Ports

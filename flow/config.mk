@@ -3,7 +3,7 @@
 # Design
 DESIGN          = mre
 RTL_FILES      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-COPY_FIFO_DEPTH ?= 16
+COPY_FIFO_DEPTH ?= 32
 FUNC_SDC        = constraints/mre_func.sdc
 SHIFT_SDC       = constraints/mre_shift.sdc
 BUILD          ?= build/flow
@@ -26,6 +26,7 @@ SLOW_LIB        = $(LIB_DIR)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
                   $(LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
                   $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
                   $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+FAST_LIB        = $(subst _SS_,_FF_,$(SLOW_LIB))
 
 # Synthesis: flops with QN only, so that each has an SDFH twin
 SYNTH_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASR* DHL* DLL* DFF*_R
@@ -48,3 +49,22 @@ MAX_ROUTING_LAYER = M7
 PLACE_DENSITY   = 0.62
 PLACE_SEED      = 1
 PLACE_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF* DFF* DHL* DLL* ICG*
+
+# Clock tree: wires estimated on M5, the layer of the trunks, and a skew bound at 5% of the clk period
+CTS_ROOT_BUF    = BUFx16f_ASAP7_75t_L
+CTS_BUF_LIST    = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+CTS_WIRE_LAYER  = M5
+CTS_MAX_SKEW    = 40
+CTS_CLUSTER_SIZE = 24
+CTS_CLUSTER_DIAMETER = 30
+CLOCK_SKEW_LIMIT = 44
+CLOCK_INSERTION_LIMIT = 355
+
+# Timing repair after the tree, at both corners, in ps
+SETUP_MARGIN    = 10
+HOLD_MARGIN     = 5
+
+# Routing and fill
+ROUTE_THREADS   = $(THREADS)
+FILL_CELLS      = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+PYTHON_EXE      ?= python3

@@ -2,7 +2,7 @@
 module mre
   import mre_pkg::*;
 #(
-  parameter int COPY_FIFO_DEPTH = 16,
+  parameter int COPY_FIFO_DEPTH = 32,
   parameter int EG_CREDITS      = 16
 ) (
   // Core clock and reset
@@ -281,7 +281,9 @@ module mre
     .head_pop         (head_pop)
   );
 
-  mre_slot_tracker u_slot_tracker (
+  mre_slot_tracker #(
+    .DEPTH            (COPY_FIFO_DEPTH)
+  ) u_slot_tracker (
     .clk              (clk),
     .core_rst         (core_rst),
     .alloc_valid      (alloc_valid),
