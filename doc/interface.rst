@@ -251,7 +251,11 @@ Latency                        A copy of a packet that meets no other
                                16)
 Throughput, four-copy groups   four copies per five cycles, once the
                                slots are in use, with credits returned
-                               promptly and no control accesses
+                               promptly and no control accesses. It is
+                               counted at ``eg_valid`` over whole
+                               five-cycle periods that start 12 cycles
+                               (one latency) after the first cycle in
+                               which beat 0 waits for a free slot
 =============================  =========================================
 
 Control registers

@@ -1,0 +1,202 @@
+Design review
+=============
+
+The architecture of Spodumene-MRE was reviewed before design work by working
+concrete cases through it: ordinary traffic (A), limits, errors and mode
+changes (B), the area, timing and power budgets (C), and an unfocused reading
+(D). A second reading of the plan (E) found four more faults. Every row below
+was shown with a failing case, and each names the bench run (``+test=NAME``)
+or the flow run that covers it. The fixes are part of the specification
+(doc/interface.rst) and of the plan (doc/plan.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 39 8 32 16
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - A1
+     - A packet of an invalid group ends its walk at once and its slot is
+       freed, while its header is still on the beat bus. A later packet takes
+       the slot, the late header write marks it written, and that packet's
+       copies are edited from the wrong header.
+     - Serious
+     - A slot is freed only when its walk is done, no copy is outstanding and
+       its header and descriptor are written. The written flag is cleared
+       when the slot is freed.
+     - ``slots``
+   * - A2
+     - Each node read reserves two copy FIFO entries. A node without a second
+       copy writes one and returns none, so after fifteen one-copy groups the
+       walker can never reserve again, the slots fill and ``ing_ready`` stays
+       low.
+     - Serious
+     - Every reserved lane that does not write the FIFO is returned, an absent
+       second copy included, and the slot count moves on the same events.
+     - ``mixed``
+   * - A3
+     - The table macros have no write mask, so a control write of one VLAN
+       entry overwrites the fifteen other entries of its 128-bit word, and
+       their copies are pruned against the wrong instance. Group entries have
+       the same fault.
+     - Serious
+     - The sequencer reads the word, merges the entry and writes it back in
+       two walker access slots. Both VLAN copies get the merged word.
+     - ``control``
+   * - A4
+     - From reset the ingress offers a packet every two cycles and header
+       writes take priority, so the rate is 0.5 copies a cycle until the free
+       list empties. A measurement from reset reads below 0.8.
+     - Minor
+     - The workload measures over whole five-cycle periods after the free
+       list first empties, with no control writes. Copies are counted at the
+       output from one latency (12 cycles) after that cycle, because copies
+       that leave earlier were read while header writes still came every
+       second cycle; counted from the empty cycle itself, one period carries
+       two copies and the figure reads 0.799.
+     - ``workload``
+   * - B1
+     - A fabric reset during a pending write cleared the held data while the
+       core could still take it, and the request line returning to its reset
+       value looked like a new request. A core reset left a request pending,
+       so a write answered with ERROR was done when the core left reset.
+     - Serious
+     - A four-phase request and acknowledge whose reset values mean idle. The
+       held data are not cleared by ``hresetn`` and are taken once. The
+       ``hclk`` side drops a request when it sees the core in reset. The
+       reset lengths cover a handshake round trip, and the specification
+       states that a write answered with ERROR during a core reset may or may
+       not have been done.
+     - ``reset_core``, ``reset_fabric``, ``reset_both``
+   * - B2
+     - With a synchronizer on ``hresetn``, a transfer that the master starts
+       in the first cycles after reset meets registers that are still in
+       reset and is lost with an OKAY response.
+     - Serious
+     - ``hresetn`` is used on ``hclk`` without a synchronizer and is timed
+       with the AHB-Lite input budget. Only the core-in-reset status
+       crosses.
+     - ``reset_fabric``
+   * - B3
+     - A core reset in mid-traffic restarted the credit count at 16 while the
+       egress queue still held 16 copies. The queue then returned 16 more
+       credits, and 32 copies were sent into 16 entries.
+     - Serious
+     - ``rst_n`` also resets the egress queue's credit state (an integration
+       requirement), its minimum length covers the credit loop, and the bench
+       checks that the count never exceeds ``EG_CREDITS``.
+     - ``reset_core``
+   * - B4
+     - A port-state read that met a write to the same instance fed the FIFO
+       write, the reservation return and the slot count directly. In that
+       cycle they could capture different values of the changing bit, which
+       overflows the FIFO or frees a slot early.
+     - Serious
+     - The port state is addressed straight from the VLAN map's output, and
+       each lane's selected bit is captured in one flop before any use. The
+       pipeline keeps twelve stages.
+     - ``control``
+   * - B5
+     - The size limit of 100,000 cells is read by the sign-off as the planned
+       size, so the size check allows 150,000.
+     - Minor
+     - None. The limit is twice the estimate on purpose, because synthesis
+       settings alone move the count by half. The design is held to about
+       50,000 cells by the count at the first synthesis and by
+       ``COPY_FIFO_DEPTH``.
+     - first synthesis cell count
+   * - C1
+     - The macro views charge 1.345 pJ on each clock edge (3.0 mW at
+       1.125 GHz) and 0.13 mW of leakage, and sign-off adds 2 mW, so a macro
+       clocked every cycle counts about 5.2 mW. The node and group columns
+       then reach about 4 W/mm², or 3.5 to 6.8% of IR drop.
+     - Serious
+     - Each SRAM wrapper gates the macro clock with its access enable, the IR
+       budget is made on Liberty power plus 2 mW per macro, and the supply is
+       fed at bump landings no more than 50 um apart.
+     - first IR run
+   * - C2
+     - The output bus (1,089 bits) crosses 93.6 um of the east header pair on
+       M6, which has about 1,215 free tracks there, so the crossing is 90%
+       full.
+     - Minor
+     - A gap of about 20 um between the two east header macros, and no M6
+       straps over them.
+     - global-route congestion map
+   * - C3
+     - Between the M7 tracks that the chip takes (192 nm apart), only
+       minimum-width M7 fits, so M7 power straps would be 32 nm wide.
+     - Minor
+     - M7 carries no power straps, only via landings on its free tracks
+       under the M8 straps. M5 carries the north-south current.
+     - first IR run
+   * - C4
+     - The same reading of the cell limit as B5.
+     - Minor
+     - As B5.
+     - first synthesis cell count
+   * - D1
+     - Beat 0 fills header macros 0 and 1 and beat 1 fills macros 2 and 3,
+       but the macros have no write mask and nothing held beat 0, so each
+       header took two write cycles. Four reads and two writes give 0.67
+       copies a cycle.
+     - Serious
+     - Beat 0 is held in a 512-bit register at the header block, and all four
+       macros are written in one cycle when beat 1 arrives.
+     - ``workload``
+   * - D2
+     - B1 with a toggle handshake: a fabric reset after an odd number of
+       requests returns the toggle to 0 and starts a request with an all-zero
+       word, which can clear groups 0 to 3 during traffic.
+     - Serious
+     - As B1.
+     - ``reset_fabric`` (odd and even numbers of writes before the reset)
+   * - D3
+     - A1 reached through a late beat 1 while credit stalls have emptied the
+       free list.
+     - Serious
+     - As A1.
+     - ``slots``
+   * - D4
+     - The same reading of the cell limit as B5.
+     - Minor
+     - As B5.
+     - first synthesis cell count
+   * - E1
+     - Software unlinks a node and reuses it for another group while a
+       stalled walk still holds a pointer to it. The walk reads the reused
+       node and sends its packet to the other group's ports.
+     - Serious
+     - The DRAIN register, and the rule that software writes DRAIN after the
+       unlink and waits for it to read 0 before it reuses the node.
+     - ``drain``
+   * - E2
+     - With contexts served from a fixed start, a later packet of one flow
+       could start its node reads ahead of an earlier one and leave a port
+       first.
+     - Serious
+     - The walker serves the oldest ready packet first, and the
+       specification requires that the packets of one group reach each port
+       and VLAN in the order in which they were accepted.
+     - ``ordering``
+   * - E3
+     - A core reset between the two beats of a header left the ingress
+       pipeline expecting beat 0, so the block took the packet's beat 1 as a
+       new packet.
+     - Serious
+     - A beat with ``ing_last`` high is discarded when beat 0 is expected,
+       and counted in BEAT_DISCARD.
+     - ``framing``
+   * - E4
+     - The plan called ``hresetn`` synchronous "as AMBA defines it", but the
+       AMBA protocol allows its assertion to be asynchronous, which this
+       block cannot accept without a synchronizer.
+     - Serious
+     - The specification corrects the statement, and a registered
+       ``hresetn`` (assertion and release on ``hclk``) is an integration
+       requirement.
+     - the integration notes, and the input budget on ``hresetn`` in the
+       constraints (no simulation)

@@ -1,0 +1,123 @@
+Spodumene-MRE integration notes
+===============================
+
+Spodumene-MRE is one flat hard block per switch pipe. It takes multicast
+packets from the pipe's ingress pipeline on its west edge, sends edited copies
+to the egress queue on its east edge, and is controlled over AHB-Lite on its
+north edge. The ports, formats and registers are specified in the interface
+specification (doc/interface.rst), and the implementation in the plan
+(doc/plan.rst). These notes give what you need to place the block in the chip
+and to connect it.
+
+Pins by edge
+------------
+
+=======  =========================================  ===========  ==========================
+Edge     Ports                                      Layers       Order
+=======  =========================================  ===========  ==========================
+West     ``ing_valid``, ``ing_ready``,              M4 and M6,   south to north, bits
+         ``ing_last``, ``ing_desc[63:0]``,          alternating  lowest first, spread over
+         ``ing_data[511:0]``                                     60% of the core's height
+East     ``eg_credit``, ``eg_valid``,               M4 and M6,   the egress queue's bit
+         ``eg_desc[63:0]``, ``eg_hdr[1023:0]``      alternating  order, below
+North    ``eqm_drop[63:0]``                         M5           west to east, above the
+                                                                 walker channel
+North    ``clk``, ``rst_n``, ``scan_en``,           M5           ``clk`` at the middle of the
+         ``scan_in[15:0]``, ``scan_out[15:0]``,                  edge, ``rst_n`` beside it,
+         ``hclk``, ``hresetn`` and the AHB-Lite                  scan to the west and the
+         slave                                                   AHB-Lite slave to the east
+=======  =========================================  ===========  ==========================
+
+East pin order
+~~~~~~~~~~~~~~
+
+The east pins follow the egress queue's bit order, which this block defines.
+From south to north they are one M6 pitch (0.064 um) apart, alternate between
+M4 and M6, and are centred on the gap between the two east header macros,
+through which the output bus leaves.
+
+===========  =================================  =========================================
+Positions    Pins                               Layer
+===========  =================================  =========================================
+0            ``eg_credit``                      M4
+1            ``eg_valid``                       M6
+2 to 65      ``eg_desc[0]`` to ``eg_desc[63]``  M4 for even bits, M6 for odd bits
+66 to 1089   ``eg_hdr[0]`` to ``eg_hdr[1023]``  M4 for even bits, M6 for odd bits
+===========  =================================  =========================================
+
+Position p is on M4 when p is even and on M6 when p is odd, so pins on one layer
+are two tracks apart. The 1,090 pins span 69.7 um. This order was checked
+against the flow's pin script (flow/pins.py) by running it on the block's port
+list.
+
+Routing and power
+-----------------
+
+The block routes signals on M1 to M7. It leaves every third M7 track across
+the block to the chip: the tracks at x = 0.016 + 0.192k um from the block's
+origin, which run north to south, are obstructed over the whole block, and the
+block has no wire on them. Between them only minimum-width M7 is used.
+
+The chip's power straps on M8 and M9 lie over the block, and the block's grid
+rises to them: M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps under the
+chip's. The block's supply pins are its M9 straps. The IR budget of the block
+assumes that the chip's bump landings on M9 for VDD and for VSS are each on a
+50 um grid over the block, or closer. The block's own limit is 3% of the
+supply on each rail, and because the drops of the levels add, the chip's grid
+above the landings must keep within its own share.
+
+Clocks
+------
+
+``clk`` (889 ps) and ``hclk`` (4 ns) are asynchronous to each other, and the
+block has no path between them outside its own crossings. In scan shift mode
+both run at 10 ns with ``scan_en`` high. Hold ``scan_en`` low in functional
+mode.
+
+Port budgets
+------------
+
+The budgets count from the mean arrival of the clock at the block's port
+registers.
+
+==============================  ==========  ========================================
+Ports                           Clock       External delay
+==============================  ==========  ========================================
+``ing_*`` inputs                ``clk``     400 ps
+``ing_ready``                   ``clk``     400 ps
+``eg_valid``, ``eg_hdr``,       ``clk``     485 ps
+``eg_desc``
+``eg_credit``                   ``clk``     485 ps
+``eqm_drop``                    ``clk``     355 ps
+AHB-Lite ports and ``hresetn``  ``hclk``    1.6 ns, in and out
+Scan ports in shift mode        either      20% of the period
+==============================  ==========  ========================================
+
+Every output is driven from a register, and every data input is registered
+within a few tens of micrometres of its edge.
+
+Resets
+------
+
+Each domain can be reset alone. The requirements below are yours to meet in
+the chip.
+
+* ``rst_n`` is asynchronous at the pin and is synchronized inside the block.
+  Hold it low for at least 32 ``clk`` cycles and at least 6 ``hclk`` cycles.
+  ``ing_ready`` rises no later than 8 ``clk`` cycles after ``rst_n`` rises.
+* ``rst_n`` must also reset the egress queue's credit state. The block restarts
+  its credit count at 16 (``EG_CREDITS``) after a core reset, so credits that
+  the queue holds or returns for copies sent before the reset would otherwise
+  be counted twice. The queue must also return no credit for a copy that it
+  received before its own reset. The minimum length of ``rst_n`` assumes that
+  the credit loop between the block and the queue is at most ten cycles.
+* ``hresetn`` must be synchronous to ``hclk`` in both its assertion and its
+  release. The AMBA protocol allows an asynchronous assertion, which this block
+  does not accept, because the slave uses ``hresetn`` without a synchronizer.
+  Register ``hresetn`` on ``hclk`` before it reaches this slave and its master,
+  so that both leave reset in the same cycle. Hold it low for at least 8
+  ``hclk`` cycles. A transfer may start in the first cycle after ``hresetn``
+  rises.
+* ``eqm_drop`` is synchronous to ``clk``. A copy is judged against the vector
+  as driven in some cycle between its packet's acceptance and its departure, so
+  change it only between packets or accept either outcome for copies in flight.

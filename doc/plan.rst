@@ -1,0 +1,439 @@
+Spodumene-MRE plan
+==================
+
+Spodumene-MRE is the multicast replication and egress VLAN editing engine of
+one pipe of a 25.6 Tb/s data-center switch. It takes each multicast packet from
+the ingress pipeline as a 64-bit descriptor and a 128-byte header, walks the
+packet's replication list, drops the copies that must not leave, and sends one
+edited header and copy descriptor per surviving copy to the egress queue. It is
+one flat ASAP7 block of about 50,000 standard cells and 22 SRAM macros, closed
+at 889 ps (1.125 GHz) at the SS corner (0.63 V, 100 C, 5% OCV).
+
+What you see at the ports and registers, and every format, is specified in
+the interface specification (doc/interface.rst). The signals between the units
+are in the unit interfaces (doc/units.rst). This plan adds the implementation:
+the pipeline, the memories, the clocks and resets, the floorplan, the power
+grid, and the sizes and margins that they rest on.
+
+How the block works
+-------------------
+
+A packet arrives as two 512-bit beats over valid/ready, with the descriptor on
+beat 0. The ingress unit registers the beats at the west edge, takes a slot
+from a 64-entry free list and queues a walk of {slot, group, source port}. The
+beats travel east on the beat bus to the header block, which holds beat 0 in a
+512-bit register and writes the whole header into the four header macros in
+one cycle when beat 1 arrives. The descriptor is written into its own buffer
+with beat 0.
+
+The walker reads the packet's group entry and then follows its list of nodes.
+It keeps up to four packets in flight, and each of its access slots is a node
+read, a group read or a control access. Each node holds two copies, which go
+down the two lanes of the prune unit. A copy is dropped there when the congestion
+vector flags its port, when it returns to the source port, or when its port is
+not forwarding in its VLAN's spanning-tree instance. The congestion drop is
+taken on the node read's output, at the earliest point in the block, so a
+dropped copy never costs an editor cycle. Dropping at the earliest point keeps
+doomed packets from using fabric and buffer capacity, as noted in
+"Implementation of Active Queue Management in a Combined Input and Output
+Queued Switch", section 2.
+
+Surviving copies enter the copy FIFO, which takes two writes and gives one read
+a cycle. The editor takes the FIFO head when it holds a credit and the slot's
+header is written, reads the header, the profile and the descriptor, edits the
+header and registers it at the east edge. The slot tracker frees a slot when
+its walk is done, no copy is outstanding and its header is written, without an
+editor cycle. The control unit is an AHB-Lite slave on ``hclk``. It passes
+table accesses to the core through a request and acknowledge crossing, and it
+writes the port-state macros directly on ``hclk``.
+
+Pipeline
+--------
+
+Cycle 0 is the cycle in which beat 0 and the descriptor are accepted. Each
+edge below ends one cycle and registers one stage, without contention.
+
+====  ===============================================================  ====================
+Edge  Register stage                                                   Where
+====  ===============================================================  ====================
+1     Ingress port registers, and the walk queue head loaded from      ingress strip
+      the port when the queue is empty
+2     Group table read                                                 group column
+3     Group entry capture into the walker context                      walker channel
+4     Node bank read                                                   node columns
+5     Node capture, congestion and source-port check                   walker channel
+6     VLAN map read, both lanes                                        VLAN column
+7     Port-state read, addressed straight from the VLAN map's output   port-state macros
+8     Port-state capture, one flop for each lane's selected bit        prune channel
+9     Forwarding decision written into the copy FIFO and its head      prune channel to
+      register                                                         header block
+10    Header, profile and descriptor reads from the FIFO head          header block
+11    Header capture with the tag and IPv4 decode                      editor channel
+12    Edit, then the output registers                                  east strip
+====  ===============================================================  ====================
+
+The first copy is on ``eg_valid`` in cycle 12, so the latency is 12 cycles
+against the bound of 16. The requirement leaves at most three pipeline
+stations on any wide bus, and none is planned in the latency path. The first
+placed timing decides the stations, and each station that it shows to be
+needed in the latency path adds one cycle. The prune-to-FIFO bus (two lanes of
+33 bits) is the likeliest to need one. The 1,024-bit read path from the header
+macros must not need one.
+
+The beat bus (512 data and 64 descriptor bits, from the west edge to the
+header block) is not in the latency path. Beat 1 is registered at edge 2 at
+the earliest, and with S stations the header is written, and its slot marked
+written, at edge 3 + S, while the first read of it is at edge 10. Up to six
+stations would fit, so the bus takes as many as placed timing needs, within
+the limit of three. The RTL has one (``BEAT_STATIONS`` in the editor).
+
+The throughput follows from the resources that one four-copy group uses:
+
+=================================  ===================  =======================
+Resource                           Use per packet       Cycles per packet
+=================================  ===================  =======================
+Header macros (one port)           1 write, 4 reads     5
+Editor                             4 copies             4
+Walker access slots                1 group, 2 node      3
+Ingress port                       2 beats              2
+=================================  ===================  =======================
+
+The header macros bind, at five cycles per packet, so four-copy groups sustain
+0.8 copies a cycle, or 0.9 G copies/s. One packet can start a node read every
+second cycle (read at one edge, captured at the next, started again from the
+captured pointer), so two packets in flight fill every access slot and the
+walker never limits the editor. The credit loop, with the egress queue across
+the pipe, is about ten cycles, and at most one copy leaves a cycle, so
+``EG_CREDITS`` = 16 covers the loop with six credits to spare.
+
+Units
+-----
+
+=============  ==================================================================
+Unit           Job
+=============  ==================================================================
+Ingress        Port registers, framing, slot allocation from a 64-entry free
+               map, walk queue of {slot, group, source port}, beat bus
+Walker         Group read, then node reads, for up to four packet contexts.
+               Control first, then the oldest ready context, then a new packet
+Prune          Two lanes, one per copy of a node. Congestion and source-port
+               drops at node capture, VLAN map and port-state lookups, forwarding
+               decision
+Copy FIFO      ``COPY_FIFO_DEPTH`` entries (planned 16, range 8 to 32), two
+               writes and one read a cycle, with the reservations that the walker
+               takes before each node read
+Slot tracker   Per-slot count of copies in flight, walk-done and written flags,
+               and the free pick
+Editor         Beat stations, header block, credit check, header, profile and
+               descriptor reads, tag, source MAC, TTL and checksum edits, output
+               and credit registers
+Control        AHB-Lite slave on ``hclk``, registers and counters, request and
+               acknowledge crossing to the core, port-state writes on ``hclk``
+=============  ==================================================================
+
+The walker reserves two copy FIFO entries before each node read. Every lane
+that does not write the FIFO returns its reservation, an absent second copy
+included, and the slot tracker counts from the same events, so no copy is lost,
+no reservation leaks and the FIFO never overflows. Control writes to the group,
+node and VLAN tables ride a walker access slot down the pipeline and reach their
+macro in that slot's cycle. The macros have no write mask, so a write of one
+group entry (16 of 64 bits) or one VLAN entry (8 of 128 bits) is a
+read-modify-write in two access slots, and both VLAN copies get the merged word.
+A profile access takes one editor cycle.
+
+Memories
+--------
+
+Every macro comes from the ASAP7 PDK's fakeram set and sits behind a wrapper
+that gates its clock with its access enable, because the macro views charge
+clock energy on every edge. The gate is the ``mre_clock_gate`` wrapper around an
+ICG cell whose SE input is ``scan_en``.
+
+==================  =====  ==================  ===============  ===================  ===========================
+Use                 Count  Macro               Size (um)        Wrapper              Pins face
+==================  =====  ==================  ===============  ===================  ===========================
+Header buffer       4      fakeram7_64x256     33.25 x 46.80    mre_ram_64x256       the editor channel
+Descriptor buffer   1      fakeregfile_64x64   8.36 x 28.00     mre_regfile_64x64    the editor channel
+Group table         4      fakeram_256x64      16.72 x 42.00    mre_ram_256x64       the ingress strip
+Node banks          8      fakeram_256x64      16.72 x 42.00    mre_ram_256x64       the walker channel
+VLAN map            2      fakeram_256x128     16.72 x 84.00    mre_ram_256x128      the prune channel
+Port state          2      fakeregfile_64x64   8.36 x 28.00     mre_regfile_64x64    the prune channel
+Profile table       1      fakeram_256x64      16.72 x 42.00    mre_ram_256x64       the editor channel
+==================  =====  ==================  ===============  ===================  ===========================
+
+The macros total 18,865 um². Group entry g is in macro g[11:10] at word
+g[9:2], and node n is in bank n[10:8] at word n[7:0], so a walk reads one
+macro of its column at a time. The two VLAN maps and the two port-state tables
+hold the same contents and are written together, so both copies of a node are
+looked up in one cycle. The descriptor buffer has both ports on ``clk``. The
+port-state tables are written on ``hclk`` and read on ``clk``.
+
+The macro views are typical only. Their timing carries a derate of 10% in the
+constraints, and every figure below that rests on them is an estimate.
+
+Clocks
+------
+
+=========  ===========  ==============================================================
+Clock      Period       Use
+=========  ===========  ==============================================================
+``clk``    889 ps       every unit but the AHB-Lite slave, and the port-state reads
+``hclk``   4 ns         AHB-Lite slave and the port-state writes; asynchronous to
+                        ``clk``
+shift      10 ns        both clocks in scan shift mode (``shift``)
+=========  ===========  ==============================================================
+
+Setup uncertainty is 27 ps and hold uncertainty 8 ps on both clocks, in both
+modes. Each wide pipeline register is gated on its stage valid through
+``mre_clock_gate``, as is each macro. In shift mode ``scan_en`` opens every
+gate, so every scan flop shifts.
+
+Resets
+------
+
+Every register uses a synchronous reset, because no ASAP7 scan flop has an
+asynchronous one. Each domain can be reset alone.
+
+``rst_n`` resets the core. It passes through the two-flop synchronizer
+(``mre_sync``), is registered once more at the top (``core_rst``), and is
+registered again in each unit (``rst_q``), so that no reset net spans the die
+in one cycle. A reset of the core alone frees every slot, drops the walks and
+copies in flight, restores the credit count to ``EG_CREDITS``, clears the
+counters and DRAIN, and makes the ingress expect beat 0. Tables keep their
+contents. Traffic on the AHB-Lite bus goes on: the ``hclk`` registers answer,
+port-state writes are done, and a core-side access gets ERROR.
+
+``hresetn`` resets the AHB-Lite slave. It is used on ``hclk`` without a
+synchronizer and is timed with the AHB-Lite input budget, so that the slave is
+out of reset in the first cycle in which a master may start a transfer. A reset
+of the fabric domain alone leaves traffic running, returns the slave to idle,
+loses the held low word of a node or profile, and ends a control request in
+flight either whole or not at all, never with a partial table write.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+The specification states each reset's minimum length. The derivation below
+counts the edges of the RTL as built, takes one extra edge at every
+synchronizer for a metastable first flop, and uses the periods of 0.889 ns and
+4 ns.
+
+**rst_n.** Four things must be cleared while the core is held.
+
+1. Synchronizer and reset pipeline. ``rst_n`` reaches ``rst_sync_n`` after 2
+   or 3 ``clk`` edges, ``core_rst`` one edge later and each unit's ``rst_q``
+   (``reset`` in the editor and the control unit) one edge after that. Every
+   unit is therefore in reset 4 to 5 edges after ``rst_n`` falls, and leaves
+   it 4 to 5 edges after ``rst_n`` rises. ``ing_ready`` is driven low from
+   ``core_rst`` at the same edge as the ingress unit's own reset, so no beat
+   is accepted into a unit in reset. No state is cleared by a sequence: the
+   free map, the contexts, the FIFO pointers, the slot flags and counts, the
+   credit count and the counters each take one edge. The core alone needs
+   ``rst_n`` low for 2 ``clk`` cycles, so that the synchronizer samples it
+   low at least once.
+2. Handshake round trip. A request must not survive into the core after the
+   ``hclk`` side has answered it with ERROR. The control unit's ``reset`` is
+   up at most 5 ``clk`` cycles (4.4 ns) after ``rst_n`` falls. Its status
+   crosses into ``hclk`` in 2 or 3 edges, and the slave drops ``req`` at the
+   next edge, within 4 ``hclk`` cycles (16 ns). The ``clk`` synchronizer sees
+   ``req`` low within 3 more ``clk`` cycles (2.7 ns), 23.1 ns after the fall.
+   The sequencer leaves reset on the fourth ``clk`` edge after ``rst_n``
+   rises, which can come 2.7 ns after the rise, so ``rst_n`` must stay low
+   for at least 23.1 - 2.7 = 20.4 ns, or 5.1 ``hclk`` cycles. The
+   specification's 6 ``hclk`` cycles (24 ns) cover this with 3.6 ns to
+   spare.
+3. Reset pipeline of the egress side. The editor stops sending at most 6
+   ``clk`` cycles after the fall and ignores ``eg_credit`` until 4 cycles
+   after the rise.
+4. Credit loop. The egress queue is reset by ``rst_n`` too. Taking its reset
+   latency as 5 ``clk`` cycles, like the block's, and the loop as 10 cycles in
+   each direction at worst, a credit that it returned just before its reset
+   reaches the block up to 15 cycles after the fall, and a copy that the block
+   sent just before its own reset reaches the queue up to 16 cycles after the
+   fall. Both must arrive while the receiving side is still in reset, which
+   leaves at least 4 cycles after the rise, so ``rst_n`` must stay low for at
+   least 12 and 13 ``clk`` cycles. The specification's 32 ``clk`` cycles
+   (28.4 ns) give more than twice that, because the egress queue's own reset
+   path is not seen from this block.
+
+Both of the specification's figures for ``rst_n`` hold, and at the planned
+clocks the 32 ``clk`` cycles are the longer. ``ing_ready`` rises 5 or 6 edges
+after ``rst_n`` rises (the candidate slot is loaded in the first cycle out of
+reset), within the specification's 8.
+
+**hresetn.** The slave is reset in one edge and needs ``hresetn`` low for one
+``hclk`` cycle. The round trip of the handshake sets the length. If
+``hresetn`` falls just after a request has been raised, the core has taken the
+request 3.6 ns later at most (2 or 3 synchronizer edges and the sequencer's
+edge) and cannot be stopped. The longest request, a VLAN entry write, is a
+read and a write in two access slots through the prune pipeline and raises
+``ack`` 10 ``clk`` cycles (8.9 ns) after it is taken. With ``req`` already low,
+``ack`` then falls one cycle later, 13.3 ns after the request rose. After
+``hresetn`` rises, the slave raises a new request at the earliest at its
+second edge, and only while its synchronized ``ack`` is low, and the core sees
+that request 1.8 ns later at the earliest. The new request must not reach the
+core before the old one is finished, so ``hresetn`` must stay low for at least
+2 ``hclk`` cycles (4 x (2 + 2) + 1.8 > 13.3 ns). The specification's 8
+``hclk`` cycles hold with a margin of 6 cycles.
+
+Crossings
+---------
+
+The block has exactly four crossings between ``clk`` and ``hclk``.
+
+=====================  ===============  =============================================================
+Crossing               Direction        Scheme
+=====================  ===============  =============================================================
+Control handshake      ``hclk`` to      Four-phase request and acknowledge, each through a two-flop
+                       ``clk`` and      synchronizer. The request data are held stable from before
+                       back             the request rises until the acknowledge is seen, and the core
+                                        samples them once. Reset values mean idle.
+Core reset             pin to ``clk``   Two-flop synchronizer, then one register at the top and one in
+                                        each unit
+Core-in-reset status   ``clk`` to       Two-flop synchronizer. It drives STATUS[0] and makes the
+                       ``hclk``         ``hclk`` side drop a pending request with ERROR.
+Port-state write       ``hclk`` to      The two-clock macros take the write on ``hclk`` and the read
+                       ``clk``          on ``clk``. A read that meets a write sees the old or the new
+                                        state of each port, and each lane's selected bit is captured
+                                        in one flop before any use.
+=====================  ===============  =============================================================
+
+Scan
+----
+
+Scan is full, in 16 chains. Each chain stays within one clock domain: chain 15
+holds the ``hclk`` flops and chains 0 to 14 the ``clk`` flops. The flops are
+swapped for their SDFH scan versions after the floorplan and stitched by
+location after the first global placement, so the RTL has no scan logic and
+``scan_out`` is driven low until the chains are stitched. ``scan_en`` is held
+low in functional mode and opens every clock gate in shift mode. Port budgets
+in shift mode are 20% of the 10 ns period.
+
+Floorplan
+---------
+
+Data flow west to east, so the regions are strips in that order, across the
+full height of the core. The macros block M1 to M4, so a bus crosses a macro
+column on M6 (east-west) or on M5 and M7 (north-south), and repeaters and
+stations stand only in the channels.
+
+======================  =======================================================================
+Strip, west to east     Contents
+======================  =======================================================================
+Ingress strip           port registers, free map, walk queue
+Group and node A        four group tables, pins west, back to back with node banks 0 to 3,
+                        pins east
+Walker channel          walker contexts, node address and capture, drop-vector register at
+                        the north end
+Node B and VLAN         node banks 4 to 7, pins west, back to back with the two VLAN maps,
+                        pins east
+Prune channel           lane logic, and the control unit near the north edge
+Port state              the two port-state macros, pins west, each beside its lane's VLAN map
+Header block, west      header macros 0 and 3, pins east, with the profile table north and the
+                        descriptor buffer south of them, facing the channel
+Editor channel          copy FIFO, slot tracker, editor and credit counter
+Header block, east      header macros 1 and 2, pins west, with a gap of 20 um between them for
+                        the output bus
+East strip              output and credit registers, egress pins
+======================  =======================================================================
+
+Macro pins are on one edge on M4, so macros are placed R0 or MY only, with the
+pin edge toward the logic that uses them. Header macros 1 and 2 hold the
+middle bytes of the output bus, so they face the gap through which it leaves.
+The pins of each interface are on its edge, and each group is placed toward
+the channel that it serves (see the integration notes).
+
+The chip takes every third M7 track over the block for pipe-to-pipe buses. The
+layout obstructs those tracks, and signals use M1 to M7 with the rest. Between
+the reserved tracks only minimum-width M7 fits, so M7 carries no power straps,
+only via landings on its free tracks under the M8 straps.
+
+Power grid and IR drop
+----------------------
+
+The block's grid runs M1 and M2 rails along the rows, M5 and M6 straps, M5
+over the macros down to their M4 supply pins, and M8 and M9 straps where the
+chip's lie. M5 carries the north-south current between the M8 straps. No M6
+straps run over the east header pair, because the output bus needs those
+tracks. Each M5 strap is centred between two free M7 tracks, so that its vias
+to M8 land clear of the reserved tracks.
+
+The IR analysis feeds the grid at the chip's bump landings on M9, not at every
+strap. It assumes VDD and VSS landings each on a 50 um grid, the largest pitch
+that the specification allows. The limit is 3% of the supply on each rail.
+
+Power is Liberty's, plus 2 mW for each macro, as the sign-off adds. The macro
+views charge 1.345 pJ on each rising and each falling clock edge and leak
+0.129 mW, so a macro clocked every cycle counts 3.03 + 0.13 + 2 = 5.16 mW, and
+a gated macro 2.13 mW plus 3.03 mW times its access rate. The estimate below
+takes the access rates of the sustained four-copy workload (one packet every
+five cycles, node reads spread evenly over the banks).
+
+==================  =====  =====================  ===============  ==============
+Macros              Count  Accesses per cycle     mW each          mW total
+==================  =====  =====================  ===============  ==============
+Header buffer       4      1.0                    5.16             20.6
+Descriptor buffer   1      0.8 read, 0.2 write    5.16             5.2
+Profile table       1      0.8                    4.55             4.6
+Group table         4      0.05                   2.28             9.1
+Node banks          8      0.05                   2.28             18.2
+VLAN map            2      0.4                    3.34             6.7
+Port state          2      0.4                    3.34             6.7
+All                 22                                             71
+==================  =====  =====================  ===============  ==============
+
+These are estimates from the typical-only macro views. The 2 mW that the
+sign-off adds is 44 of the 71 mW and is not touched by gating. Without the
+gates the macros would count 113 mW. The first IR run on the routed layout
+decides whether the straps are enough.
+
+Sizes and margins
+-----------------
+
+At the starting utilization of 48%, counting standard cells and macros, about
+8,500 um² of cells and the 18,865 um² of macros give a core of
+27,365 / 0.48 = 57,000 um². At 1.6:1 that is about 302 x 189 um. A column of
+four 42 um macros is then 168 um high and leaves about 10 um at each end. The
+outline is fixed at RTL freeze from the cell area that the first synthesis
+measures.
+
+Across the core the macro columns take about 142 um of the 302 um (four
+16.72 um columns, the 8.36 um port-state column and two 33.25 um header
+columns), plus a keep-out of 2.16 um on each side of each column, where a
+back-to-back pair counts as one column. The rest is divided among the five
+channels in proportion to their logic.
+
+The edited header and descriptor (1,088 bits) cross the east header pair from
+the editor channel to the output registers in the east strip. Over the pair's
+113.6 um (two macros of 46.8 um and the 20 um gap) M6 has 1,775 tracks, and the
+gap adds 416 M4 tracks, so the bus takes at most 61% of M6, which carries no
+straps there.
+
+The timing budgets at SS follow from the period, the uncertainty, the derate
+and the kit's views. A DFFHQNx1 flop at SS has a clock-to-Q delay of about
+80 ps and a setup time of about 20 ps at the slews and loads of a pipeline
+register. The macros' read is 218 ps, derated by 10% to 240 ps, and their
+inputs have a setup and a hold time of 50 ps.
+
+================================  ===============================================  ============
+Path                              Derivation                                       Budget
+================================  ===============================================  ============
+Flop to flop                      (889 - 27 - 20) / 1.05 - 80                      about 720 ps
+Macro read to flop                (889 - 27 - 240 - 20) / 1.05                     about 570 ps
+Flop to macro input               (889 - 27 - 50) / 1.05 - 80                      about 690 ps
+Pin to flop, west ingress         (889 - 400 - 27 - 20) / 1.05                     about 420 ps
+Pin to flop, drop vector          (889 - 355 - 27 - 20) / 1.05                     about 460 ps
+Flop to pin, east egress          (889 - 485 - 27) / 1.05 - 80                     about 280 ps
+Pin to flop, AHB-Lite on hclk     (4000 - 1600 - 27 - 20) / 1.05                   about 2.2 ns
+================================  ===============================================  ============
+
+The second and third rows rest on the typical-only macro views and are
+estimates. The port budgets leave room for a few tens of micrometres of wire,
+so every port is registered next to its edge. A hop over one macro column is
+at most 34 um, and the longest planned wire between stations is the beat bus,
+about 230 um. Hold must be met at both SS and FF, including the 50 ps hold
+time of every macro input.
+
+SLVT cells are at most 25% of the cells, and LVT is used freely. The copy FIFO
+depth (``COPY_FIFO_DEPTH``) is the sizing parameter that holds the design to
+about 50,000 cells after the first synthesis.
