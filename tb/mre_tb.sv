@@ -1,0 +1,225 @@
+// Spodumene-MRE top-level testbench
+module mre_tb;
+
+  localparam int EG_CREDITS    = 16;
+  localparam int SLOTS         = 64;
+  localparam int RST_MIN_CLK   = 32;
+  localparam int RST_MIN_HCLK  = 6;
+  localparam int HRST_MIN_HCLK = 8;
+  localparam int READY_BOUND   = 8;
+  localparam real HCLK_NS      = 4.0;
+
+  // The block may still send or accept for this many cycles after rst_n falls, because the pin is synchronized
+  localparam int RESET_ACT     = 8;
+
+  // Ports
+  logic           clk = 1'b0;
+  logic           rst_n = 1'b0;
+  logic           ing_valid = 1'b0;
+  logic           ing_ready;
+  logic           ing_last = 1'b0;
+  logic [511:0]   ing_data = '0;
+  logic [63:0]    ing_desc = '0;
+  logic           eg_valid;
+  logic [1023:0]  eg_hdr;
+  logic [63:0]    eg_desc;
+  logic           eg_credit = 1'b0;
+  logic [63:0]    eqm_drop = '0;
+  logic           hclk = 1'b0;
+  logic           hresetn = 1'b0;
+  logic           hsel = 1'b0;
+  logic [31:0]    haddr = '0;
+  logic [1:0]     htrans = 2'b00;
+  logic           hwrite = 1'b0;
+  logic [2:0]     hsize = 3'b010;
+  logic [2:0]     hburst = 3'b000;
+  logic [3:0]     hprot = 4'b0011;
+  logic [31:0]    hwdata = '0;
+  logic           hready;
+  logic           hreadyout;
+  logic           hresp;
+  logic [31:0]    hrdata;
+  logic           scan_en = 1'b0;
+  logic [15:0]    scan_in = '0;
+  logic [15:0]    scan_out;
+
+  // Single-slave bus: the slave's own hreadyout closes each transfer
+  assign hready = hreadyout;
+
+  mre dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .ing_valid  (ing_valid),
+    .ing_ready  (ing_ready),
+    .ing_last   (ing_last),
+    .ing_data   (ing_data),
+    .ing_desc   (ing_desc),
+    .eg_valid   (eg_valid),
+    .eg_hdr     (eg_hdr),
+    .eg_desc    (eg_desc),
+    .eg_credit  (eg_credit),
+    .eqm_drop   (eqm_drop),
+    .hclk       (hclk),
+    .hresetn    (hresetn),
+    .hsel       (hsel),
+    .haddr      (haddr),
+    .htrans     (htrans),
+    .hwrite     (hwrite),
+    .hsize      (hsize),
+    .hburst     (hburst),
+    .hprot      (hprot),
+    .hwdata     (hwdata),
+    .hready     (hready),
+    .hreadyout  (hreadyout),
+    .hresp      (hresp),
+    .hrdata     (hrdata),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  `include "mre_tb_state.svh"
+
+  // Run settings
+  string    test_name;
+  int       seed;
+  real      period_ns;
+  real      clk_high_ns;
+  real      clk_low_ns;
+  longint   cyc = 0;
+  longint   hcyc = 0;
+  int       errors = 0;
+  logic [63:0] rng = 64'h9E37_79B9_7F4A_7C15;
+
+  always @(posedge clk) cyc <= cyc + 1;
+  always @(posedge hclk) hcyc <= hcyc + 1;
+
+  function automatic logic [31:0] rand32();
+    rng = rng ^ (rng << 13);
+    rng = rng ^ (rng >> 7);
+    rng = rng ^ (rng << 17);
+    return rng[63:32] ^ rng[31:0];
+  endfunction
+
+  function automatic int rand_range(input int low, input int high);
+    return low + int'(rand32() % 32'(high - low + 1));
+  endfunction
+
+  function automatic string choose(input bit condition, input string yes, input string no);
+    return condition ? yes : no;
+  endfunction
+
+  function automatic void note(input string text);
+    $display("[%0d] %s", cyc, text);
+  endfunction
+
+  function automatic void fail(input string text);
+    errors++;
+    $display("BENCH FAIL [%0d] %s: %s", cyc, test_name, text);
+    if (errors >= 12) begin
+      $display("BENCH FAIL %s: stopped after %0d errors", test_name, errors);
+      $finish;
+    end
+  endfunction
+
+  // The bench's procedures are static methods of one class, so that the simulator builds each once
+  // instead of copying it into every caller, which took minutes. Task locals are marked public, because
+  // the simulator's lifetime optimization drops a local's update made just before a call to another
+  // task of a class within a loop.
+  class bench;
+  `include "mre_tb_edit.svh"
+  `include "mre_tb_shadow.svh"
+  `include "mre_tb_score.svh"
+  `include "mre_tb_build.svh"
+  `include "mre_tb_ahb.svh"
+  `include "mre_tb_env.svh"
+  `include "mre_tb_tests.svh"
+  endclass
+
+  `include "mre_tb_agents.svh"
+
+  // Watchdog on simulated time; the longest run takes about 30 us
+  initial begin
+    #(200_000.0);
+    fail("watchdog: run not finished after 200 us");
+    $finish;
+  end
+
+  // AHB slave idle while hresetn is low
+  int hreset_edges = 0;
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      if (mon_enable && hreset_edges > 0 && (!hreadyout || hresp))
+        fail("AHB slave not idle with OKAY while hresetn is low");
+      hreset_edges++;
+    end else begin
+      hreset_edges = 0;
+    end
+  end
+
+  initial begin
+    // Settings
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.889;
+    rng = 64'h9E37_79B9_7F4A_7C15 ^ {32'(seed), 32'(seed * 7919)};
+    foreach (test_name[k])
+      rng = {rng[58:0], rng[63:59]} ^ 64'(test_name[k]);
+    void'(rand32());
+    clk_high_ns = $floor(period_ns * 500.0) / 1000.0;
+    clk_low_ns = period_ns - clk_high_ns;
+
+    // Initial state
+    bench::sb_init();
+    bench::env_init();
+    $display("[0] test %s, seed %0d, clk %0.3f ns, hclk %0.1f ns", test_name, seed, period_ns, HCLK_NS);
+
+    // Clocks, with a random phase between them
+    fork
+      forever begin
+        #(clk_low_ns);
+        clk = 1'b1;
+        #(clk_high_ns);
+        clk = 1'b0;
+      end
+      begin
+        #(0.1 + real'(rand32() % 3800) / 1000.0);
+        forever begin
+          hclk = 1'b1;
+          #(HCLK_NS / 2.0);
+          hclk = 1'b0;
+          #(HCLK_NS / 2.0);
+        end
+      end
+    join_none
+
+    case (test_name)
+      "workload":     bench::test_workload();
+      "latency":      bench::test_latency();
+      "mixed":        bench::test_mixed();
+      "control":      bench::test_control();
+      "reset_core":   bench::test_reset_core();
+      "reset_fabric": bench::test_reset_fabric();
+      "reset_both":   bench::test_reset_both();
+      "slots":        bench::test_slots();
+      "ordering":     bench::test_ordering();
+      "drain":        bench::test_drain();
+      "framing":      bench::test_framing();
+      "edits":        bench::test_edits();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (errors == 0) begin
+      note($sformatf("%s done: %0d packets, %0d copies, %0d AHB transfers", test_name, accept_seq, copies_seen,
+                     ahb_transfers));
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    end
+    $finish;
+  end
+
+endmodule
