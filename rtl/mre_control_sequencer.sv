@@ -128,15 +128,21 @@ module mre_control_sequencer
     end
   end
 
-  // Merge one group or VLAN entry into the word just read
+  // Merge one group or VLAN entry into the word just read. Constant lane selects, because a
+  // variable part-select of the narrow entry is read out of range by some simulators
   logic [127:0] merged;
 
   always_comb begin
     merged = rsp_word;
-    if (cmd_table == TABLE_VLAN) begin
-      merged[8*cmd_lane +: 8] = cmd_entry[7:0];
-    end else begin
-      merged[16*cmd_lane[1:0] +: 16] = cmd_entry;
+    for (int lane = 0; lane < 16; lane++) begin
+      if (cmd_table == TABLE_VLAN && cmd_lane == 4'(lane)) begin
+        merged[8*lane +: 8] = cmd_entry[7:0];
+      end
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      if (cmd_table != TABLE_VLAN && cmd_lane[1:0] == 2'(lane)) begin
+        merged[16*lane +: 16] = cmd_entry;
+      end
     end
   end
 
