@@ -20,7 +20,6 @@
     hsize = size;
     hburst = 3'b000;
     hprot = 4'b0011;
-    -> ahb_addr_ev;
 
     // Address phase
     forever begin

@@ -176,7 +176,6 @@
   localparam int AHB_ERROR = 1;
   localparam int AHB_ABORT = 2;
 
-  event          ahb_addr_ev;
   int            ahb_transfers;
   bit            ahb_now = 1'b0;
   realtime       ahb_done_time;

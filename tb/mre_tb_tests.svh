@@ -400,8 +400,10 @@
 
   // Reset kinds: 0 hresetn, 1 rst_n, 2 both
   static task inject_reset(input int kind, input int at_cycle, input int core_cycles);
-    @(ahb_addr_ev);
-    repeat (at_cycle) @(negedge hclk);
+    // Count from the falling edge that starts the address phase, not from an event that the transfer
+    // triggers. Verilator updates the decode of the bus inputs only in the pass of the hclk edge, so a
+    // reset driven from a later pass of that time step is missed at the next rising edge.
+    repeat (at_cycle + 1) @(negedge hclk);
     if (kind == 0) begin
       hresetn = 1'b0;
       repeat (HRST_MIN_HCLK) @(posedge hclk);
