@@ -8,6 +8,10 @@ SYNTH      = gatesyn
 SYNTH_RUN  = $(SYNTH) --no-guess --allow GUESS-109 tools/synth.tcl
 
 # Layout, with OpenROAD's Tcl. A warning that something was dropped or guessed ends the run.
+# Each layout stage sources its hook here, which names the checks that end its run
+STAGE_HOOKS = tools/hooks
+export STAGE_HOOKS
+
 LAYOUT     = laypnr --no-guess -no_init -no_splash -threads $(THREADS) -exit
 
 # Simulation
