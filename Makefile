@@ -5,13 +5,16 @@ SHELL := /bin/bash
 
 include flow/config.mk
 include tools/tools.mk
+include ci.mk
 
 export DESIGN RTL_FILES COPY_FIFO_DEPTH FUNC_SDC SHIFT_SDC BUILD THREADS
 export PLATFORM_DIR TECH_LEF CELL_LEF MACRO_LEF MACRO_LIB SLOW_LIB RC_TCL SYNTH_DONT_USE PLACE_DONT_USE
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_KEEPOUT SITE TAP_CELL TAP_DISTANCE M7_RESERVED_STEP
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED
+export FAST_LIB CTS_ROOT_BUF CTS_BUF_LIST CTS_WIRE_LAYER CTS_MAX_SKEW CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
+export CLOCK_SKEW_LIMIT CLOCK_INSERTION_LIMIT SETUP_MARGIN HOLD_MARGIN FILL_CELLS
 
-.PHONY: synth floorplan pdn scan global place ci-flow check-floorplan check-floorplan-bad equiv early picture FORCE
+.PHONY: synth floorplan pdn scan global place cts route eco gds clock-report clock-report-bad picture-final signoff ci-flow check-floorplan check-floorplan-bad equiv early picture FORCE
 
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
@@ -19,6 +22,10 @@ pdn: $(BUILD)/pdn/$(DESIGN).odb
 scan: $(BUILD)/scan/$(DESIGN).odb
 global: $(BUILD)/global/$(DESIGN).odb
 place: $(BUILD)/place/$(DESIGN).odb
+cts: $(BUILD)/cts/$(DESIGN).odb
+route: $(BUILD)/route/$(DESIGN).odb
+eco: $(BUILD)/final/$(DESIGN).odb
+gds: $(BUILD)/final/$(DESIGN).gds
 
 # Record what a stage reads, and touch the record only when that content changes
 define record_inputs
@@ -75,6 +82,58 @@ $(BUILD)/place/inputs.sha: $(BUILD)/global/$(DESIGN).odb FORCE
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha
 	$(LAYOUT) flow/place.tcl 2>&1 | tee $(@D)/place.log
 
+LAYOUT_CORNERS = flow/setup_corners.tcl $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) $(SLOW_LIB) $(FAST_LIB) $(MACRO_LIB)
+
+# Clock trees, then setup and hold repair at both corners
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/$(DESIGN).odb FORCE
+	$(call record_inputs,$< $(FUNC_SDC) flow/cts.tcl $(LAYOUT_CORNERS),$(CTS_ROOT_BUF) $(CTS_BUF_LIST) $(CTS_WIRE_LAYER) $(CTS_MAX_SKEW) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(SETUP_MARGIN) $(HOLD_MARGIN))
+
+$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
+	$(LAYOUT) flow/cts.tcl 2>&1 | tee $(@D)/cts.log
+
+# Global route, antenna repair, detailed route and fill
+$(BUILD)/route/inputs.sha: $(BUILD)/cts/$(DESIGN).odb FORCE
+	$(call record_inputs,$< $(FUNC_SDC) flow/route.tcl $(LAYOUT_CORNERS),$(SETUP_MARGIN) $(HOLD_MARGIN) $(FILL_CELLS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
+	$(LAYOUT) flow/route.tcl 2>&1 | tee $(@D)/route.log
+
+# ECO on the routed database: incremental hold and slew repair with an incremental route
+$(BUILD)/final/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
+	$(call record_inputs,$< $(FUNC_SDC) flow/eco.tcl $(LAYOUT_CORNERS),$(HOLD_MARGIN) $(FILL_CELLS))
+
+$(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
+	$(LAYOUT) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
+
+# GDS merge with the cells kept as instances
+GDS_FILES = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+GDS_ALLOW_EMPTY = fakeram.*|fakeregfile.*
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/final/$(DESIGN).def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) --gds $(GDS_FILES) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	  --top $(DESIGN) --out $@ 2>&1 | tee $(@D)/gds.log
+
+# Clock skew and insertion delay of the final layout at each corner
+clock-report: $(BUILD)/final/$(DESIGN).odb
+	for corner in slow fast; do \
+	  CORNER=$$corner CLOCK_DB=$(BUILD)/final/$(DESIGN).odb $(LAYOUT) flow/clock_report.tcl 2>&1 | tee $(BUILD)/final/clock_$$corner.log || exit 1; \
+	done
+	@echo "clock-report: both corners passed"
+
+# The same report must fail on a tree with one sink moved far off its branch
+clock-report-bad: $(BUILD)/cts/$(DESIGN).odb
+	$(LAYOUT) flow/clock_bad.tcl
+	! CORNER=slow CLOCK_DB=$(BUILD)/clock_bad.odb $(LAYOUT) flow/clock_report.tcl > $(BUILD)/clock_report_bad.log 2>&1
+	grep 'MISS' $(BUILD)/clock_report_bad.log
+	@echo "clock-report-bad: the bad tree fails as it should"
+
+# Sign-off of the whole layout and the project's own clock report; both run before either is judged
+signoff: gds
+	signoff run signoff/mre.toml --out build/signoff/full 2>&1 | tee $(BUILD)/signoff.log; \
+	verdict=$$?; \
+	$(MAKE) --no-print-directory clock-report || verdict=1; \
+	test $$verdict -eq 0 && tail -n 1 $(BUILD)/signoff.log | grep -q '^SIGNOFF PASS'
+
 # Floorplan and scan targets on the placed design
 CHECK_LEF = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)
 check-floorplan: $(BUILD)/place/$(DESIGN).odb
@@ -104,6 +163,11 @@ picture: $(BUILD)/floorplan/$(DESIGN).odb $(BUILD)/place/$(DESIGN).odb
 	  PICTURE_DEF=$(BUILD)/$$stage/$(DESIGN).def PICTURE=$(BUILD)/$$stage/$(DESIGN).png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit flow/picture.tcl || exit 1; \
 	done
+
+# Picture of the routed design
+picture-final: $(BUILD)/final/$(DESIGN).odb
+	PICTURE_DEF=$(BUILD)/final/$(DESIGN).def PICTURE=$(BUILD)/final/$(DESIGN).png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl
 
 # The flow through placement and its checks
 ci-flow: check-floorplan-bad place check-floorplan equiv early

@@ -58,10 +58,17 @@ set_input_delay {*}$core -max 355 [get_ports eqm_drop*]
 set_input_delay {*}$core -min 0 [get_ports eqm_drop*]
 
 # AHB-Lite slave, with hresetn timed as a synchronous input
-set ahb_in [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready}]
+set ahb_in [get_ports {hresetn hsel haddr[0] haddr[1] haddr[2] haddr[3] haddr[4] haddr[5] haddr[6] haddr[7] haddr[8] haddr[9] haddr[10] haddr[11] haddr[12] haddr[13] haddr[14] haddr[15] haddr[16] haddr[17] haddr[18] haddr[19] htrans[1] hwrite hsize* hwdata* hready}]
 set ahb_out [get_ports {hreadyout hresp hrdata*}]
 set_input_delay {*}$fabric -max 1600 $ahb_in
 set_input_delay {*}$fabric -min 0 $ahb_in
+
+# The slave decodes haddr[19:0] and htrans[1] and reads neither hburst nor hprot. These inputs take the clock
+# without a reference pin, because after the tree a reference pin makes each unread input an end
+# that nothing times.
+set ahb_unread [get_ports {haddr[20] haddr[21] haddr[22] haddr[23] haddr[24] haddr[25] haddr[26] haddr[27] haddr[28] haddr[29] haddr[30] haddr[31] htrans[0] hburst* hprot*}]
+set_input_delay -clock hclk -max 1600 $ahb_unread
+set_input_delay -clock hclk -min 0 $ahb_unread
 set_output_delay {*}$fabric -max 1600 $ahb_out
 set_output_delay {*}$fabric -min 0 $ahb_out
 

@@ -48,21 +48,28 @@ set_output_delay {*}$core -max $budget $core_out
 set_output_delay {*}$core -min 0 $core_out
 
 # Fabric inputs and outputs, with the scan ports of chain 15
-set fabric_in [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready scan_in[15]}]
+set fabric_in [get_ports {hresetn hsel haddr[0] haddr[1] haddr[2] haddr[3] haddr[4] haddr[5] haddr[6] haddr[7] haddr[8] haddr[9] haddr[10] haddr[11] haddr[12] haddr[13] haddr[14] haddr[15] haddr[16] haddr[17] haddr[18] haddr[19] htrans[1] hwrite hsize* hwdata* hready scan_in[15]}]
 set fabric_out [get_ports {hreadyout hresp hrdata* scan_out[15]}]
 set_input_delay {*}$fabric -max $budget $fabric_in
 set_input_delay {*}$fabric -min 0 $fabric_in
 set_output_delay {*}$fabric -max $budget $fabric_out
 set_output_delay {*}$fabric -min 0 $fabric_out
 
+# The slave decodes haddr[19:0] and htrans[1] and reads neither hburst nor hprot. These inputs take the clock
+# without a reference pin, because after the tree a reference pin makes each unread input an end
+# that nothing times.
+set fabric_unread [get_ports {haddr[20] haddr[21] haddr[22] haddr[23] haddr[24] haddr[25] haddr[26] haddr[27] haddr[28] haddr[29] haddr[30] haddr[31] htrans[0] hburst* hprot*}]
+set_input_delay -clock hclk -max $budget $fabric_unread
+set_input_delay -clock hclk -min 0 $fabric_unread
+
 # Core reset: rst_n is asynchronous at the pin and reaches only its synchronizer (u_rst_sync).
-# The input delay above gives it a reference; the bound below replaces it, and hold is not checked
-# because the synchronizer takes the release in any cycle.
-set clk_period 889
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+# The bound is one shift period, because the port budget above already takes a fifth of it outside,
+# and hold is not checked because the synchronizer takes the release in any cycle.
+set_max_delay $shift_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Crossings keep their functional bound of one core period while the chains shift
+set clk_period 889
 
 # Control request into the core: one flop, taken through the u_req_sync synchronizer
 set control_request [get_cells {u_control.u_slave.req$*}]

@@ -50,7 +50,8 @@ PLACE_DENSITY   = 0.62
 PLACE_SEED      = 1
 PLACE_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF* DFF* DHL* DLL* ICG*
 
-# Clock tree: wires estimated on M5, the layer of the trunks, and a skew bound at 5% of the clk period
+# Clock tree: wires estimated on M5, the layer of the trunks. The report holds skew to 5% and
+# insertion to 40% of the clk period.
 CTS_ROOT_BUF    = BUFx16f_ASAP7_75t_L
 CTS_BUF_LIST    = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 CTS_WIRE_LAYER  = M5
@@ -65,6 +66,5 @@ SETUP_MARGIN    = 10
 HOLD_MARGIN     = 5
 
 # Routing and fill
-ROUTE_THREADS   = $(THREADS)
-FILL_CELLS      = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+FILL_CELLS      = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
 PYTHON_EXE      ?= python3

@@ -148,14 +148,16 @@ print(f"floorplan: core {core_width:.3f} x {core_height:.3f} um = {core_width * 
       f" aspect {core_width / core_height:.2f}, tallest column {tallest:.1f} um")
 
 
-# Widths of the macro columns, each with a keep-out on both sides
+# Widths of the macro columns, each with a keep-out on both sides. Back-to-back macros stand
+# pair_gap apart, because their M4 obstructions are wide metal and need 0.072 um between them.
+pair_gap = 0.144
 ram64_width = size("u_group0")[0]
 vlan_width = size("u_vlan0")[0]
 pstate_width = size("u_pstate0")[0]
 header_width = size("u_hdr0")[0]
 column_width = {
-    "group_node": 2 * ram64_width + 2 * keepout,
-    "node_vlan": ram64_width + vlan_width + 2 * keepout,
+    "group_node": 2 * ram64_width + pair_gap + 2 * keepout,
+    "node_vlan": ram64_width + vlan_width + pair_gap + 2 * keepout,
     "pstate": pstate_width + 2 * keepout,
     "header_west": header_width + 2 * keepout,
     "header_east": header_width + 2 * keepout,
@@ -216,23 +218,26 @@ def site_of(role):
 
 sites = []
 
-# Group column pins west, node column A pins east, back to back
+# Stack a column over the core's full height, with the height to spare spread evenly between its
+# macros, so that the router can reach the pins at each macro's corners
 def column(roles, x, orientation):
     height = sum(size(role)[1] for role in roles)
-    y = middle_y - height / 2
+    gap = (core[3] - core[1] - height) / max(len(roles) - 1, 1)
+    y = core[1]
     for role in roles:
-        sites.append(place(role, x, y, orientation))
-        y = sites[-1]["y"] + size(role)[1]
+        sites.append(place(role, x, y, orientation, snap_down))
+        y += size(role)[1] + gap
 
 
+# Group column pins west, node column A pins east, back to back
 x_group = strips["group_node"][0] + keepout
 column([f"u_group{i}" for i in range(4)], x_group, "R0")
-column([f"u_node{i}" for i in range(4)], site_of("u_group0")["x"] + ram64_width, "MY")
+column([f"u_node{i}" for i in range(4)], site_of("u_group0")["x"] + ram64_width + pair_gap, "MY")
 
 # Node column B pins west, VLAN column pins east, back to back
 x_node_b = strips["node_vlan"][0] + keepout
 column([f"u_node{i}" for i in range(4, 8)], x_node_b, "R0")
-column(["u_vlan0", "u_vlan1"], site_of("u_node4")["x"] + ram64_width, "MY")
+column(["u_vlan0", "u_vlan1"], site_of("u_node4")["x"] + ram64_width + pair_gap, "MY")
 
 # Port-state macros on the east side of the prune channel, pins west, each beside its lane's VLAN map
 x_pstate = strips["pstate"][0] + keepout
@@ -248,16 +253,18 @@ header_height = size("u_hdr0")[1]
 x_header_west = strips["header_west"][0] + keepout
 x_header_east = strips["header_east"][0] + keepout
 west_stack = sum(size(role)[1] for role in columns["header west"])
-sites.append(place("u_hdr0", x_header_west, middle_y - west_stack / 2 + size("u_desc")[1], "MY"))
-sites.append(place("u_hdr3", x_header_west, site_of("u_hdr0")["y"] + header_height, "MY"))
+stack_gap = (core[3] - core[1] - west_stack) / 4
+stack_bottom = middle_y - (west_stack + 3 * stack_gap) / 2
+sites.append(place("u_hdr0", x_header_west, stack_bottom + size("u_desc")[1] + stack_gap, "MY"))
+sites.append(place("u_hdr3", x_header_west, site_of("u_hdr0")["y"] + header_height + stack_gap, "MY"))
 sites.append(place("u_hdr1", x_header_east, middle_y - header_gap / 2 - header_height, "R0"))
 sites.append(place("u_hdr2", x_header_east, middle_y + header_gap / 2, "R0"))
 
 # Profile north and descriptor south of the west pair, flush with its east edge, facing the channel
 east_edge = x_header_west + header_width
-sites.append(place("u_prof", east_edge - size("u_prof")[0], site_of("u_hdr3")["y"] + header_height, "MY"))
-sites.append(place("u_desc", east_edge - size("u_desc")[0], site_of("u_hdr0")["y"] - size("u_desc")[1], "MY",
-                   snap_down))
+sites.append(place("u_prof", east_edge - size("u_prof")[0], site_of("u_hdr3")["y"] + header_height + stack_gap, "MY"))
+sites.append(place("u_desc", east_edge - size("u_desc")[0],
+                   site_of("u_hdr0")["y"] - stack_gap - size("u_desc")[1], "MY", snap_down))
 
 # Check that every macro lies in the core
 for site in sites:

@@ -25,10 +25,9 @@ set m5_step [expr {$::env(M7_RESERVED_STEP) * $m7_pitch}]
 set m5_centre [expr {$first_free + ceil(($core_x + 2.0 - $first_free) / $m5_step) * $m5_step}]
 set m5_offset [expr {$m5_centre - $core_x}]
 set m5_spacing [expr {$m5_step - $strap_width}]
-set m5_pitch [expr {30 * $m5_step}]
+set m5_pitch [expr {15 * $m5_step}]
 
-# Clear M6 over the east header pair while the grid is built, because the egress bus needs its tracks
-set m6 [$tech findLayer M6]
+# Find the east header pair, whose M6 tracks the egress bus needs
 set headers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
@@ -36,16 +35,15 @@ foreach inst [$block getInsts] {
   }
 }
 set east_x [lindex [lsort -integer -index 0 $headers] end 0]
-set m6_clear {}
+set east_pair {}
 foreach header $headers {
   lassign $header x inst
   if {$x == $east_x} {
-    set box [$inst getBBox]
-    lappend m6_clear [odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend east_pair [$inst getBBox]
   }
 }
-if {[llength $m6_clear] != 2} {
-  error "pdn: [llength $m6_clear] header macros in the east pair"
+if {[llength $east_pair] != 2} {
+  error "pdn: [llength $east_pair] header macros in the east pair"
 }
 
 # Core grid: rails, M5 and M6 straps, and M8 and M9 straps where the chip's lie
@@ -59,7 +57,8 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.92 -offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -max_columns 1 -cut_pitch {0.08 0.08}
+# Keep each stack's M6 and M7 landings under the 0.64 um width that M6 allows across its direction
+add_pdn_connect -grid core -layers {M5 M8} -max_columns 1 -max_rows 6 -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Macro grids: the M5 straps join the macros' M4 supply pins
@@ -68,9 +67,55 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
-foreach obstruction $m6_clear {
-  odb::dbObstruction_destroy $obstruction
+# Take the M6 straps and their M5 vias off the east header pair, so that the egress bus keeps those
+# tracks. The stacks from M5 to M8 stay, because the M5 straps over the pair reach M8 only through them.
+set m6 [$tech findLayer M6]
+set cut_straps 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    set straps {}
+    set vias {}
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        lappend vias $sbox
+      } elseif {[$sbox getTechLayer] eq $m6} {
+        lappend straps $sbox
+      }
+    }
+    set cut_rows {}
+    foreach sbox $straps {
+      foreach box $east_pair {
+        if {[$sbox yMin] >= [$box yMin] && [$sbox yMax] <= [$box yMax] && [$sbox xMin] < [$box xMin] && [$sbox xMax] > [$box xMax]} {
+          lassign [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] x1 y1 x2 y2
+          odb::dbSBox_destroy $sbox
+          odb::dbSBox_create $swire $m6 $x1 $y1 [$box xMin] $y2 STRIPE
+          odb::dbSBox_create $swire $m6 [$box xMax] $y1 $x2 $y2 STRIPE
+          lappend cut_rows [list $y1 $y2 [$box xMin] [$box xMax]]
+          incr cut_straps
+          break
+        }
+      }
+    }
+    foreach sbox $vias {
+      set via [$sbox getTechVia]
+      if {$via eq "NULL"} {
+        set via [$sbox getBlockVia]
+      }
+      if {[$via getTopLayer] ne $m6} {
+        continue
+      }
+      lassign [$sbox getViaXY] x y
+      foreach row $cut_rows {
+        lassign $row y1 y2 x1 x2
+        if {$y >= $y1 && $y <= $y2 && $x > $x1 && $x < $x2} {
+          odb::dbSBox_destroy $sbox
+          break
+        }
+      }
+    }
+  }
 }
+puts "pdn: $cut_straps M6 straps cut at the east header pair"
 
 # Fail on a supply that does not reach the grid
 foreach net {VDD VSS} {

@@ -97,7 +97,7 @@ for name, (layer, x, y) in placed.items():
 with open(pins_path, "w") as out:
     out.write("# Pin plan\n")
     for name, (layer, x, y) in placed.items():
-        out.write(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{x:.3f} {y:.3f}}}\n")
+        out.write(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{x:.3f} {y:.3f}}} -force_to_die_boundary\n")
 with open(pins_path.replace(".tcl", ".json"), "w") as out:
     json.dump(placed, out)
 print(f"pins: {len(placed)} placed, egress from y {placed[egress[0]][2]:.3f} to {placed[egress[-1]][2]:.3f}")

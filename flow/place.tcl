@@ -4,7 +4,7 @@ source flow/setup.tcl
 read_db $build/global/$design.odb
 
 # End the run on an illegal placement, a broken grid, or an untimed end; slack is reported, not judged
-check_run {placement power_grid clocked timed}
+source $::env(STAGE_HOOKS)/place.tcl
 read_sdc $::env(FUNC_SDC)
 source $::env(RC_TCL)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -4,7 +4,7 @@ source flow/setup.tcl
 read_db $build/scan/$design.odb
 
 # End the run on a clock that reaches no register or an end that no constraint times; cells are not yet on rows
-check_run {clocked timed}
+source $::env(STAGE_HOOKS)/place_global.tcl
 read_sdc $::env(FUNC_SDC)
 source $::env(RC_TCL)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -1,0 +1,75 @@
+# Clock trees
+
+source flow/setup_corners.tcl
+read_db $build/place/$design.odb
+
+# End the run on an illegal placement or an untimed end
+source $::env(STAGE_HOOKS)/cts.tcl
+read_sdc $::env(FUNC_SDC)
+source $::env(RC_TCL)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(PLACE_DONT_USE)
+
+# Put a buffer on every data port, so that each port is driven and loaded by one known cell.
+# scan_en is under case analysis and gets its buffer tree from repair_design instead.
+buffer_ports -inputs -outputs
+detailed_placement
+
+# Estimate clock wires on M5, because the trunks from the north pins run there and M5 has a
+# third of the platform's mean clock resistance
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+
+# Build both trees from their pins at the middle of the north edge. The macros hang behind their
+# wrappers' clock gates, so each macro clock pin is a branch of one gate, balanced like the gated
+# register banks. Clusters stay within one channel, because no clock cell can sit over a macro.
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIST) \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -max_skew $::env(CTS_MAX_SKEW) -apply_ndr root_only
+report_clock_skew
+report_cts
+
+# Legalize the new clock cells
+detailed_placement
+check_placement -verbose
+
+# Read the constraints again now that the tree exists, so that the port budgets count from the
+# registers' mean clock arrival at each corner
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair slews and loads, scan_en's tree among them, which its case analysis would hide from the repair
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# Repair setup and hold at both corners; hold buffers go at the macro inputs too
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+# Check that every cell, new buffers too, has both supplies
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# Report the clocks and the timing at both corners
+estimate_parasitics -placement
+report_clock_skew
+report_tns
+report_wns
+report_worst_slack -min
+foreach corner {slow fast} {
+  puts "cts: corner $corner"
+  report_checks -path_delay max -scenes $corner -group_path_count 3 -format end
+  report_checks -path_delay min -scenes $corner -group_path_count 3 -format end
+}
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_design_area
+
+write_db $build/cts/$design.odb
+write_def $build/cts/$design.def

@@ -1,0 +1,59 @@
+# Engineering change on the routed design
+
+source flow/setup_corners.tcl
+read_db $build/route/$design.odb
+
+# End the run on an illegal placement or an untimed end. The router's note that no step holds
+# the M5 pad density rules passes, because this block has no pads.
+source $::env(STAGE_HOOKS)/eco.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+source $::env(RC_TCL)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(PLACE_DONT_USE)
+
+# Time the routed wires as extracted
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+puts "eco: before"
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair slews and hold where the extracted wires miss, and route what changed. scan_en's tree is
+# repaired with its case analysis lifted, and every slew keeps a tenth of its limit in hand for the
+# difference between this extraction and sign-off's.
+remove_fillers
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -hold -hold_margin 0
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $build/final/drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+
+# Fill again and join the fill to the rails
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# Report the final timing at both corners
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+puts "eco: after"
+report_tns
+report_wns
+report_worst_slack -min
+foreach corner {slow fast} {
+  puts "eco: corner $corner"
+  report_checks -path_delay max -scenes $corner -group_path_count 3 -format end
+  report_checks -path_delay min -scenes $corner -group_path_count 3 -format end
+}
+report_design_area
+
+write_db $build/final/$design.odb
+write_def $build/final/$design.def
+write_verilog -remove_cells [concat [list $::env(TAP_CELL)] $::env(FILL_CELLS)] $build/final/$design.v
