@@ -360,7 +360,14 @@ to M8 land clear of the reserved tracks.
 
 The IR analysis feeds the grid at the chip's bump landings on M9, not at every
 strap. It assumes VDD and VSS landings each on a 50 um grid, the largest pitch
-that the specification allows. The limit is 3% of the supply on each rail.
+that the specification allows, centred on the die, with the two nets in
+alternate columns 25 um apart, so that no cell lies more than about 37 um from
+a landing of each net. Each landing is one feed point on the nearest M9 strap
+of its net. The limit is 3% of the supply on each rail.
+
+The clock trees are held to 44 ps of skew (5% of the ``clk`` period) and
+355 ps of insertion delay (40% of it) at every corner, measured at the flops
+by ``make clock-report``.
 
 Power is Liberty's, plus 2 mW for each macro, as the sign-off adds. The macro
 views charge 1.345 pJ on each rising and each falling clock edge and leak
@@ -396,6 +403,16 @@ At the starting utilization of 48%, counting standard cells and macros, about
 four 42 um macros is then 168 um high and leaves about 10 um at each end. The
 outline is fixed at RTL freeze from the cell area that the first synthesis
 measures.
+
+The first synthesis measured far less logic than the estimate: 23,806 cells
+and 3,736 um² of cells by their LEF outlines at ``COPY_FIFO_DEPTH`` 32. With
+the macros that gives (3,736 + 18,865) / 0.48 = 47,105 um² of core. At 1.6:1
+the core would be about 171.6 um high, and the 168 um macro columns with their
+keep-outs no longer fit, so the columns run the core's full height, flush with
+its north and south edges, and the width takes the rest of the area. The
+layout uses a core of 276.048 x 170.640 um (1.62:1) and a die of 280.368 x
+177.120 um. These figures are the trial netlist's; the outline is fixed at
+RTL freeze.
 
 Across the core the macro columns take about 142 um of the 302 um (four
 16.72 um columns, the 8.36 um port-state column and two 33.25 um header

@@ -1,0 +1,20 @@
+Runs
+===  =========================  ================  ============  ========  =========  =========  ===  =============  ===========================
+Run  Stage reached              Tool              WNS (ps)      TNS (ps)  Hold (ps)  Overflow   DRC  Area (um2)     Record
+===  =========================  ================  ============  ========  =========  =========  ===  =============  ===========================
+01   synthesis, depth 8 to 32   synthesis         n/a           n/a       n/a        n/a        n/a  22,053-22,451  01_first_synthesis.rst
+02   floorplan                  layout            n/a           n/a       n/a        n/a        n/a  n/a            02_core_height.rst
+03   power grid                 layout            n/a           n/a       n/a        n/a        n/a  n/a            03_power_grid_m7.rst
+04   placement, ideal clocks    layout            -20.2, +17.4  -40.8, 0  -7.3       n/a        n/a  22,190         04_synthesis_margin.rst
+05   placement, ingress region  layout            -77.1         -1,249    n/a        11         n/a  n/a            05_ingress_region.rst
+06   placement, ideal clocks    layout            +18.6         0         -7.5       0 (trial)  n/a  23,676         06_first_placed_timing.rst
+07   bench on the RTL           simulation        n/a           n/a       n/a        n/a        n/a  n/a            07_bench_first_pass.rst
+08   routed, ECO, sign-off      layout, sign-off  +54.2         0         +6.0       0          0    24,982         08_first_routed_signoff.rst
+09   mutation netlist           sign-off          n/a           n/a       n/a        n/a        n/a  n/a            09_mutation_netlist.rst
+===  =========================  ================  ============  ========  =========  =========  ===  =============  ===========================
+
+Run 08's slack figures are sign-off's, on its own extraction of the routed
+layout of the third sign-off run: RTL of commit bec95aa (the bench change
+after it does not reach the layout) with the layout scripts of the commit that
+adds this table. The picture ``layout.png`` is that layout, drawn by ``make
+picture-final`` and scaled to 700 pixels wide.
