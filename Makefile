@@ -6,6 +6,8 @@ SHELL := /bin/bash
 include flow/config.mk
 include tools/tools.mk
 include ci.mk
+include tools/checks.mk
+include tests/checks.mk
 
 export DESIGN RTL_FILES COPY_FIFO_DEPTH FUNC_SDC SHIFT_SDC BUILD THREADS
 export PLATFORM_DIR TECH_LEF CELL_LEF MACRO_LEF MACRO_LIB SLOW_LIB RC_TCL SYNTH_DONT_USE PLACE_DONT_USE
@@ -132,6 +134,7 @@ signoff: gds
 	signoff run signoff/mre.toml --out build/signoff/full 2>&1 | tee $(BUILD)/signoff.log; \
 	verdict=$$?; \
 	$(MAKE) --no-print-directory clock-report || verdict=1; \
+	$(MAKE) --no-print-directory check-floorplan scan-sim xcheck || verdict=1; \
 	test $$verdict -eq 0 && tail -n 1 $(BUILD)/signoff.log | grep -q '^SIGNOFF PASS'
 
 # Floorplan and scan targets on the placed design
