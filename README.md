@@ -88,7 +88,14 @@ Every open item stands in `signoff/pending` with its figure:
 | Run table for sign-off | no `runs/signoff.csv` | recorded once the layout's misses are closed |
 | Cell count | 23,806 against about 50,000 planned | the function needs less logic than estimated; nothing was padded |
 
-Not done yet: the scan shift simulation through every chain, the four-state
-simulation of the control outputs after reset, and the RTL freeze with its
-outline. Four mutants survive; each was traced to behaviour that no port shows
+The project's own checks: `make check-floorplan` (utilization, keep-outs, pin
+sides and layers, macro orientation, scan chains, routing layers, the M7
+reservation), `make clock-report` (skew and insertion delay at each corner),
+`make scan-sim` (every chain of the placed and routed netlists shifts: 8,828 of
+8,828 scan flops) and `make xcheck` (no control output unknown after both
+resets at their minimum lengths, in four-state simulation). Each has a `-bad`
+target that shows it failing on a bad input.
+
+Not done yet: the RTL freeze with its outline, and a clock-slew script (the
+SDC sets no clock-path slew limit; sign-off's own clock check passes). Four mutants survive; each was traced to behaviour that no port shows
 (runs/09_mutation_netlist.rst).
