@@ -52,7 +52,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M8 -width 0.96 -spacing 0.96 -pitch 21.6 -offset 2.7
+# Run M8 at 10.8 um so that no M5 strap spans more than that between stacks. M5 is 0.12 um wide and
+# is the only north-south path down to the macros, and at 21.6 um its spans dominated the drop.
+add_pdn_stripe -grid core -layer M8 -width 0.96 -spacing 0.96 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.92 -offset 6.48
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

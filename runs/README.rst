@@ -1,4 +1,12 @@
 Runs
+====
+
+One row for each run that decided something. Timing is at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV, 10% on the macros and 27 ps of setup
+uncertainty; hold is the worse of SS and FF. Area counts the 22 macros
+(18,865 um2). Figures resting on the macros' typical-only views are estimates.
+Each record says which RTL it ran on.
+
 ===  =========================  ================  ============  ========  =========  =========  ===  =============  ===========================
 Run  Stage reached              Tool              WNS (ps)      TNS (ps)  Hold (ps)  Overflow   DRC  Area (um2)     Record
 ===  =========================  ================  ============  ========  =========  =========  ===  =============  ===========================
@@ -11,10 +19,13 @@ Run  Stage reached              Tool              WNS (ps)      TNS (ps)  Hold (
 07   bench on the RTL           simulation        n/a           n/a       n/a        n/a        n/a  n/a            07_bench_first_pass.rst
 08   routed, ECO, sign-off      layout, sign-off  +54.2         0         +6.0       0          0    24,982         08_first_routed_signoff.rst
 09   mutation netlist           sign-off          n/a           n/a       n/a        n/a        n/a  n/a            09_mutation_netlist.rst
+10   grid, IR drop              sign-off          n/a           n/a       n/a        n/a        0    n/a            10_ir_drop.rst
 ===  =========================  ================  ============  ========  =========  =========  ===  =============  ===========================
 
 Run 08's slack figures are sign-off's, on its own extraction of the routed
 layout of the third sign-off run: RTL of commit bec95aa (the bench change
 after it does not reach the layout) with the layout scripts of the commit that
 adds this table. The picture ``layout.png`` is that layout, drawn by ``make
-picture-final`` and scaled to 700 pixels wide.
+picture-final`` and scaled to 700 pixels wide. Run 10 changed only the M8
+strap pitch; its layout was checked for grid, power, IR, routing, DRC and LVS,
+and its slack in a separate run (see the record).

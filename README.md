@@ -27,7 +27,7 @@ has run on it; the misses are listed in `signoff/pending` and below.
 | Starting utilization | 48% | 48.0% | runs/02_core_height.rst |
 | Cells | about 50,000 | 23,806 at `COPY_FIFO_DEPTH` 32 (48% of plan) | runs/01_first_synthesis.rst |
 | SLVT share | <= 25% of cells | 0% (LVT logic) | flow settings |
-| Static IR drop | <= 3% per rail | **3.63% VDD, 3.04% VSS (open)** | sign-off, runs/08_first_routed_signoff.rst |
+| Static IR drop | <= 3% per rail | 2.18% VDD, 1.95% VSS | sign-off `--only grid,power,ir,routing,drc,lvs`, runs/10_ir_drop.rst |
 | Routing layers | M1 to M7, every third M7 track left free | met | `make check-floorplan`, sign-off routing |
 
 Figures that rest on the typical-only SRAM views (macro timing, power and IR
@@ -61,7 +61,7 @@ each step, and their versions, are listed in [tools/README.rst](tools/README.rst
 The third whole run of `signoff run signoff/mre.toml` (runs/08_first_routed_signoff.rst)
 passed 26 checks in both modes at every corner, among them bench, coverage,
 mutants, equivalence, crossings, slack, clocks, electrical, routing, DRC and
-LVS, and failed three:
+LVS, and failed three (the IR drop has since been closed, run 10):
 
 ```
 FAIL  gatesim      20 of 24 items passed
@@ -84,7 +84,6 @@ Every open item stands in `signoff/pending` with its figure:
 | Item | Figure | Cause |
 |---|---|---|
 | Gate-level `reset_fabric` and `reset_both` | fail on the synthesized and routed netlists; pass on the RTL | not yet found; the bench drives the ports from class tasks, whose writes Verilator schedules differently on netlists (runs/09_mutation_netlist.rst) |
-| Static IR drop | 3.63% VDD, 3.04% VSS against 3% | single-column M5 to M8 via stacks near the descriptor macro |
 | Run table for sign-off | no `runs/signoff.csv` | recorded once the layout's misses are closed |
 | Cell count | 23,806 against about 50,000 planned | the function needs less logic than estimated; nothing was padded |
 
