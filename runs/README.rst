@@ -19,7 +19,7 @@ Run  Stage reached              Tool              WNS (ps)      TNS (ps)  Hold (
 07   bench on the RTL           simulation        n/a           n/a       n/a        n/a        n/a  n/a            07_bench_first_pass.rst
 08   routed, ECO, sign-off      layout, sign-off  +54.2         0         +6.0       0          0    24,982         08_first_routed_signoff.rst
 09   mutation netlist           sign-off          n/a           n/a       n/a        n/a        n/a  n/a            09_mutation_netlist.rst
-10   grid, IR drop              sign-off          n/a           n/a       n/a        n/a        0    n/a            10_ir_drop.rst
+10   grid, IR drop              sign-off          +62.9         0         +6.1       n/a        0    n/a            10_ir_drop.rst
 ===  =========================  ================  ============  ========  =========  =========  ===  =============  ===========================
 
 Run 08's slack figures are sign-off's, on its own extraction of the routed
@@ -28,4 +28,4 @@ after it does not reach the layout) with the layout scripts of the commit that
 adds this table. The picture ``layout.png`` is that layout, drawn by ``make
 picture-final`` and scaled to 700 pixels wide. Run 10 changed only the M8
 strap pitch; its layout was checked for grid, power, IR, routing, DRC and LVS,
-and its slack in a separate run (see the record).
+and its slack in a separate run.

@@ -19,8 +19,8 @@ has run on it; the misses are listed in `signoff/pending` and below.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 889 ps, setup slack >= 0 | +54.2 ps, routed and extracted, both modes | sign-off, runs/08_first_routed_signoff.rst |
-| Hold at SS and FF | slack >= 0 | +6.0 ps | sign-off, runs/08_first_routed_signoff.rst |
+| Core clock at SS, 5% OCV | 889 ps, setup slack >= 0 | +62.9 ps, routed and extracted, both modes | sign-off `--only slack`, runs/10_ir_drop.rst |
+| Hold at SS and FF | slack >= 0 | +6.1 ps | sign-off `--only slack`, runs/10_ir_drop.rst |
 | Fabric clock | 4 ns | met at placement | runs/06_first_placed_timing.rst |
 | Latency | <= 16 cycles | 12 cycles | bench `+test=latency`, runs/07_bench_first_pass.rst, a64203b |
 | Throughput, four-copy groups | >= 0.8 copies a cycle | 0.8000 | bench `+test=workload`, runs/07_bench_first_pass.rst, a64203b |
