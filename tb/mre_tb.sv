@@ -43,38 +43,83 @@ module mre_tb;
   logic [15:0]    scan_in = '0;
   logic [15:0]    scan_out;
 
+  // Input pins, applied 1 ps after the bench drives them
+  logic           pin_rst_n = 1'b0;
+  logic           pin_ing_valid = 1'b0;
+  logic           pin_ing_last = 1'b0;
+  logic [511:0]   pin_ing_data = '0;
+  logic [63:0]    pin_ing_desc = '0;
+  logic           pin_eg_credit = 1'b0;
+  logic [63:0]    pin_eqm_drop = '0;
+  logic           pin_hresetn = 1'b0;
+  logic           pin_hsel = 1'b0;
+  logic [31:0]    pin_haddr = '0;
+  logic [1:0]     pin_htrans = 2'b00;
+  logic           pin_hwrite = 1'b0;
+  logic [2:0]     pin_hsize = 3'b010;
+  logic [2:0]     pin_hburst = 3'b000;
+  logic [3:0]     pin_hprot = 4'b0011;
+  logic [31:0]    pin_hwdata = '0;
+  logic           pin_scan_en = 1'b0;
+  logic [15:0]    pin_scan_in = '0;
+
+  // Copy the driven values to the pins from module scope, because Verilator does not re-evaluate
+  // netlist logic after a write made inside a class task. The delay makes this a timed process.
+  always @(rst_n or ing_valid or ing_last or ing_data or ing_desc or eg_credit or eqm_drop or hresetn or
+           hsel or haddr or htrans or hwrite or hsize or hburst or hprot or hwdata or scan_en or scan_in) begin
+    #(0.001);
+    pin_rst_n = rst_n;
+    pin_ing_valid = ing_valid;
+    pin_ing_last = ing_last;
+    pin_ing_data = ing_data;
+    pin_ing_desc = ing_desc;
+    pin_eg_credit = eg_credit;
+    pin_eqm_drop = eqm_drop;
+    pin_hresetn = hresetn;
+    pin_hsel = hsel;
+    pin_haddr = haddr;
+    pin_htrans = htrans;
+    pin_hwrite = hwrite;
+    pin_hsize = hsize;
+    pin_hburst = hburst;
+    pin_hprot = hprot;
+    pin_hwdata = hwdata;
+    pin_scan_en = scan_en;
+    pin_scan_in = scan_in;
+  end
+
   // Single-slave bus: the slave's own hreadyout closes each transfer
   assign hready = hreadyout;
 
   mre dut (
     .clk        (clk),
-    .rst_n      (rst_n),
-    .ing_valid  (ing_valid),
+    .rst_n      (pin_rst_n),
+    .ing_valid  (pin_ing_valid),
     .ing_ready  (ing_ready),
-    .ing_last   (ing_last),
-    .ing_data   (ing_data),
-    .ing_desc   (ing_desc),
+    .ing_last   (pin_ing_last),
+    .ing_data   (pin_ing_data),
+    .ing_desc   (pin_ing_desc),
     .eg_valid   (eg_valid),
     .eg_hdr     (eg_hdr),
     .eg_desc    (eg_desc),
-    .eg_credit  (eg_credit),
-    .eqm_drop   (eqm_drop),
+    .eg_credit  (pin_eg_credit),
+    .eqm_drop   (pin_eqm_drop),
     .hclk       (hclk),
-    .hresetn    (hresetn),
-    .hsel       (hsel),
-    .haddr      (haddr),
-    .htrans     (htrans),
-    .hwrite     (hwrite),
-    .hsize      (hsize),
-    .hburst     (hburst),
-    .hprot      (hprot),
-    .hwdata     (hwdata),
+    .hresetn    (pin_hresetn),
+    .hsel       (pin_hsel),
+    .haddr      (pin_haddr),
+    .htrans     (pin_htrans),
+    .hwrite     (pin_hwrite),
+    .hsize      (pin_hsize),
+    .hburst     (pin_hburst),
+    .hprot      (pin_hprot),
+    .hwdata     (pin_hwdata),
     .hready     (hready),
     .hreadyout  (hreadyout),
     .hresp      (hresp),
     .hrdata     (hrdata),
-    .scan_en    (scan_en),
-    .scan_in    (scan_in),
+    .scan_en    (pin_scan_en),
+    .scan_in    (pin_scan_in),
     .scan_out   (scan_out)
   );
 
