@@ -405,14 +405,15 @@ outline is fixed at RTL freeze from the cell area that the first synthesis
 measures.
 
 The first synthesis measured far less logic than the estimate: 23,806 cells
-and 3,736 um² of cells by their LEF outlines at ``COPY_FIFO_DEPTH`` 32. With
-the macros that gives (3,736 + 18,865) / 0.48 = 47,105 um² of core. At 1.6:1
-the core would be about 171.6 um high, and the 168 um macro columns with their
-keep-outs no longer fit, so the columns run the core's full height, flush with
-its north and south edges, and the width takes the rest of the area. The
-layout uses a core of 276.048 x 170.640 um (1.62:1) and a die of 280.368 x
-177.120 um. These figures are the trial netlist's; the outline is fixed at
-RTL freeze.
+and 3,736 um² of cells by their LEF outlines at ``COPY_FIFO_DEPTH`` 32. The
+frozen RTL synthesizes to 23,896 cells and 4,018 um² by their LEF outlines.
+With the macros that gives (4,018 + 18,865) / 0.48 = 47,673 um² of core, about
+172.6 um high at 1.6:1. The 168 um macro columns run the core's full height,
+flush with its north and south edges. Snapped to the 2.16 um row pitch and the 0.432 um site pitch, the
+outline is a core of 276.048 x 172.800 um (1.60:1, 48.0% utilization) and a
+die of 280.368 x 177.120 um (49,659 um²). The flow holds it fixed
+(``CORE_WIDTH`` and ``CORE_HEIGHT`` in ``flow/config.mk``), so a later
+netlist no longer moves it.
 
 Across the core the macro columns take about 142 um of the 302 um (four
 16.72 um columns, the 8.36 um port-state column and two 33.25 um header

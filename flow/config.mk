@@ -31,9 +31,12 @@ FAST_LIB        = $(subst _SS_,_FF_,$(SLOW_LIB))
 # Synthesis: flops with QN only, so that each has an SDFH twin
 SYNTH_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASR* DHL* DLL* DFF*_R
 
-# Floorplan
+# Floorplan: the core outline is fixed at RTL freeze, sized from the synthesized area at the
+# starting utilization and aspect ratio; the die adds CORE_MARGIN on each side
 CORE_UTILIZATION = 48
 CORE_ASPECT      = 1.6
+CORE_WIDTH       = 276.048
+CORE_HEIGHT      = 172.800
 CORE_MARGIN      = 2.16
 MACRO_KEEPOUT    = 2.16
 SITE             = asap7sc7p5t

@@ -121,9 +121,10 @@ def size(role):
     return macro_size[macros[by_role[role]]]
 
 
-# Size the core from the synthesized area at the starting utilization and aspect ratio. The macro
-# columns run the core's full height, flush with its edges, so the height is at least the tallest
-# column; a taller core keeps the area and grows the aspect ratio instead.
+# The core outline was sized at RTL freeze from the synthesized area at the starting utilization and
+# aspect ratio, and is now held at CORE_WIDTH by CORE_HEIGHT. Without those settings it is sized
+# again: the macro columns run the core's full height, flush with its edges, so the height is at
+# least the tallest column, and a taller core keeps the area and grows the aspect ratio instead.
 # The sides snap to 2.16 um (rows of 0.27 um, M4 tracks of 0.048 um) and 0.432 um (sites of 0.054 um,
 # M5 tracks), and macros to M4 tracks in y, so that their pins sit on tracks, and to sites in x.
 utilization = float(env["CORE_UTILIZATION"]) / 100
@@ -143,6 +144,16 @@ tallest = max(sum(size(role)[1] for role in roles) for roles in columns.values()
 core_area = (cell_area + macro_area) / utilization
 core_height = max(snap(math.sqrt(core_area / aspect), y_step), snap_up(tallest, y_step))
 core_width = snap(core_area / core_height, x_step)
+
+# Hold the frozen outline
+if env.get("CORE_WIDTH") and env.get("CORE_HEIGHT"):
+    core_width = float(env["CORE_WIDTH"])
+    core_height = float(env["CORE_HEIGHT"])
+    if abs(core_width / x_step - round(core_width / x_step)) > 1e-6 or \
+       abs(core_height / y_step - round(core_height / y_step)) > 1e-6:
+        sys.exit(f"floorplan: core {core_width} x {core_height} um is off the {x_step} x {y_step} um grid")
+    if core_height < tallest:
+        sys.exit(f"floorplan: core height {core_height} um is below the tallest column, {tallest:.1f} um")
 print(f"floorplan: core {core_width:.3f} x {core_height:.3f} um = {core_width * core_height:.0f} um2,"
       f" {100 * (cell_area + macro_area) / (core_width * core_height):.1f}% utilization,"
       f" aspect {core_width / core_height:.2f}, tallest column {tallest:.1f} um")
