@@ -129,9 +129,11 @@ clock-report-bad: $(BUILD)/cts/$(DESIGN).odb
 	grep 'MISS' $(BUILD)/clock_report_bad.log
 	@echo "clock-report-bad: the bad tree fails as it should"
 
-# Sign-off of the whole layout and the project's own clock report; both run before either is judged
+# Sign-off of the whole layout and the project's own checks; all run before any is judged.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: gds
-	signoff run signoff/mre.toml --out build/signoff/full 2>&1 | tee $(BUILD)/signoff.log; \
+	signoff run signoff/mre.toml --out build/signoff/full $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff.log; \
 	verdict=$$?; \
 	$(MAKE) --no-print-directory clock-report || verdict=1; \
 	$(MAKE) --no-print-directory check-floorplan scan-sim xcheck || verdict=1; \
