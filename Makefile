@@ -16,7 +16,7 @@ export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED
 export FAST_LIB CTS_ROOT_BUF CTS_BUF_LIST CTS_WIRE_LAYER CTS_MAX_SKEW CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
 export CLOCK_SKEW_LIMIT CLOCK_INSERTION_LIMIT SETUP_MARGIN HOLD_MARGIN FILL_CELLS
 
-.PHONY: synth floorplan pdn scan global place cts route eco gds clock-report clock-report-bad picture-final signoff ci-flow check-floorplan check-floorplan-bad equiv early picture FORCE
+.PHONY: synth floorplan pdn scan global place cts route eco gds clock-report clock-report-bad picture-final signoff ci-flow check-floorplan check-floorplan-bad check-vt check-vt-bad check-review check-review-bad equiv early picture FORCE
 
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
@@ -136,7 +136,7 @@ signoff: gds
 	signoff run signoff/mre.toml --out build/signoff/full $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff.log; \
 	verdict=$$?; \
 	$(MAKE) --no-print-directory clock-report || verdict=1; \
-	$(MAKE) --no-print-directory check-floorplan scan-sim xcheck || verdict=1; \
+	$(MAKE) --no-print-directory check-floorplan check-vt check-review scan-sim xcheck || verdict=1; \
 	test $$verdict -eq 0 && tail -n 1 $(BUILD)/signoff.log | grep -q '^SIGNOFF PASS'
 
 # Floorplan and scan targets on the placed design
@@ -156,6 +156,34 @@ check-floorplan-bad:
 	  grep -q "MISS.*$$miss" $(BUILD)/check_floorplan_bad.log || { echo "check-floorplan-bad: no miss for '$$miss'"; exit 1; }; \
 	done
 	@echo "check-floorplan-bad: the bad case fails as it should"
+
+# SLVT share of the routed design's cells
+VT_MAX_SLVT = 25
+check-vt: $(BUILD)/final/$(DESIGN).odb
+	python3 flow/check_vt.py --def $(BUILD)/final/$(DESIGN).def --max-slvt $(VT_MAX_SLVT) | tee $(BUILD)/check_vt.log
+
+# The same check must fail on the routed DEF with its LVT cells renamed SLVT
+check-vt-bad: $(BUILD)/final/$(DESIGN).odb
+	sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(BUILD)/final/$(DESIGN).def > $(BUILD)/check_vt_bad.def
+	! python3 flow/check_vt.py --def $(BUILD)/check_vt_bad.def --max-slvt $(VT_MAX_SLVT) > $(BUILD)/check_vt_bad.log
+	grep 'FAIL SLVT share' $(BUILD)/check_vt_bad.log
+	@echo "check-vt-bad: the bad case fails as it should"
+
+# Each row of the design review against the runs of the last whole sign-off
+REVIEW_REPORT ?= build/signoff/full/report.json
+check-review:
+	@mkdir -p $(BUILD)
+	python3 tests/review/check_review.py --review doc/design_review.rst --design design.json \
+	  --report $(REVIEW_REPORT) | tee $(BUILD)/check_review.log
+
+# The same check must fail on a row that names a run the bench does not have
+check-review-bad:
+	@mkdir -p $(BUILD)
+	sed 's/``drain``/``unlink``/' doc/design_review.rst > $(BUILD)/review_bad.rst
+	! python3 tests/review/check_review.py --review $(BUILD)/review_bad.rst --design design.json \
+	  --report $(REVIEW_REPORT) > $(BUILD)/check_review_bad.log
+	grep 'MISS E1.*unlink: not a bench run' $(BUILD)/check_review_bad.log
+	@echo "check-review-bad: the bad case fails as it should"
 
 # Sign-off's early checks on the placed design
 early: $(BUILD)/place/$(DESIGN).odb

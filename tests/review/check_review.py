@@ -1,0 +1,85 @@
+#!/usr/bin/env python3
+"""Design review runs"""
+
+import argparse
+import json
+import re
+import sys
+
+parser = argparse.ArgumentParser(description="Hold each row of the design review to the run that covers it.")
+parser.add_argument("--review", required=True, help="design review table (reStructuredText list-table)")
+parser.add_argument("--design", required=True, help="design.json, for the bench runs")
+parser.add_argument("--report", required=True, help="report.json of a whole sign-off run")
+args = parser.parse_args()
+
+# Runs of the flow that rows name, by the start of their text, and the sign-off checks that judge each
+FLOW_RUNS = [
+    ("first synthesis cell count", ["size"]),
+    ("first IR run", ["ir"]),
+    ("global-route congestion map", ["routing"]),
+    ("the integration notes, and the input budget on ``hresetn``", ["sdc", "slack"]),
+]
+
+# Read the rows: each starts with '* - ' and its fifth cell is the run that covers it
+with open(args.review) as review:
+    text = review.read()
+rows = []
+for block in re.split(r"\n   \* - ", text)[1:]:
+    cells = [re.sub(r"\s+", " ", cell).strip() for cell in re.split(r"\n     - ", block)]
+    if len(cells) != 5:
+        sys.exit(f"review: FAIL row '{cells[0]}' has {len(cells)} cells, not 5")
+    rows.append(cells)
+if len(rows) < 2 or rows[0][0] != "Row":
+    sys.exit(f"review: FAIL no table with a header row read from {args.review}")
+rows = rows[1:]
+
+with open(args.design) as design:
+    bench_runs = {}
+    for plusargs in json.load(design)["bench"]["plusargs"]:
+        found = re.search(r"\+test=(\w+)", plusargs)
+        if found:
+            bench_runs.setdefault(found.group(1), []).append(",".join(word.lstrip("+") for word in plusargs.split()))
+with open(args.report) as report_file:
+    report = json.load(report_file)
+checks = report.get("checks", {})
+
+
+def item_status(check, name):
+    for item in checks.get(check, {}).get("items", []):
+        if item["name"] == name:
+            return item["status"]
+    return None
+
+
+misses = 0
+for row, case, severity, fix, covered in rows:
+    flow_checks = next((names for start, names in FLOW_RUNS if covered.startswith(start)), None)
+    tests = re.findall(r"``(\w+)``", covered)
+    seen = []
+    if flow_checks:
+        for check in flow_checks:
+            status = checks.get(check, {}).get("status")
+            if status != "pass":
+                seen.append(f"check {check}: {status or 'not in the report'}")
+    elif tests:
+        for test in tests:
+            if test not in bench_runs:
+                seen.append(f"{test}: not a bench run")
+                continue
+            for run in bench_runs[test]:
+                for check, name in (("bench", f"run/{run}"), ("gatesim", f"synth/{run}"), ("gatesim", f"final/{run}")):
+                    status = item_status(check, name)
+                    if status != "pass":
+                        seen.append(f"{check} {name}: {status or 'not in the report'}")
+    else:
+        seen.append(f"'{covered}' names no bench run or known flow run")
+    if seen:
+        misses += 1
+        print(f"review: MISS {row} ({severity}): " + "; ".join(seen))
+    else:
+        print(f"review: pass {row} ({severity}): {covered}")
+
+if misses:
+    print(f"review: FAIL {misses} of {len(rows)} rows not covered by a passing run")
+    sys.exit(1)
+print(f"review: every one of the {len(rows)} rows is covered by a passing run")
