@@ -1,0 +1,65 @@
+# Hand-off views and bus plan
+
+HANDOFF = $(BUILD)/handoff
+HANDOFF_VIEWS = $(DESIGN).gds $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN).v $(DESIGN).pg.v \
+  $(DESIGN).spef $(DESIGN)_func.sdc $(DESIGN)_shift.sdc
+
+.PHONY: handoff bus-plan bus-plan-bad
+
+# GDS, abstract, timing views at both corners, netlists, SPEF and constraints of the final layout
+handoff: $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds
+	@mkdir -p $(HANDOFF)
+	rm -f $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
+	cp $(BUILD)/final/$(DESIGN).gds $(HANDOFF)/$(DESIGN).gds
+	cp $(FUNC_SDC) $(HANDOFF)/$(DESIGN)_func.sdc
+	cp $(SHIFT_SDC) $(HANDOFF)/$(DESIGN)_shift.sdc
+	sed '/^ *set_driving_cell /d' $(FUNC_SDC) > $(HANDOFF)/timing_view.sdc
+	@! grep -n 'set_driving_cell' $(HANDOFF)/timing_view.sdc || { echo "handoff: FAIL a driving cell is left in the timing view's SDC"; exit 1; }
+	for corner in slow fast; do \
+	  CORNER=$$corner HANDOFF=$(HANDOFF) HANDOFF_DB=$(BUILD)/final/$(DESIGN).odb HANDOFF_SDC=$(HANDOFF)/timing_view.sdc \
+	    $(LAYOUT) flow/handoff.tcl 2>&1 | tee $(HANDOFF)/handoff_$$corner.log || exit 1; \
+	done
+	@for view in $(HANDOFF_VIEWS); do \
+	  test -s $(HANDOFF)/$$view || { echo "handoff: FAIL $(HANDOFF)/$$view is missing or empty"; exit 1; }; \
+	done
+	@echo "handoff: every view is in $(HANDOFF)"
+
+# The plan of the wide buses from the final layout, timed on the sign-off parasitics where they
+# belong to this layout, else on the router's own extraction
+BUS_PLAN_SIGNOFF = build/signoff/full
+bus-plan: $(BUILD)/final/$(DESIGN).odb
+	@mkdir -p $(HANDOFF)
+	@spef=; \
+	if test -s $(BUS_PLAN_SIGNOFF)/parasitics/SS.spef && cmp -s $(BUS_PLAN_SIGNOFF)/layout/final.def $(BUILD)/final/$(DESIGN).def; then \
+	  spef=$(BUS_PLAN_SIGNOFF)/parasitics/SS.spef; echo "bus-plan: timing on $$spef"; \
+	else \
+	  echo "bus-plan: no sign-off parasitics of this layout, so the wires are extracted here"; \
+	fi; \
+	BUS_PLAN_INPUT=$(BUILD)/final/$(DESIGN).odb BUS_PLAN_SPEF=$$spef BUS_PLAN_OUT=$(HANDOFF)/bus_plan.rst \
+	  BUS_PLAN_RUN="commit $$(git rev-parse --short HEAD)$$(git status --porcelain -- rtl flow constraints | grep -q . && echo ' with local changes'), $(BUILD)/final/$(DESIGN).odb of $$(date -u -r $(BUILD)/final/$(DESIGN).odb '+%Y-%m-%d %H:%M UTC')" \
+	  $(LAYOUT) flow/bus_plan.tcl 2>&1 | tee $(HANDOFF)/bus_plan.log
+	@test -s $(HANDOFF)/bus_plan.rst || { echo "bus-plan: FAIL no plan written"; exit 1; }
+	@echo "bus-plan: wrote $(HANDOFF)/bus_plan.rst"
+
+# The same plan must fail on a copy of the final DEF whose descriptor buffer read nets have lost
+# their wires. Cutting the nets themselves would not do, because the router's reader stops at
+# any pin or net that it leaves open.
+BUS_PLAN_BAD = $(BUILD)/busplan
+BUS_PLAN_CUT = ( u_editor.u_desc.u_macro rdata_out
+bus-plan-bad: $(BUILD)/final/$(DESIGN).odb
+	@mkdir -p $(BUS_PLAN_BAD)
+	rm -f $(BUS_PLAN_BAD)/bus_plan.rst
+	awk -v cut='$(BUS_PLAN_CUT)' ' \
+	  /^NETS / { nets = 1; print; next } \
+	  /^END NETS/ { nets = 0 } \
+	  !nets { print; next } \
+	  { record = record $$0 "\n" } \
+	  / ;$$/ { if (index(record, cut) && sub(/\n *\+ ROUTED .*/, " ;\n", record)) cut_nets++; printf "%s", record; record = "" } \
+	  END { print "bus-plan-bad: " cut_nets + 0 " nets lost their wires" > "/dev/stderr"; exit cut_nets == 0 }' \
+	  $(BUILD)/final/$(DESIGN).def > $(BUS_PLAN_BAD)/bad.def
+	! BUS_PLAN_INPUT=$(BUS_PLAN_BAD)/bad.def BUS_PLAN_SPEF= BUS_PLAN_OUT=$(BUS_PLAN_BAD)/bus_plan.rst BUS_PLAN_RUN="bad case" \
+	  $(LAYOUT) flow/bus_plan.tcl > $(BUS_PLAN_BAD)/bus_plan.log 2>&1
+	grep "MISS Copy descriptor" $(BUS_PLAN_BAD)/bus_plan.log | head -n 3
+	grep "bus plan: .* misses, no plan written" $(BUS_PLAN_BAD)/bus_plan.log
+	@test ! -e $(BUS_PLAN_BAD)/bus_plan.rst || { echo "bus-plan-bad: FAIL a plan was written"; exit 1; }
+	@echo "bus-plan-bad: the copy without wires fails as it should"
