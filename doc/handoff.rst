@@ -119,8 +119,8 @@ bus is not routed, or when a segment has no timed path. ``make bus-plan-bad``
 shows it failing on a copy of the final DEF whose descriptor buffer read nets
 have lost their wires.
 
-The plan of the signed-off layout is kept in the repository as the bus plan
-document (``doc/bus_plan.rst``), a copy of the generated file, whose first paragraph names
-the commit and the database that it was made from. Run ``make bus-plan`` for
+The plan of the signed-off layout is kept in the repository as the bus
+plan document (``doc/bus_plan.rst``), a copy of the generated file, whose
+first paragraph names the commit and the database that it was made from. Run ``make bus-plan`` for
 the current layout. The macro read paths rest on the typical-only SRAM views,
 so their slack is an estimate.

@@ -93,8 +93,12 @@ AHB-Lite ports and ``hresetn``  ``hclk``    1.6 ns, in and out
 Scan ports in shift mode        either      20% of the period
 ==============================  ==========  ========================================
 
-Every output is driven from a register, and every data input is registered
-within a few tens of micrometres of its edge.
+Every output is driven from a register, and every data input goes to a
+register of the block's first stage. These registers are not held at the
+edge: in the signed-off layout the ingress port registers sit from 2 um to
+162 um in from the west edge (98 um on average), and their input paths meet
+the 400 ps budget with 117 ps to spare at SS. The bus plan gives the figures
+of each segment.
 
 Resets
 ------
