@@ -20,12 +20,17 @@ Run  Stage reached              Tool              WNS (ps)      TNS (ps)  Hold (
 08   routed, ECO, sign-off      layout, sign-off  +54.2         0         +6.0       0          0    24,982         08_first_routed_signoff.rst
 09   mutation netlist           sign-off          n/a           n/a       n/a        n/a        n/a  n/a            09_mutation_netlist.rst
 10   grid, IR drop              sign-off          +62.9         0         +6.1       n/a        0    n/a            10_ir_drop.rst
+11   gate-level reset runs      sign-off          n/a           n/a       n/a        n/a        n/a  n/a            11_gatesim_pins.rst
+12   frozen RTL, sign-off       layout, sign-off  +62.9         0         +6.1       0          0    24,798         12_frozen_signoff.rst
 ===  =========================  ================  ============  ========  =========  =========  ===  =============  ===========================
 
 Run 08's slack figures are sign-off's, on its own extraction of the routed
 layout of the third sign-off run: RTL of commit bec95aa (the bench change
 after it does not reach the layout) with the layout scripts of the commit that
-adds this table. The picture ``layout.png`` is that layout, drawn by ``make
-picture-final`` and scaled to 700 pixels wide. Run 10 changed only the M8
-strap pitch; its layout was checked for grid, power, IR, routing, DRC and LVS,
-and its slack in a separate run.
+adds this table. Run 10 changed only the M8 strap pitch; its layout was
+checked for grid, power, IR, routing, DRC and LVS, and its slack in a separate
+run. Run 12 is the whole sign-off of that same layout with the RTL frozen at
+commit bec95aa, which gave ``SIGNOFF PASS`` at commit 890390b. The picture
+``layout.png`` is that layout, drawn by ``make picture-final`` and scaled to
+700 pixels wide. The figures that the record check compares are in
+``signoff.csv``, written by ``signoff run --record`` in run 12.

@@ -12,26 +12,35 @@ corner, with an AHB-Lite control port on a 250 MHz fabric clock.
 
 ![Routed layout](runs/layout.png)
 
-**Status: not signed off.** The design is routed to GDS and the whole sign-off
-has run on it; the misses are listed in `signoff/pending` and below.
+**Status: signed off.** The RTL is frozen at commit bec95aa. The whole
+`make signoff` (the flow from synthesis to GDS, the sign-off command in both
+modes at every corner, and the project's own checks) gave `SIGNOFF PASS` at
+commit 890390b, on a layout that a clean checkout rebuilds byte for byte
+(runs/12_frozen_signoff.rst). The figures below come from that run.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 889 ps, setup slack >= 0 | +62.9 ps, routed and extracted, both modes | sign-off `--only slack`, runs/10_ir_drop.rst |
-| Hold at SS and FF | slack >= 0 | +6.1 ps | sign-off `--only slack`, runs/10_ir_drop.rst |
-| Fabric clock | 4 ns | met at placement | runs/06_first_placed_timing.rst |
-| Latency | <= 16 cycles | 12 cycles | bench `+test=latency`, runs/07_bench_first_pass.rst, a64203b |
-| Throughput, four-copy groups | >= 0.8 copies a cycle | 0.8000 | bench `+test=workload`, runs/07_bench_first_pass.rst, a64203b |
-| Starting utilization | 48% | 48.0% | runs/02_core_height.rst |
-| Cells | about 50,000 | 23,806 at `COPY_FIFO_DEPTH` 32 (48% of plan) | runs/01_first_synthesis.rst |
-| SLVT share | <= 25% of cells | 0% (LVT logic) | flow settings |
-| Static IR drop | <= 3% per rail | 2.18% VDD, 1.95% VSS | sign-off `--only grid,power,ir,routing,drc,lvs`, runs/10_ir_drop.rst |
-| Routing layers | M1 to M7, every third M7 track left free | met | `make check-floorplan`, sign-off routing |
+| Core clock at SS, 5% OCV | 889 ps, setup slack >= 0 | +62.9 ps, routed and extracted, both modes | run 12 |
+| Hold at SS and FF | slack >= 0 | +6.1 ps (FF) | run 12 |
+| Fabric clock | 4 ns | met, both modes | run 12 |
+| Scan shift clock | 10 ns | +464 ps setup; 16 chains shift (`make scan-sim`) | run 12 |
+| Port budgets | 400, 485, 355 ps; 1.6 ns | met; port-register skew 18.5 ps | run 12 |
+| Latency | <= 16 cycles | 12 cycles | bench `+test=latency`, run 12 |
+| Throughput, four-copy groups | >= 0.8 copies a cycle | 0.800 | bench `+test=workload`, run 12 |
+| Starting utilization | 48% | 48.0% (`make check-floorplan`) | run 12 |
+| Outline | about 1.6:1, long axis east-west | core 276.048 x 172.800 um (1.60:1), die 280.368 x 177.120 um (49,659 um2) | fixed at RTL freeze |
+| Cells | about 50,000 | 23,874 at synthesis, 39,619 placed with the clock trees and repair buffers | run 12 |
+| SLVT share | <= 25% of cells | 0% (`make check-vt`) | run 12 |
+| Static IR drop | <= 3% per rail | 2.18% VDD, 1.95% VSS | run 12 |
+| Clock tree | skew and insertion from the plan | skew 39.4 ps, insertion 283 to 322 ps at SS (`make clock-report`) | run 12 |
+| Routing layers | M1 to M7, every third M7 track left free | met (`make check-floorplan`, sign-off routing) | run 12 |
 
 Figures that rest on the typical-only SRAM views (macro timing, power and IR
-drop) are estimates.
+drop) are estimates. The cell count at synthesis is about half the plan's
+estimate, because the function needs less logic than estimated; nothing was
+added to reach a size.
 
 ## Using the repository
 
@@ -39,7 +48,8 @@ drop) are estimates.
 |---|---|
 | `make ci` | The test command: the reference model's tests, sign-off's lock, design, bench, coverage and mutant checks, and the flow through placement with its checks, equivalence and sign-off's early run |
 | `make place` | Synthesis, floorplan, power grid, scan swap, placement |
-| `make signoff` | The whole flow to GDS and the whole sign-off |
+| `make signoff` | The whole flow to GDS, the whole sign-off and the project's own checks |
+| `make handoff`, `make bus-plan` | The hand-off views and the bus plan, from the final layout |
 | `python3 -m unittest discover -s tests -t .` | The reference model's tests alone |
 
 `build/` is where every result goes; it is not committed. The tools that run
@@ -54,47 +64,42 @@ each step, and their versions, are listed in [tools/README.rst](tools/README.rst
 | [doc/units.rst](doc/units.rst) | Signals between the units |
 | [doc/integration.rst](doc/integration.rst) | Pin order and layers, M7 tracks, bumps, reset requirements |
 | [doc/design_review.rst](doc/design_review.rst) | The plan's review: each finding, its fix and the test that covers it |
+| [doc/handoff.rst](doc/handoff.rst) | The hand-off views and how they are made |
+| [doc/bus_plan.rst](doc/bus_plan.rst) | Stations, layers, lengths and slack of each wide bus (generated) |
 | [runs/](runs/) | The run table and a record of each run that decided something |
 
 ## Sign-off
 
-The third whole run of `signoff run signoff/mre.toml` (runs/08_first_routed_signoff.rst)
-passed 26 checks in both modes at every corner, among them bench, coverage,
-mutants, equivalence, crossings, slack, clocks, electrical, routing, DRC and
-LVS, and failed three (the IR drop has since been closed, run 10):
+The fifth whole run of `signoff run signoff/mre.toml` (runs/12_frozen_signoff.rst)
+ended:
 
 ```
-FAIL  gatesim      20 of 24 items passed
-FAIL  ir           0 of 2 items passed
-        fail drop/VDD: 3.6304 % (at most 3), 25.4 mV at u_editor.u_desc.u_macro (179.356, 17.232)
-        fail drop/VSS: 3.0396 % (at most 3), 21.3 mV at u_editor.u_desc.u_macro (179.356, 17.232)
-ERROR record       0 of 1 items passed
-SIGNOFF FAIL mre (not signed off): 26 passed; failed: gatesim, ir, record
+PASS  gatesim      24 of 24 items passed, 335 s
+PASS  slack        36 of 36 items passed, 522 s
+PASS  ir           2 of 2 items passed, 858 s
+PASS  drc          3 of 3 items passed, 964 s
+PASS  clocks       16 of 16 items passed, 1228 s
+PASS  record       17 of 17 items passed, 0 s
+SIGNOFF PASS mre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 ```
 
-Figures from that run: 23,874 cells at synthesis, die 280.368 x 177.120 um
-(49,659 um2), 52% utilization after the ECO, 74.1 mW on the workload
-(an estimate, from the macros' typical views), clock skew 36 ps and insertion
-274 ps at the flops.
-
-## Open items
-
-Every open item stands in `signoff/pending` with its figure:
-
-| Item | Figure | Cause |
-|---|---|---|
-| Gate-level `reset_fabric` and `reset_both` | fail on the synthesized and routed netlists; pass on the RTL | not yet found; the bench drives the ports from class tasks, whose writes Verilator schedules differently on netlists (runs/09_mutation_netlist.rst) |
-| Run table for sign-off | no `runs/signoff.csv` | recorded once the layout's misses are closed |
-| Cell count | 23,806 against about 50,000 planned | the function needs less logic than estimated; nothing was padded |
-
-The project's own checks: `make check-floorplan` (utilization, keep-outs, pin
-sides and layers, macro orientation, scan chains, routing layers, the M7
-reservation), `make clock-report` (skew and insertion delay at each corner),
-`make scan-sim` (every chain of the placed and routed netlists shifts: 8,828 of
+The pending list is empty. The project's own checks, which `make signoff`
+runs after the command, all passed in the same run: `make clock-report` (skew
+and insertion delay at each corner), `make check-floorplan` (utilization,
+keep-outs, pin sides and layers, macro orientation, scan chains, routing
+layers, the M7 reservation), `make check-vt` (SLVT share), `make
+check-review` (each design review row against its passing runs), `make
+scan-sim` (every chain of the placed and routed netlists shifts: 8,828 of
 8,828 scan flops) and `make xcheck` (no control output unknown after both
 resets at their minimum lengths, in four-state simulation). Each has a `-bad`
 target that shows it failing on a bad input.
 
-Not done yet: the RTL freeze with its outline, and a clock-slew script (the
-SDC sets no clock-path slew limit; sign-off's own clock check passes). Four mutants survive; each was traced to behaviour that no port shows
-(runs/09_mutation_netlist.rst).
+## Known limits
+
+- The SDC sets no clock-path slew limit, so the project has no clock-slew
+  script; sign-off's clock check reads the clock slew (23.3 ps worst, limit
+  60 ps).
+- Four mutants survive; each was traced to behaviour that no port shows
+  (runs/09_mutation_netlist.rst). No test was added for them.
+- The SRAM macros have typical-only timing views and no layout in the kit;
+  the GDS holds them as empty cells, which the chip merge must supply.
