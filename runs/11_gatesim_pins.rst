@@ -59,3 +59,9 @@ which no longer covered a failure, and they were removed::
 
 The reset_both failure, on a port-state word, went away with the same
 change. Its own path through the netlist was not traced.
+
+The same change mends the effect that run 09 left open. Built without
+optimization (Verilator's ``-O0``), the bench on the RTL failed ``control``
+and ``reset_fabric`` with 13 errors each, because the ports that class tasks
+drove were never updated. With the pins written from module scope, all
+twelve runs pass on the RTL in that build as well.
