@@ -14,7 +14,7 @@ export DESIGN RTL_FILES COPY_FIFO_DEPTH FUNC_SDC SHIFT_SDC BUILD THREADS
 export PLATFORM_DIR TECH_LEF CELL_LEF MACRO_LEF MACRO_LIB SLOW_LIB RC_TCL SYNTH_DONT_USE PLACE_DONT_USE
 export CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACRO_KEEPOUT SITE TAP_CELL TAP_DISTANCE M7_RESERVED_STEP
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED
-export FAST_LIB CTS_ROOT_BUF CTS_BUF_LIST CTS_WIRE_LAYER CTS_MAX_SKEW CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
+export FAST_LIB TYPICAL_LIB CTS_ROOT_BUF CTS_BUF_LIST CTS_WIRE_LAYER CTS_MAX_SKEW CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
 export CLOCK_SKEW_LIMIT CLOCK_INSERTION_LIMIT SETUP_MARGIN HOLD_MARGIN FILL_CELLS
 
 .PHONY: synth floorplan pdn scan global place cts route eco gds clock-report clock-report-bad picture-final signoff ci-flow check-floorplan check-floorplan-bad check-vt check-vt-bad check-review check-review-bad equiv early picture FORCE
@@ -116,12 +116,12 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/gds.py
 	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) --gds $(GDS_FILES) --allow-empty '$(GDS_ALLOW_EMPTY)' \
 	  --top $(DESIGN) --out $@ 2>&1 | tee $(@D)/gds.log
 
-# Clock skew and insertion delay of the final layout at each corner
+# Clock skew and insertion delay of the final layout at each sign-off corner
 clock-report: $(BUILD)/final/$(DESIGN).odb
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  CORNER=$$corner CLOCK_DB=$(BUILD)/final/$(DESIGN).odb $(LAYOUT) flow/clock_report.tcl 2>&1 | tee $(BUILD)/final/clock_$$corner.log || exit 1; \
 	done
-	@echo "clock-report: both corners passed"
+	@echo "clock-report: every corner passed"
 
 # The same report must fail on a tree with one sink moved far off its branch
 clock-report-bad: $(BUILD)/cts/$(DESIGN).odb

@@ -12,6 +12,7 @@ foreach lef [concat $::env(CELL_LEF) $::env(MACRO_LEF)] {
 }
 switch $corner {
   slow {set libs $::env(SLOW_LIB)}
+  typical {set libs $::env(TYPICAL_LIB)}
   fast {set libs $::env(FAST_LIB)}
   default {error "clock report: no corner $corner"}
 }

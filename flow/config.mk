@@ -27,6 +27,7 @@ SLOW_LIB        = $(LIB_DIR)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
                   $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
                   $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 FAST_LIB        = $(subst _SS_,_FF_,$(SLOW_LIB))
+TYPICAL_LIB     = $(subst _SS_,_TT_,$(SLOW_LIB))
 
 # Synthesis: flops with QN only, so that each has an SDFH twin
 SYNTH_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASR* DHL* DLL* DFF*_R

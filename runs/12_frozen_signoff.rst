@@ -45,7 +45,9 @@ Check               Result
 ==================  ==========================================================
 clock-report        clk at SS: skew 39.4 ps, insertion 282.9 to 322.4 ps at the
                     flops (limits 44 and 355 ps); at FF 25.8 ps, 162.5 to
-                    188.4 ps. hclk: 5.4 ps and 151.2 to 156.6 ps at SS
+                    188.4 ps. hclk: 5.4 ps and 151.2 to 156.6 ps at SS. The
+                    typical corner was added to the report after this run:
+                    clk 31.3 ps, 205.3 to 236.6 ps, on the same layout
 check-floorplan     starting utilization 48.0% of 47,701 um², placed 50.3%;
                     macros, keep-outs, pin sides and layers, 16 chains, M7
                     reservation all pass
