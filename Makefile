@@ -152,7 +152,7 @@ check-floorplan-bad:
 	@mkdir -p $(BUILD)
 	! python3 flow/check_floorplan.py --def $(BAD_CASE)/bad.def --plan $(BAD_CASE)/plan.json \
 	  --config flow/config.mk --lef $(CHECK_LEF) > $(BUILD)/check_floorplan_bad.log
-	@for miss in 'starting utilization' 'is not turned' 'keep-out' 'on the west edge' 'every flop is a scan flop' \
+	@for miss in 'starting utilization' 'east-west, about 1.6:1' 'frozen outline' 'is not turned' 'keep-out' 'on the west edge' 'every flop is a scan flop' \
 	  'chains from scan_in' 'every third M7 track'; do \
 	  grep -q "MISS.*$$miss" $(BUILD)/check_floorplan_bad.log || { echo "check-floorplan-bad: no miss for '$$miss'"; exit 1; }; \
 	done

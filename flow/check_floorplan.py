@@ -129,6 +129,17 @@ core_area = (plan["core"][2] - plan["core"][0]) * (plan["core"][3] - plan["core"
 start = 100 * plan["utilization"]
 target = float(settings["CORE_UTILIZATION"])
 check(abs(start - target) <= 1.0, f"starting utilization {start:.1f}% of a {core_area:.0f} um2 core, target {target:.0f}% within 1")
+
+# Outline: about 1.6:1 with the long axis east-west, and the die that the frozen core gives
+die_width = die[2] - die[0]
+die_height = die[3] - die[1]
+aspect = die_width / die_height
+check(1.5 <= aspect <= 1.7, f"outline {die_width:.3f} x {die_height:.3f} um, {aspect:.2f}:1 east-west, about 1.6:1")
+if settings.get("CORE_WIDTH") and settings.get("CORE_HEIGHT"):
+    frozen = (float(settings["CORE_WIDTH"]) + 2 * float(settings["CORE_MARGIN"]),
+              float(settings["CORE_HEIGHT"]) + 2 * float(settings["CORE_MARGIN"]))
+    check(abs(die_width - frozen[0]) < 1e-3 and abs(die_height - frozen[1]) < 1e-3,
+          f"die {die_width:.3f} x {die_height:.3f} um is the frozen outline, {frozen[0]:.3f} x {frozen[1]:.3f} um")
 placed_area = sum(sizes[value[0]][0] * sizes[value[0]][1] for value in components.values())
 placed = 100 * placed_area / core_area
 check(placed <= 65.0, f"placed utilization {placed:.1f}% (cells, taps and macros), at most 65%")
