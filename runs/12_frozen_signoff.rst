@@ -80,6 +80,16 @@ Coverage                   lines 99.7%, branches 98.1%
 Mutants                    27 of 30, 19 of 20 in control
 =========================  ===================================================
 
+Sixth whole run
+---------------
+
+``make signoff`` at commit c90714c, which added the typical corner to the
+clock report, on the same layout. Its floorplan check was already that of
+commit 07d20ef, which adds the outline checks. The command again ended
+``SIGNOFF PASS mre: 29 passed`` with the same figures, and every project
+check passed, among them the clock report at SS, TT and FF and the outline
+(280.368 x 177.120 um, 1.58:1, equal to the frozen outline).
+
 Clean rebuild
 -------------
 

@@ -15,8 +15,9 @@ corner, with an AHB-Lite control port on a 250 MHz fabric clock.
 **Status: signed off.** The RTL is frozen at commit bec95aa. The whole
 `make signoff` (the flow from synthesis to GDS, the sign-off command in both
 modes at every corner, and the project's own checks) gave `SIGNOFF PASS` at
-commit 890390b, on a layout that a clean checkout rebuilds byte for byte
-(runs/12_frozen_signoff.rst). The figures below come from that run.
+commit 890390b, and again at c90714c, on a layout that a clean checkout
+rebuilds byte for byte (runs/12_frozen_signoff.rst). The figures below come
+from those runs.
 
 ## Targets and results
 
@@ -34,7 +35,7 @@ commit 890390b, on a layout that a clean checkout rebuilds byte for byte
 | Cells | about 50,000 | 23,874 at synthesis, 39,619 placed with the clock trees and repair buffers | run 12 |
 | SLVT share | <= 25% of cells | 0% (`make check-vt`) | run 12 |
 | Static IR drop | <= 3% per rail | 2.18% VDD, 1.95% VSS | run 12 |
-| Clock tree | skew and insertion from the plan | skew 39.4 ps, insertion 283 to 322 ps at SS (`make clock-report`) | run 12 |
+| Clock tree | skew and insertion from the plan | skew 39.4 ps, insertion 283 to 322 ps at SS; 31.3 and 25.8 ps skew at TT and FF (`make clock-report`) | run 12 |
 | Routing layers | M1 to M7, every third M7 track left free | met (`make check-floorplan`, sign-off routing) | run 12 |
 
 Figures that rest on the typical-only SRAM views (macro timing, power and IR
@@ -85,8 +86,8 @@ SIGNOFF PASS mre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, f
 
 The pending list is empty. The project's own checks, which `make signoff`
 runs after the command, all passed in the same run: `make clock-report` (skew
-and insertion delay at each corner), `make check-floorplan` (utilization,
-keep-outs, pin sides and layers, macro orientation, scan chains, routing
+and insertion delay at each corner), `make check-floorplan` (utilization, the
+outline, keep-outs, pin sides and layers, macro orientation, scan chains, routing
 layers, the M7 reservation), `make check-vt` (SLVT share), `make
 check-review` (each design review row against its passing runs), `make
 scan-sim` (every chain of the placed and routed netlists shifts: 8,828 of
