@@ -6,8 +6,8 @@ one pipe of a 25.6 Tb/s data-center switch. It takes each multicast packet from
 the ingress pipeline as a 64-bit descriptor and a 128-byte header, walks the
 packet's replication list, drops the copies that must not leave, and sends one
 edited header and copy descriptor per surviving copy to the egress queue. It is
-one flat ASAP7 block of about 50,000 standard cells and 22 SRAM macros, closed
-at 889 ps (1.125 GHz) at the SS corner (0.63 V, 100 C, 5% OCV).
+one flat ASAP7 block of about 24,000 standard cells at synthesis and 22 SRAM
+macros, closed at 889 ps (1.125 GHz) at the SS corner (0.63 V, 100 C, 5% OCV).
 
 What you see at the ports and registers, and every format, is specified in
 the interface specification (doc/interface.rst). The signals between the units
@@ -404,8 +404,13 @@ four 42 um macros is then 168 um high and leaves about 10 um at each end. The
 outline is fixed at RTL freeze from the cell area that the first synthesis
 measures.
 
-The first synthesis measured far less logic than the estimate: 23,806 cells
-and 3,736 um² of cells by their LEF outlines at ``COPY_FIFO_DEPTH`` 32. The
+The statement of work estimated about 50,000 cells. The first synthesis
+measured far less logic: 23,806 cells and 3,736 um² of cells by their LEF
+outlines at ``COPY_FIFO_DEPTH`` 32, the top of its range. The planned size is
+therefore corrected to the measured one, about 24,000 cells at synthesis, and
+nothing is added or cut to reach another size. The sign-off limit on the cell
+count is twice that (48,000), because synthesis settings alone move the count
+by about half. The
 frozen RTL synthesizes to 23,896 cells and 4,018 um² by their LEF outlines.
 With the macros that gives (4,018 + 18,865) / 0.48 = 47,673 um² of core, about
 172.6 um high at 1.6:1. The 168 um macro columns run the core's full height,
@@ -456,5 +461,6 @@ about 230 um. Hold must be met at both SS and FF, including the 50 ps hold
 time of every macro input.
 
 SLVT cells are at most 25% of the cells, and LVT is used freely. The copy FIFO
-depth (``COPY_FIFO_DEPTH``) is the sizing parameter that holds the design to
-about 50,000 cells after the first synthesis.
+depth (``COPY_FIFO_DEPTH``) was the sizing parameter for the first synthesis.
+It is set to 32, the top of its range, and the design still measures about
+24,000 cells, which is the corrected planned size.

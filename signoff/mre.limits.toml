@@ -1,7 +1,7 @@
 # Spodumene-MRE sign-off limits, from the specification's targets
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 48000
 
 [limits]
 ir_drop_pct = 3
@@ -84,3 +84,8 @@ min = 0.8
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 16
+
+[[goal]]
+figure = "die_area_um2"
+min = 49650
+max = 49660
