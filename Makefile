@@ -17,7 +17,7 @@ export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED
 export FAST_LIB TYPICAL_LIB CTS_ROOT_BUF CTS_BUF_LIST CTS_WIRE_LAYER CTS_MAX_SKEW CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
 export CLOCK_SKEW_LIMIT CLOCK_INSERTION_LIMIT SETUP_MARGIN HOLD_MARGIN FILL_CELLS
 
-.PHONY: synth floorplan pdn scan global place cts route eco gds clock-report clock-report-bad picture-final signoff ci-flow check-floorplan check-floorplan-bad check-vt check-vt-bad check-review check-review-bad equiv early picture FORCE
+.PHONY: synth floorplan pdn scan global place cts route eco gds clock-report clock-report-bad clock-slew clock-slew-bad picture-final signoff ci-flow check-floorplan check-floorplan-bad check-vt check-vt-bad check-review check-review-bad equiv early picture FORCE
 
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
@@ -130,6 +130,31 @@ clock-report-bad: $(BUILD)/cts/$(DESIGN).odb
 	grep 'MISS' $(BUILD)/clock_report_bad.log
 	@echo "clock-report-bad: the bad tree fails as it should"
 
+# Clock slew at every pin of both trees, in each mode at each sign-off corner, against the SDC's
+# clock-path limit
+CLOCK_SLEW_DB ?= $(BUILD)/final/$(DESIGN).odb
+CLOCK_SLEW_SDCS ?= $(FUNC_SDC) $(SHIFT_SDC)
+CLOCK_SLEW_LOGS ?= $(BUILD)/final
+clock-slew: $(BUILD)/final/$(DESIGN).odb
+	@mkdir -p $(CLOCK_SLEW_LOGS)
+	for sdc in $(CLOCK_SLEW_SDCS); do \
+	  for corner in slow typical fast; do \
+	    CORNER=$$corner CLOCK_SDC=$$sdc CLOCK_DB=$(CLOCK_SLEW_DB) $(LAYOUT) flow/clock_slew.tcl 2>&1 \
+	      | tee $(CLOCK_SLEW_LOGS)/clock_slew_$$(basename $$sdc .sdc)_$$corner.log || exit 1; \
+	  done; \
+	done
+	@echo "clock-slew: every pin within the limit in every mode and corner"
+
+# The same check must fail on the placed tree with one leaf buffer swapped to the weakest size.
+# The placed tree is used because a swap on the routed one leaves the leaf net open.
+clock-slew-bad: $(BUILD)/cts/$(DESIGN).odb
+	@mkdir -p $(BUILD)/clock_slew_bad
+	CLOCK_DB=$(BUILD)/cts/$(DESIGN).odb CLOCK_BAD_DB=$(BUILD)/clock_slew_bad/$(DESIGN).odb $(LAYOUT) flow/clock_slew_bad.tcl
+	! $(MAKE) --no-print-directory clock-slew CLOCK_SLEW_DB=$(BUILD)/clock_slew_bad/$(DESIGN).odb CLOCK_SLEW_SDCS=$(FUNC_SDC) \
+	  CLOCK_SLEW_LOGS=$(BUILD)/clock_slew_bad > $(BUILD)/clock_slew_bad/run.log 2>&1
+	grep -m 3 'MISS clock' $(BUILD)/clock_slew_bad/run.log
+	@echo "clock-slew-bad: the weakened tree fails as it should"
+
 # Sign-off of the whole layout and the project's own checks; all run before any is judged.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
@@ -137,6 +162,7 @@ signoff: gds
 	signoff run signoff/mre.toml --out build/signoff/full $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff.log; \
 	verdict=$$?; \
 	$(MAKE) --no-print-directory clock-report || verdict=1; \
+	$(MAKE) --no-print-directory clock-slew || verdict=1; \
 	$(MAKE) --no-print-directory check-floorplan check-vt check-review scan-sim xcheck || verdict=1; \
 	test $$verdict -eq 0 && tail -n 1 $(BUILD)/signoff.log | grep -q '^SIGNOFF PASS'
 

@@ -13,6 +13,9 @@ create_clock -name hclk -period $hclk_period [get_ports hclk]
 set_clock_uncertainty -setup 27 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks hclk]
 
+# Clock transition limit on both trees, which the tree meets at SS. The plan derives the value
+set_max_transition -clock_path 60 [all_clocks]
+
 # Hold the scan enable low, because this mode is capture with the chains idle
 set_case_analysis 0 [get_ports scan_en]
 

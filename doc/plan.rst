@@ -188,6 +188,19 @@ modes. Each wide pipeline register is gated on its stage valid through
 ``mre_clock_gate``, as is each macro. In shift mode ``scan_en`` opens every
 gate, so every scan flop shifts.
 
+Both modes limit the transition on every clock path to 60 ps
+(``set_max_transition -clock_path``), which is the block's clock slew budget
+for the chip. The flops and the clock gate are characterized for clock-pin
+slews of 5 to 320 ps, and the macros for 9 to 227 ps, so 60 ps lies well inside
+every table, between the flops' breakpoints at 40 and 80 ps. The sign-off
+allows 60 ps at the clock pins at TT. Slews at SS are about 1.45 times those at
+TT on this tree, so a tree built to 60 ps at SS meets the sign-off's figure
+with about a third to spare, and the one limit holds at every corner. The tree
+builder reads the limit from the SDC and aims its leaves at about 46 ps. ``make
+clock-slew`` reads the slew at every pin of both trees (buffers, clock gates,
+and the clock pins of registers and macros) in both modes at SS, TT and FF, and
+fails on any pin over the limit.
+
 Resets
 ------
 
