@@ -307,9 +307,29 @@ through the core. Unused high bits of GROUP and VLAN writes are stored as
 written.
 
 To reuse a node that was taken out of a list, write DRAIN after the unlink has
-completed and poll it until it reads 0. DRAIN is busy until every walk that was
-active when the core took the DRAIN write has ended. Walks that start later
-read the new list.
+completed and poll it until it reads 0. The core takes the DRAIN write in one
+``clk`` cycle, and DRAIN is busy until every walk that was active in that cycle
+has ended. A walk is active from the cycle in which its group read is issued
+until it has read its last node or found its group invalid, so a walk whose
+group read is issued in the same cycle as the DRAIN write is taken is waited
+for. Walks whose group read comes later are not waited for, and they read the
+new list.
+
+The core takes a read and a write of a core-side register in the same way.
+Two such transfers whose address phases end at the same point relative to
+``clk``, each with no earlier request still in the crossing, are taken after
+the same number of ``clk`` cycles. The cycle in which a DRAIN write is taken
+can therefore be placed against ingress with a read of PKT_IN. With cycle 0 the
+cycle in which a packet's beat 0 is accepted:
+
+=====  ===============================================================
+Cycle  Event
+=====  ===============================================================
+1      The packet's group read is issued, when no other walk is ready
+       for a read and no control access to a table is waiting
+3      First cycle in which a PKT_IN read taken by the core counts the
+       packet
+=====  ===============================================================
 
 Where requests meet
 -------------------
@@ -329,8 +349,9 @@ Port-state write against a lookup      Each port's bit is the old or the new sta
 Profile write against editing          A copy is edited with the whole old or the
                                        whole new profile.
 Credit return and copy in one cycle    Both count; the count is unchanged.
-DRAIN write against new walks          Walks that start after the DRAIN write are not
-                                       waited for.
+DRAIN write against new walks          A walk whose group read is issued in the cycle
+                                       in which the DRAIN write is taken is waited
+                                       for. Later walks are not.
 Two AHB requests                       Served in order, one at a time.
 =====================================  ===============================================
 

@@ -9,6 +9,9 @@ module mre_tb;
   localparam int READY_BOUND   = 8;
   localparam real HCLK_NS      = 4.0;
 
+  // Delay of each hclk edge after a clk edge while hclk is locked to clk
+  localparam real HCLK_LOCK_NS  = 0.2;
+
   // The block may still send or accept for this many cycles after rst_n falls, because the pin is synchronized
   localparam int RESET_ACT     = 8;
 
@@ -133,6 +136,7 @@ module mre_tb;
   real      clk_low_ns;
   longint   cyc = 0;
   longint   hcyc = 0;
+  bit       hclk_locked = 1'b0;
   int       errors = 0;
   logic [63:0] rng = 64'h9E37_79B9_7F4A_7C15;
 
@@ -233,10 +237,23 @@ module mre_tb;
       begin
         #(0.1 + real'(rand32() % 3800) / 1000.0);
         forever begin
-          hclk = 1'b1;
-          #(HCLK_NS / 2.0);
-          hclk = 1'b0;
-          #(HCLK_NS / 2.0);
+          if (hclk_locked) begin
+            // Follow clk at five periods, each edge a fixed time after a clk edge, so that the crossing's
+            // latency repeats from one transfer to the next
+            @(posedge clk);
+            #(HCLK_LOCK_NS);
+            hclk = 1'b1;
+            repeat (2) @(posedge clk);
+            @(negedge clk);
+            #(HCLK_LOCK_NS);
+            hclk = 1'b0;
+            repeat (2) @(posedge clk);
+          end else begin
+            hclk = 1'b1;
+            #(HCLK_NS / 2.0);
+            hclk = 1'b0;
+            #(HCLK_NS / 2.0);
+          end
         end
       end
     join_none

@@ -123,10 +123,12 @@
       end
       if (credit_noise) begin
         eg_credit <= 1'b1;
-      end else if (!credit_hold && credit_due.size() > 0 && credit_due[0] <= cyc) begin
+      end else if ((!credit_hold || credit_release > 0) && credit_due.size() > 0 && credit_due[0] <= cyc) begin
         void'(credit_due.pop_front());
         outstanding--;
         eg_credit <= 1'b1;
+        if (credit_hold)
+          credit_release--;
       end
       if (core_quiet && ing_ready)
         fail("ing_ready high while the core is in reset");

@@ -160,6 +160,7 @@
   longint        credit_due [$];
   int            credit_delay;
   bit            credit_hold = 1'b0;
+  int            credit_release = 0;
   bit            credit_noise = 1'b0;
   int            copies_seen;
   longint        last_copy_cycle;

@@ -1053,7 +1053,153 @@
     drain_poll(10, busy);
     if (busy)
       fail("drain: DRAIN busy at the end with no traffic");
+
+    drain_race(filler, depth);
     check_counters("drain");
+  endtask
+
+  // Send one packet of `group` so that its beat 0 is accepted `offset` cycles after an hclk edge, and start a
+  // DRAIN write or a PKT_IN read at that edge. Gives the accept cycle counted from the edge, and the word read.
+  static task race_trial(input int group, input bit drain, input int offset, output int accepted,
+                         output logic [31:0] value);
+    longint edge_cycle /* verilator public */;
+    int id /* verilator public */;
+    logic [31:0] data /* verilator public */;
+    data = '0;
+    id = new_packet(group, pick_src(group, 0));
+
+    // Start from an idle crossing
+    wait_hclk(8);
+    edge_cycle = cyc;
+    fork
+      begin
+        if (drain)
+          reg_write(A_DRAIN, 32'h1);
+        else
+          reg_read(A_PKT_IN, data);
+      end
+      begin
+        @(negedge clk);
+        while (cyc < edge_cycle + longint'(offset) - 1)
+          @(negedge clk);
+        send(id);
+      end
+    join
+    wait_packet(id, 200);
+    if (p_state[id] == PS_NEW)
+      fail($sformatf("drain: packet for offset %0d not accepted", offset));
+    accepted = int'(p_accept[id] - edge_cycle);
+    if (accepted != offset)
+      fail($sformatf("drain: beat 0 sent for offset %0d accepted at offset %0d", offset, accepted));
+    value = data;
+  endtask
+
+  // Let one copy leave, which frees the two copy FIFO entries that the trial packet's node read waits for,
+  // so that its walk ends and the FIFO is back to one free entry
+  static task race_release();
+    int target /* verilator public */;
+    target = copies_seen + 1;
+    credit_release = 1;
+    wait_copies(target, 400, "drain");
+    wait_clk(30);
+    credit_release = 0;
+  endtask
+
+  // DRAIN write against a walk whose group read is issued in the cycle in which the core takes the write.
+  // hclk is locked to clk here, so a transfer started at an hclk edge is taken a fixed number of cycles later.
+  static task drain_race(input int filler, input int depth);
+    int accepted /* verilator public */;
+    int counted /* verilator public */;
+    int excluded /* verilator public */;
+    int count_before /* verilator public */;
+    int take /* verilator public */;
+    int relation /* verilator public */;
+    int again /* verilator public */;
+    bit busy /* verilator public */;
+    bit expected /* verilator public */;
+    bit met /* verilator public */;
+    logic [31:0] value /* verilator public */;
+    string where /* verilator public */;
+    note("drain: hclk locked to five clk periods for the DRAIN timing case");
+    hclk_locked = 1'b1;
+    wait_hclk(4);
+
+    // Hold the credits and leave one free copy FIFO entry, with every walk ended
+    credit_hold = 1'b1;
+    for (int k = 0; k < EG_CREDITS; k++)
+      send(new_packet(filler, pick_src(filler, 0)));
+    wait_copies(copies_seen + EG_CREDITS, 2000, "drain");
+    count_before = exp_pkt_in;
+    for (int k = 0; k < depth - 1; k++)
+      send(new_packet(filler, pick_src(filler, 0)));
+    wait_accepted(count_before + depth - 1, 400, "drain");
+    wait_clk(60);
+    reg_write(A_DRAIN, 32'h1);
+    drain_poll(3, busy);
+    if (busy)
+      fail("drain: DRAIN busy with the copy FIFO one entry short of full and no walk stalled");
+
+    // Find the take cycle: the last accept offset that a PKT_IN read started at the same edge still counts
+    counted = -1;
+    excluded = -1;
+    for (int offset = 1; offset <= 40 && excluded < 0; offset++) begin
+      count_before = exp_pkt_in;
+      race_trial(filler, 1'b0, offset, accepted, value);
+      if (value == 32'(count_before + 1))
+        counted = accepted;
+      else if (value == 32'(count_before))
+        excluded = accepted;
+      else
+        fail($sformatf("drain: PKT_IN reads %0d, expected %0d or %0d", value, count_before, count_before + 1));
+      race_release();
+    end
+    if (counted < 0 || excluded != counted + 1)
+      fail($sformatf("drain: PKT_IN read counts up to offset %0d and not from offset %0d, no single take cycle",
+                     counted, excluded));
+
+    // Check that the take cycle repeats
+    for (int offset = counted; offset <= excluded && counted >= 0; offset++) begin
+      count_before = exp_pkt_in;
+      race_trial(filler, 1'b0, offset, accepted, value);
+      again = int'(value) - count_before;
+      if (again != int'(accepted == counted))
+        fail($sformatf("drain: PKT_IN read at offset %0d %s the packet on a second trial", offset,
+                       choose(again == 1, "counts", "misses")));
+      race_release();
+    end
+    take = counted + 3;
+    note($sformatf("drain: a register access is taken %0d cycles after its hclk edge (PKT_IN counts beat 0 up to %0d)",
+                   take, counted));
+
+    // Sweep the packet around the DRAIN write; a walk counts from the cycle of its group read, one after beat 0
+    met = 1'b0;
+    for (int offset = take - 4; offset <= take + 1 && counted >= 0; offset++) begin
+      race_trial(filler, 1'b1, offset, accepted, value);
+      drain_poll(1, busy);
+      relation = accepted + 1 - take;
+      expected = relation <= 0;
+      if (relation == 0) begin
+        met = 1'b1;
+        where = "in the cycle";
+      end else begin
+        where = $sformatf("%0d cycle%s %s the cycle", relation < 0 ? -relation : relation,
+                          choose(relation == 1 || relation == -1, "", "s"), choose(relation < 0, "before", "after"));
+      end
+      note($sformatf("drain: group read %s in which the core takes the DRAIN write: DRAIN reads %s", where,
+                     choose(busy, "busy", "idle")));
+      if (busy != expected)
+        fail($sformatf("drain: DRAIN reads %s with a group read %s in which the core takes the DRAIN write, %s",
+                       choose(busy, "busy", "idle"), where, choose(expected, "expected busy", "expected idle")));
+      race_release();
+      drain_poll(20, busy);
+      if (busy)
+        fail("drain: DRAIN still busy after the trial walk ended");
+    end
+    if (!met)
+      fail("drain: no trial put a group read in the cycle of the DRAIN write");
+
+    credit_hold = 1'b0;
+    wait_quiet(20000, "drain");
   endtask
 
   // Beat framing
