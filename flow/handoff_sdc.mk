@@ -1,0 +1,158 @@
+# Hand-off constraints
+
+HANDOFF_SDC_OUT = $(BUILD)/handoff
+HANDOFF_SDC_WORK = $(BUILD)/handoff_sdc
+HANDOFF_SDC_VIEWS = $(HANDOFF_SDC_WORK)/views
+HANDOFF_SDC_SIGNOFF = build/signoff/full
+HANDOFF_SDC_MODES = func shift
+HANDOFF_SDC_FILES = $(DESIGN)_func.sdc $(DESIGN)_shift.sdc timing_view.sdc
+
+.PHONY: handoff-sdc handoff-sdc-check handoff-sdc-check-bad
+
+# Clock gate views without the condition on their falling clock arc. With scan_en held high the
+# timer drops that arc, and every register behind a clock gate is left untimed in shift mode.
+# Sign-off reads the gates without it too.
+gated_views = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(HANDOFF_SDC_VIEWS)/$(notdir $(lib)),$(lib)))
+HANDOFF_SDC_LIBS = SLOW_LIB='$(call gated_views,$(SLOW_LIB))' TYPICAL_LIB='$(call gated_views,$(TYPICAL_LIB))' \
+  FAST_LIB='$(call gated_views,$(FAST_LIB))'
+HANDOFF_SDC_GATED = $(filter $(HANDOFF_SDC_VIEWS)/%,$(call gated_views,$(SLOW_LIB) $(TYPICAL_LIB) $(FAST_LIB)))
+
+$(HANDOFF_SDC_VIEWS)/%.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	awk '/timing_type : combinational_fall;/ { fall = NR } \
+	  fall == NR - 1 && /^ *when : "\(ENA\) \+ \(!ENA \* SE\)";$$/ { removed++; next } \
+	  { print } \
+	  END { print FILENAME ": " removed + 0 " clock gate conditions removed" > "/dev/stderr"; exit removed == 0 }' $< > $@.new
+	mv $@.new $@
+
+# Identify the final layout by its DEF, its date and the commit
+handoff_sdc_def = DEF sha256 $$(sha256sum $(BUILD)/final/$(DESIGN).def | cut -c1-16)
+handoff_sdc_layout = $(BUILD)/final/$(DESIGN).odb of $$(date -u -r $(BUILD)/final/$(DESIGN).odb '+%Y-%m-%d %H:%M UTC'), \
+  $(handoff_sdc_def), commit $$(git rev-parse --short HEAD)$$(git status --porcelain -- flow constraints | grep -q . && echo ' with local changes')
+
+# Standalone SDC of each mode and the timing view's SDC, with the reference pins of the final layout
+# written out. The pins are found on the sign-off parasitics where they belong to this layout.
+handoff-sdc: $(BUILD)/final/$(DESIGN).odb $(HANDOFF_SDC_GATED)
+	@mkdir -p $(HANDOFF_SDC_OUT) $(HANDOFF_SDC_VIEWS)
+	rm -f $(addprefix $(HANDOFF_SDC_OUT)/,$(HANDOFF_SDC_FILES))
+	@spef=; \
+	if test -s $(HANDOFF_SDC_SIGNOFF)/parasitics/SS.spef && cmp -s $(HANDOFF_SDC_SIGNOFF)/layout/final.def $(BUILD)/final/$(DESIGN).def; then \
+	  spef=$(HANDOFF_SDC_SIGNOFF)/parasitics/SS.spef; echo "handoff-sdc: timing on $$spef"; \
+	else \
+	  echo "handoff-sdc: no sign-off parasitics of this layout, so the wires are extracted here"; \
+	fi; \
+	layout="$(handoff_sdc_layout)"; \
+	for mode in $(HANDOFF_SDC_MODES); do \
+	  start=$$(date +%s); \
+	  HANDOFF_SDC_MODE=$$mode HANDOFF_SDC_DB=$(BUILD)/final/$(DESIGN).odb HANDOFF_SDC_SPEF=$$spef \
+	  HANDOFF_SDC_OUT=$(HANDOFF_SDC_OUT) HANDOFF_SDC_WORK=$(HANDOFF_SDC_WORK) HANDOFF_SDC_LAYOUT="$$layout" $(HANDOFF_SDC_LIBS) \
+	    $(LAYOUT) flow/handoff_sdc.tcl 2>&1 | tee $(HANDOFF_SDC_WORK)/handoff_sdc_$$mode.log || exit 1; \
+	  echo "handoff-sdc: $$mode took $$(( $$(date +%s) - start )) s"; \
+	done
+	@for file in $(HANDOFF_SDC_FILES); do \
+	  test -s $(HANDOFF_SDC_OUT)/$$file || { echo "handoff-sdc: FAIL $(HANDOFF_SDC_OUT)/$$file is missing or empty"; exit 1; }; \
+	done
+	@echo "handoff-sdc: wrote $(addprefix $(HANDOFF_SDC_OUT)/,$(HANDOFF_SDC_FILES))"
+
+# One timing session of the check: mode, corner, SDC, table, the table to compare with, and 1 for
+# a hand-off copy, which must not reach outside itself
+handoff_sdc_session = CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_SDC=$(3) CHECK_TABLE=$(4) CHECK_REFERENCE=$(5) CHECK_STANDALONE=$(6) \
+  CHECK_NETLIST=$(BUILD)/final/$(DESIGN).v \
+  CHECK_SPEF=$(HANDOFF_SDC_SIGNOFF)/parasitics/$(if $(filter slow,$(2)),SS,FF).spef $(HANDOFF_SDC_LIBS) \
+  sta -no_init -no_splash -threads $(THREADS) -exit flow/handoff_sdc_check.tcl
+
+# Runs of the check by mode and corner. The timing view's SDC is read back alone, because its
+# reference pins are those of the functional copy, which the mode runs compare.
+HANDOFF_SDC_CHECK = $(HANDOFF_SDC_WORK)/check
+HANDOFF_SDC_RUNS = func_slow func_fast shift_slow shift_fast view_slow view_fast
+handoff_sdc_name = $(firstword $(subst _, ,$(1)))
+handoff_sdc_corner = $(lastword $(subst _, ,$(1)))
+handoff_sdc_project_func = $(FUNC_SDC)
+handoff_sdc_project_shift = $(SHIFT_SDC)
+handoff_sdc_copy_func = $(DESIGN)_func.sdc
+handoff_sdc_copy_shift = $(DESIGN)_shift.sdc
+
+# Each hand-off SDC read back in plain timing sessions on the final netlist and the sign-off
+# parasitics, one corner a session. Each mode's copy is held to the project's SDC in the same kind
+# of session. The runs go side by side, one thread each, and every run ends before any is judged.
+handoff-sdc-check: $(BUILD)/final/$(DESIGN).odb $(HANDOFF_SDC_GATED)
+	@mkdir -p $(HANDOFF_SDC_CHECK)
+	@cmp -s $(HANDOFF_SDC_SIGNOFF)/layout/final.def $(BUILD)/final/$(DESIGN).def || \
+	  { echo "handoff-sdc-check: FAIL the sign-off parasitics in $(HANDOFF_SDC_SIGNOFF) are not of this layout; run the sign-off first"; exit 1; }
+	@layout="$(handoff_sdc_def)"; \
+	for file in $(HANDOFF_SDC_FILES); do \
+	  head -n 1 $(HANDOFF_SDC_OUT)/$$file | grep -qF "$$layout" || \
+	    { echo "handoff-sdc-check: FAIL $(HANDOFF_SDC_OUT)/$$file was not written for this layout; run make handoff-sdc"; exit 1; }; \
+	  grep -q '^# .*, timed on the sign-off extraction\.' $(HANDOFF_SDC_OUT)/$$file || \
+	    { echo "handoff-sdc-check: FAIL the reference pins of $(HANDOFF_SDC_OUT)/$$file were not found on the sign-off extraction; run make handoff-sdc after the sign-off"; exit 1; }; \
+	done
+	@diff <(sed '1d; /^ *set_driving_cell /d' $(HANDOFF_SDC_OUT)/$(DESIGN)_func.sdc) <(sed 1d $(HANDOFF_SDC_OUT)/timing_view.sdc) || \
+	  { echo "handoff-sdc-check: FAIL timing_view.sdc is not the functional copy without its driving cells"; exit 1; }
+	rm -f $(HANDOFF_SDC_CHECK)/*.verdict
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(THREADS) THREADS=1 \
+	  $(addprefix $(HANDOFF_SDC_CHECK)/,$(addsuffix .verdict,$(HANDOFF_SDC_RUNS))); \
+	echo "handoff-sdc-check: $(words $(HANDOFF_SDC_RUNS)) runs took $$(( $$(date +%s) - start )) s"
+	@verdict=0; \
+	for run in $(HANDOFF_SDC_RUNS); do \
+	  grep -v '^PASS$$' $(HANDOFF_SDC_CHECK)/$$run.verdict 2>/dev/null; \
+	  test "$$(tail -n 1 $(HANDOFF_SDC_CHECK)/$$run.verdict 2>/dev/null)" = PASS || { echo "handoff-sdc-check: FAIL $$run"; verdict=1; }; \
+	done; \
+	test $$verdict -eq 0 || exit 1
+	@echo "handoff-sdc-check: every hand-off SDC reads back alone, and each mode times every port within 1 ps of the project's SDC"
+
+$(HANDOFF_SDC_CHECK)/view_%.verdict: FORCE
+	@run=$(basename $@); \
+	start=$$(date +%s); \
+	echo "handoff-sdc-check: view_$* started"; \
+	$(call handoff_sdc_session,func,$*,$(HANDOFF_SDC_OUT)/timing_view.sdc,$$run.handoff.tsv,,1) > $$run.handoff.log 2>&1; \
+	status=$$?; \
+	{ grep -h '^MISS' $$run.handoff.log | head -n 20; \
+	  grep -h '^handoff-sdc-check: .* ports timed' $$run.handoff.log; \
+	  echo "handoff-sdc-check: view_$* took $$(( $$(date +%s) - start )) s"; \
+	  test $$status -eq 0 && echo PASS || echo FAIL; } > $@; \
+	echo "handoff-sdc-check: view_$* ended with $$(tail -n 1 $@)"
+
+$(HANDOFF_SDC_CHECK)/%.verdict: FORCE
+	@run=$(basename $@); \
+	start=$$(date +%s); \
+	echo "handoff-sdc-check: $* started"; \
+	if ! $(call handoff_sdc_session,$(call handoff_sdc_name,$*),$(call handoff_sdc_corner,$*),$(handoff_sdc_project_$(call handoff_sdc_name,$*)),$$run.project.tsv,,0) \
+	  > $$run.project.log 2>&1; then \
+	  { grep -h '^MISS' $$run.project.log | head -n 20; \
+	    echo "handoff-sdc-check: $* $(handoff_sdc_project_$(call handoff_sdc_name,$*)) does not read cleanly"; echo FAIL; } > $@; \
+	else \
+	  $(call handoff_sdc_session,$(call handoff_sdc_name,$*),$(call handoff_sdc_corner,$*),$(HANDOFF_SDC_OUT)/$(handoff_sdc_copy_$(call handoff_sdc_name,$*)),$$run.handoff.tsv,$$run.project.tsv,1) \
+	    > $$run.handoff.log 2>&1; \
+	  status=$$?; \
+	  { grep -h '^MISS' $$run.handoff.log | head -n 20; \
+	    grep -h '^handoff-sdc-check: .* ports compared' $$run.handoff.log; \
+	    echo "handoff-sdc-check: $* took $$(( $$(date +%s) - start )) s"; \
+	    test $$status -eq 0 && echo PASS || echo FAIL; } > $@; \
+	fi; \
+	echo "handoff-sdc-check: $* ended with $$(tail -n 1 $@)"
+
+# The same check must fail on a copy with the egress output budget 10 ps longer, naming those
+# ports, and on one whose egress outputs name a port that does not exist
+HANDOFF_SDC_BAD = $(HANDOFF_SDC_WORK)/bad
+handoff-sdc-check-bad: $(BUILD)/final/$(DESIGN).odb $(HANDOFF_SDC_GATED)
+	@mkdir -p $(HANDOFF_SDC_BAD)
+	sed 's/-max 485 \$$egress_out/-max 495 $$egress_out/' $(HANDOFF_SDC_OUT)/$(DESIGN)_func.sdc > $(HANDOFF_SDC_BAD)/budget.sdc
+	sed 's/get_ports {eg_valid eg_hdr\* eg_desc\*}/get_ports {eg_valid eg_ready eg_hdr* eg_desc*}/' $(HANDOFF_SDC_OUT)/$(DESIGN)_func.sdc > $(HANDOFF_SDC_BAD)/port.sdc
+	@for bad in budget port; do \
+	  ! cmp -s $(HANDOFF_SDC_OUT)/$(DESIGN)_func.sdc $(HANDOFF_SDC_BAD)/$$bad.sdc || { echo "handoff-sdc-check-bad: FAIL the $$bad case changed nothing"; exit 1; }; \
+	done
+	$(call handoff_sdc_session,func,slow,$(FUNC_SDC),$(HANDOFF_SDC_BAD)/project.tsv,,0) > $(HANDOFF_SDC_BAD)/project.log 2>&1
+	! $(call handoff_sdc_session,func,slow,$(HANDOFF_SDC_BAD)/budget.sdc,$(HANDOFF_SDC_BAD)/budget.tsv,$(HANDOFF_SDC_BAD)/project.tsv,1) \
+	  > $(HANDOFF_SDC_BAD)/budget.log 2>&1
+	grep '^handoff-sdc-check: .* ports compared' $(HANDOFF_SDC_BAD)/budget.log
+	grep -m 3 '^MISS' $(HANDOFF_SDC_BAD)/budget.log
+	@misses=$$(grep -c '^MISS' $(HANDOFF_SDC_BAD)/budget.log); \
+	egress=$$(grep -c '^MISS func slow budget.sdc: eg_\(valid\|hdr\[[0-9]*\]\|desc\[[0-9]*\]\) setup slack' $(HANDOFF_SDC_BAD)/budget.log); \
+	echo "handoff-sdc-check-bad: $$egress of $$misses misses name an egress output"; \
+	test $$egress -eq 1089 -a $$misses -eq 1089 || { echo "handoff-sdc-check-bad: FAIL the budget case should miss the 1,089 egress outputs alone"; exit 1; }
+	! $(call handoff_sdc_session,func,slow,$(HANDOFF_SDC_BAD)/port.sdc,$(HANDOFF_SDC_BAD)/port.tsv,$(HANDOFF_SDC_BAD)/project.tsv,1) \
+	  > $(HANDOFF_SDC_BAD)/port.log 2>&1
+	grep '^handoff-sdc-check: .* ports compared' $(HANDOFF_SDC_BAD)/port.log
+	grep "^MISS func slow port.sdc: read_sdc: .*'eg_ready' not found" $(HANDOFF_SDC_BAD)/port.log
+	@echo "handoff-sdc-check-bad: both bad copies fail as they should"
