@@ -1,0 +1,91 @@
+# Flat port timing at one corner
+
+set_thread_count $::env(THREADS)
+set corner $::env(CORNER)
+set out_file $::env(FLAT_OUT)
+
+# Read the kit at this corner alone, as sign-off times it
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEF) $::env(MACRO_LEF)] {
+  read_lef $lef
+}
+switch $corner {
+  slow {set libs $::env(SLOW_LIB); set side max}
+  fast {set libs $::env(FAST_LIB); set side min}
+  default {error "flat ports: no corner $corner"}
+}
+foreach lib [concat $libs $::env(MACRO_LIB)] {
+  read_liberty $lib
+}
+read_db $::env(FLAT_DB)
+source $::env(STAGE_HOOKS)/handoff.tcl
+
+# Time the routed tree on the sign-off's extraction, read before the SDC asks for the clock
+# arrivals, with the project's SDC
+read_spef $::env(FLAT_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+report_worst_slack -$side
+
+# Time each port path of the sign-off's report again, between the same two points
+set report_file $::env(FLAT_REPORT)
+set in [open $report_file]
+set report [read $in]
+close $in
+set cross [open $::env(FLAT_CROSS) w]
+puts $cross "start\tend\there_ps\treported_ps"
+set compared 0
+foreach block [lrange [split [string map [list "\nStartpoint: " "\x01"] "\n$report"] "\x01"] 1 end] {
+  if {![regexp {^(\S+)\s+\(([^)]*)\)} $block -> start start_kind]} {
+    error "flat ports: unread path in $report_file"
+  }
+  if {![regexp {\nEndpoint: (\S+)\s+\(([^)]*)\)} $block -> end end_kind]} {
+    error "flat ports: a path without an endpoint in $report_file"
+  }
+  if {![regexp {\n\s*(-?[0-9.]+)\s+slack \(} $block -> reported]} {
+    error "flat ports: a path without a slack in $report_file"
+  }
+  if {[string match "input port*" $start_kind]} {
+    if {![regexp {\n[^\n]*\s(\S+/\S+) \([^\n]*\)\n\s*[0-9.-]+\s+data arrival time} $block -> end_pin]} {
+      error "flat ports: no end pin on the path from $start in $report_file"
+    }
+    set paths [find_timing_paths -from [get_ports $start] -to [get_pins $end_pin] -path_delay $side]
+  } elseif {[string match "output port*" $end_kind]} {
+    set paths [find_timing_paths -from [get_cells $start] -to [get_ports $end] -path_delay $side]
+  } else {
+    continue
+  }
+  if {[llength $paths] == 0} {
+    error "flat ports: no path from $start to $end here"
+  }
+  set here [get_property [lindex $paths 0] slack]
+  set reported [expr {1000 * $reported}]
+  puts $cross [format "%s\t%s\t%.2f\t%.2f" $start $end $here $reported]
+  puts [format "flat ports: cross-check %s to %s: %.2f ps here, %.2f ps in the sign-off's report" \
+    $start $end $here $reported]
+  incr compared
+}
+close $cross
+puts "flat ports: $compared port paths of the sign-off's report timed again"
+
+# Report each group's worst slack as sign-off times it, then without the credit for common
+# clock path pessimism, which a timing view cannot carry
+source $::env(PORT_GROUPS)
+set signoff_rows [port_group_slacks $side]
+set ::sta_crpr_enabled 0
+set plain_rows [port_group_slacks $side]
+set ::sta_crpr_enabled 1
+
+# Write the groups
+set out [open $out_file w]
+puts $out "group\tport\tslack_ps\tplain_port\tplain_slack_ps\ttimed\tports"
+foreach signoff $signoff_rows plain $plain_rows {
+  lassign $signoff group port slack timed ports
+  lassign $plain - plain_port plain_slack
+  puts $out [join [list $group $port $slack $plain_port $plain_slack $timed $ports] "\t"]
+  puts [format "flat ports: %-13s %8s ps at %-16s (%8s ps without the pessimism credit), %d of %d ports timed" \
+    $group $slack $port $plain_slack $timed $ports]
+}
+close $out
+puts "flat ports: $corner groups written to $out_file"

@@ -1,0 +1,103 @@
+# Hand-off parasitics, timing views and their top-level check
+
+VIEWS_SIGNOFF = build/signoff/full
+VIEWS_CHECK = $(HANDOFF)/top_check
+VIEWS_BAD = $(VIEWS_CHECK)/bad
+VIEWS_LAYOUT = $(BUILD)/final/$(DESIGN)
+STA = sta -no_init -no_splash -threads $(THREADS) -exit
+
+# Allowed difference between the top and flat timing of a port group, in ps. The hold one is
+# wider because the view lumps each input's wire into its pin capacitance, which slows the top's
+# driver most at FF.
+TOP_SETUP_TOLERANCE = 5
+TOP_HOLD_TOLERANCE = 9
+
+# Allowed difference between the flat session and the sign-off's report on the same path, in ps.
+# The report gives 0.1 ps.
+FLAT_CROSS_TOLERANCE = 0.5
+
+.PHONY: handoff-parasitics handoff-views handoff-top-check handoff-top-check-bad
+
+# The views are made on whatever final layout is there, and only where the sign-off under
+# VIEWS_SIGNOFF was run on exactly that layout
+define views_same_layout
+	@test -s $(VIEWS_LAYOUT).def -a -s $(VIEWS_LAYOUT).odb || { echo "$@: FAIL no final layout in $(BUILD)/final"; exit 1; }
+	@cmp -s $(VIEWS_SIGNOFF)/layout/final.def $(VIEWS_LAYOUT).def || { \
+	  echo "$@: FAIL the sign-off under $(VIEWS_SIGNOFF) was not run on $(VIEWS_LAYOUT).def: run it on this layout first"; exit 1; }
+endef
+
+# Sign-off's extraction of the final layout, one file for each corner
+handoff-parasitics:
+	$(views_same_layout)
+	@mkdir -p $(HANDOFF)
+	rm -f $(HANDOFF)/$(DESIGN)_slow.spef $(HANDOFF)/$(DESIGN)_fast.spef
+	@for corner in SS FF; do \
+	  test -s $(VIEWS_SIGNOFF)/parasitics/$$corner.spef || { echo "$@: FAIL $(VIEWS_SIGNOFF)/parasitics/$$corner.spef is missing or empty"; exit 1; }; \
+	done
+	cp $(VIEWS_SIGNOFF)/parasitics/SS.spef $(HANDOFF)/$(DESIGN)_slow.spef
+	cp $(VIEWS_SIGNOFF)/parasitics/FF.spef $(HANDOFF)/$(DESIGN)_fast.spef
+	@if cmp -s $(HANDOFF)/$(DESIGN)_slow.spef $(HANDOFF)/$(DESIGN)_fast.spef; then \
+	  echo "$@: the two corners' files are byte-identical, because the extraction rules have one model"; \
+	else \
+	  echo "$@: the two corners' files differ"; \
+	fi
+	@echo "$@: $(DESIGN)_slow.spef and $(DESIGN)_fast.spef in $(HANDOFF)"
+
+# Timing views on those files, one session a corner, from the functional SDC without driving cells
+handoff-views: handoff-parasitics
+	@test -s $(HANDOFF)/timing_view.sdc || { echo "$@: FAIL $(HANDOFF)/timing_view.sdc is missing: make handoff writes it"; exit 1; }
+	rm -f $(foreach corner,slow fast,$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner)_latency.tsv)
+	for corner in slow fast; do \
+	  CORNER=$$corner HANDOFF=$(HANDOFF) HANDOFF_DB=$(VIEWS_LAYOUT).odb HANDOFF_SDC=$(HANDOFF)/timing_view.sdc \
+	    $(LAYOUT) flow/handoff_views.tcl 2>&1 | tee $(HANDOFF)/views_$$corner.log || exit 1; \
+	done
+	@for view in $(foreach corner,slow fast,$(DESIGN)_$(corner).lib $(DESIGN)_$(corner)_latency.tsv); do \
+	  test -s $(HANDOFF)/$$view || { echo "$@: FAIL $(HANDOFF)/$$view is missing or empty"; exit 1; }; \
+	done
+	@echo "$@: both timing views and their clock latencies in $(HANDOFF)"
+
+# Flat timing of the ports on the final netlist with the sign-off's extraction, cross-checked
+# against the port paths of the sign-off's own report at that corner
+$(VIEWS_CHECK)/flat_%.tsv: $(VIEWS_SIGNOFF)/parasitics/%.spef $(FUNC_SDC) flow/handoff_flat.tcl flow/port_groups.tcl
+	$(views_same_layout)
+	@mkdir -p $(@D)
+	CORNER=$(if $(filter SS,$*),slow,fast) FLAT_DB=$(VIEWS_LAYOUT).odb FLAT_SPEF=$< \
+	  FLAT_REPORT=$(VIEWS_SIGNOFF)/timing/func/$*/$(if $(filter SS,$*),setup,hold).rpt \
+	  FLAT_OUT=$@.new FLAT_CROSS=$(@D)/cross_$*.tsv PORT_GROUPS=flow/port_groups.tcl \
+	  $(LAYOUT) flow/handoff_flat.tcl 2>&1 | tee $(@D)/flat_$*.log
+	mv $@.new $@
+
+# The block as its timing view in a top, under the port budgets at its pins: setup at SS on the
+# slow view and hold at FF on the fast one, against the flat figures of the same groups
+TOP_RUN = TOP_SDC=flow/handoff_top.sdc TOP_PORTS=$(VIEWS_LAYOUT).v PORT_GROUPS=flow/port_groups.tcl $(STA) flow/handoff_top.tcl
+handoff-top-check: $(VIEWS_CHECK)/flat_SS.tsv $(VIEWS_CHECK)/flat_FF.tsv
+	@for file in $(foreach corner,slow fast,$(DESIGN)_$(corner).lib $(DESIGN)_$(corner)_latency.tsv); do \
+	  test -s $(HANDOFF)/$$file || { echo "$@: FAIL $(HANDOFF)/$$file is missing: make handoff-views writes it"; exit 1; }; \
+	  test $(HANDOFF)/$$file -nt $(VIEWS_LAYOUT).odb || { echo "$@: FAIL $(HANDOFF)/$$file is older than the final layout"; exit 1; }; \
+	done
+	rm -f $(VIEWS_CHECK)/top_SS.tsv $(VIEWS_CHECK)/top_FF.tsv
+	CORNER=slow TOP_VIEW=$(HANDOFF)/$(DESIGN)_slow.lib TOP_LATENCY=$(HANDOFF)/$(DESIGN)_slow_latency.tsv \
+	  TOP_CHECK=$(VIEWS_CHECK) TOP_OUT=$(VIEWS_CHECK)/top_SS.tsv $(TOP_RUN) 2>&1 | tee $(VIEWS_CHECK)/top_SS.log
+	CORNER=fast TOP_VIEW=$(HANDOFF)/$(DESIGN)_fast.lib TOP_LATENCY=$(HANDOFF)/$(DESIGN)_fast_latency.tsv \
+	  TOP_CHECK=$(VIEWS_CHECK) TOP_OUT=$(VIEWS_CHECK)/top_FF.tsv $(TOP_RUN) 2>&1 | tee $(VIEWS_CHECK)/top_FF.log
+	python3 flow/handoff_compare.py --setup-tolerance $(TOP_SETUP_TOLERANCE) --hold-tolerance $(TOP_HOLD_TOLERANCE) \
+	  --corner SS $(VIEWS_CHECK)/flat_SS.tsv $(VIEWS_CHECK)/top_SS.tsv \
+	  --corner FF $(VIEWS_CHECK)/flat_FF.tsv $(VIEWS_CHECK)/top_FF.tsv \
+	  --cross SS $(VIEWS_CHECK)/cross_SS.tsv --cross FF $(VIEWS_CHECK)/cross_FF.tsv \
+	  --cross-tolerance $(FLAT_CROSS_TOLERANCE) --out $(VIEWS_CHECK)/top_check.txt
+
+# The same check must fail on a copy of the fast view whose ing_ready delay arcs are scaled to
+# 80%, naming that group alone
+handoff-top-check-bad: $(VIEWS_CHECK)/flat_FF.tsv
+	@test -s $(HANDOFF)/$(DESIGN)_fast.lib || { echo "$@: FAIL $(HANDOFF)/$(DESIGN)_fast.lib is missing: make handoff-views writes it"; exit 1; }
+	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
+	python3 flow/scale_view_arc.py $(HANDOFF)/$(DESIGN)_fast.lib --pin ing_ready --timing-type rising_edge --factor 0.8 \
+	  --out $(VIEWS_BAD)/$(DESIGN)_fast.lib
+	CORNER=fast TOP_VIEW=$(VIEWS_BAD)/$(DESIGN)_fast.lib TOP_LATENCY=$(HANDOFF)/$(DESIGN)_fast_latency.tsv \
+	  TOP_CHECK=$(VIEWS_BAD) TOP_OUT=$(VIEWS_BAD)/top_FF.tsv $(TOP_RUN) > $(VIEWS_BAD)/top_FF.log 2>&1
+	! python3 flow/handoff_compare.py --setup-tolerance $(TOP_SETUP_TOLERANCE) --hold-tolerance $(TOP_HOLD_TOLERANCE) \
+	  --corner FF $(VIEWS_CHECK)/flat_FF.tsv $(VIEWS_BAD)/top_FF.tsv --out $(VIEWS_BAD)/top_check.txt > $(VIEWS_BAD)/compare.log
+	grep 'MISS' $(VIEWS_BAD)/compare.log
+	@grep -q '^MISS FF ing_ready:' $(VIEWS_BAD)/compare.log || { echo "$@: FAIL ing_ready was not named"; exit 1; }
+	@test $$(grep -c '^MISS' $(VIEWS_BAD)/compare.log) -eq 1 || { echo "$@: FAIL groups other than ing_ready moved"; exit 1; }
+	@echo "$@: the view with a scaled arc fails as it should"
