@@ -1,28 +1,44 @@
 # Hand-off views and bus plan
 
 HANDOFF = $(BUILD)/handoff
-HANDOFF_VIEWS = $(DESIGN).gds $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN).v $(DESIGN).pg.v \
-  $(DESIGN).spef $(DESIGN)_func.sdc $(DESIGN)_shift.sdc
+HANDOFF_VIEWS = $(DESIGN).gds $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN)_slow_latency.tsv \
+  $(DESIGN)_fast_latency.tsv $(DESIGN).v $(DESIGN).pg.v $(DESIGN)_slow.spef $(DESIGN)_fast.spef \
+  $(DESIGN)_func.sdc $(DESIGN)_shift.sdc timing_view.sdc
 
-.PHONY: handoff bus-plan bus-plan-bad
+include flow/handoff_sdc.mk
+include flow/views.mk
+include flow/abstract.mk
 
-# GDS, abstract, timing views at both corners, netlists, SPEF and constraints of the final layout
+.PHONY: handoff handoff-netlists handoff-bad bus-plan bus-plan-bad
+
+# Every view of the final layout, each checked against the block's own sign-off. The views rest on
+# the sign-off's extraction, so the sign-off must have run on this layout first. Every check runs
+# before any is judged.
 handoff: $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds
 	@mkdir -p $(HANDOFF)
 	rm -f $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 	cp $(BUILD)/final/$(DESIGN).gds $(HANDOFF)/$(DESIGN).gds
-	cp $(FUNC_SDC) $(HANDOFF)/$(DESIGN)_func.sdc
-	cp $(SHIFT_SDC) $(HANDOFF)/$(DESIGN)_shift.sdc
-	sed '/^ *set_driving_cell /d' $(FUNC_SDC) > $(HANDOFF)/timing_view.sdc
-	@! grep -n 'set_driving_cell' $(HANDOFF)/timing_view.sdc || { echo "handoff: FAIL a driving cell is left in the timing view's SDC"; exit 1; }
-	for corner in slow fast; do \
-	  CORNER=$$corner HANDOFF=$(HANDOFF) HANDOFF_DB=$(BUILD)/final/$(DESIGN).odb HANDOFF_SDC=$(HANDOFF)/timing_view.sdc \
-	    $(LAYOUT) flow/handoff.tcl 2>&1 | tee $(HANDOFF)/handoff_$$corner.log || exit 1; \
-	done
+	$(MAKE) --no-print-directory handoff-netlists handoff-sdc
+	$(MAKE) --no-print-directory handoff-views abstract
 	@for view in $(HANDOFF_VIEWS); do \
 	  test -s $(HANDOFF)/$$view || { echo "handoff: FAIL $(HANDOFF)/$$view is missing or empty"; exit 1; }; \
 	done
-	@echo "handoff: every view is in $(HANDOFF)"
+	@verdict=0; \
+	for check in handoff-sdc-check abstract-check handoff-top-check; do \
+	  $(MAKE) --no-print-directory $$check || { echo "handoff: FAIL $$check"; verdict=1; }; \
+	done; \
+	test $$verdict -eq 0
+	@ls -l $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
+	@echo "handoff: every view is in $(HANDOFF) and matches the block's sign-off"
+
+# Netlists for timing and simulation, and for LVS with every cell and its supplies
+handoff-netlists: $(BUILD)/final/$(DESIGN).odb
+	@mkdir -p $(HANDOFF)
+	HANDOFF=$(HANDOFF) HANDOFF_DB=$(BUILD)/final/$(DESIGN).odb $(LAYOUT) flow/handoff.tcl 2>&1 | tee $(HANDOFF)/handoff_netlists.log
+
+# Each hand-off check must fail on its bad input
+handoff-bad: handoff-sdc-check-bad abstract-check-bad handoff-top-check-bad
+	@echo "handoff-bad: every hand-off check fails on its bad input"
 
 # The plan of the wide buses from the final layout, timed on the sign-off parasitics where they
 # belong to this layout, else on the router's own extraction
