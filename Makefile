@@ -8,6 +8,7 @@ include tools/tools.mk
 include ci.mk
 include tools/checks.mk
 include tests/checks.mk
+include tests/mutants/mutants.mk
 include flow/handoff.mk
 
 export DESIGN RTL_FILES COPY_FIFO_DEPTH FUNC_SDC SHIFT_SDC BUILD THREADS
@@ -163,7 +164,7 @@ signoff: gds
 	verdict=$$?; \
 	$(MAKE) --no-print-directory clock-report || verdict=1; \
 	$(MAKE) --no-print-directory clock-slew || verdict=1; \
-	$(MAKE) --no-print-directory check-floorplan check-vt check-review scan-sim xcheck || verdict=1; \
+	$(MAKE) --no-print-directory check-floorplan check-vt check-review scan-sim xcheck mutant-proofs || verdict=1; \
 	test $$verdict -eq 0 && tail -n 1 $(BUILD)/signoff.log | grep -q '^SIGNOFF PASS'
 
 # Floorplan and scan targets on the placed design
