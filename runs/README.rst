@@ -23,6 +23,7 @@ Run  Stage reached              Tool              WNS (ps)      TNS (ps)  Hold (
 11   gate-level reset runs      sign-off          n/a           n/a       n/a        n/a        n/a  n/a            11_gatesim_pins.rst
 12   frozen RTL, sign-off       layout, sign-off  +62.9         0         +6.1       0          0    24,798         12_frozen_signoff.rst
 13   clock slew, sign-off       layout, sign-off  +61.7         0         +7.3       0          0    24,821         13_clock_slew_signoff.rst
+14   mutant proofs              proofs            n/a           n/a       n/a        n/a        n/a  n/a            14_mutant_proofs.rst
 ===  =========================  ================  ============  ========  =========  =========  ===  =============  ===========================
 
 Run 08's slack figures are sign-off's, on its own extraction of the routed
