@@ -221,7 +221,7 @@ def via_shapes_from_def(words):
 ROUTE_STARTS = ("NEW", "ROUTED", "FIXED", "COVER", "NOSHIELD")
 
 
-def route_shapes(words, widths, tech_vias, special):
+def route_shapes(words, widths, vias, special):
     """Wires, patches and vias of one routing statement: [(layer, rect)] and [(via, x, y, orient)]."""
     wires = []
     placed_vias = []
@@ -284,7 +284,7 @@ def route_shapes(words, widths, tech_vias, special):
         if index + 1 < len(words) and words[index + 1] in ORIENTATIONS:
             orientation = words[index + 1]
             index += 1
-        if word not in tech_vias:
+        if word not in vias:
             fail(f"unknown via {word}")
         placed_vias.append((word, points[-1][0], points[-1][1], orientation))
         index += 1
@@ -642,7 +642,8 @@ def main():
         holes = [grow(rect, pullback) for pin in signal_pins for port in pin["ports"]
                  for pin_layer, rect in port if pin_layer == layer]
         obstructions[layer] = cover_layer(die, holes)
-        print(f"abstract: {layer} obstruction of {len(obstructions[layer])} rectangles, "
+        count = len(obstructions[layer])
+        print(f"abstract: {layer} obstruction of {count} rectangle{'s' if count > 1 else ''}, "
               f"pulled back {pullback / dbu:.3f} um around {len(holes)} pins")
     obstructions[reserved_layer] = m7_obstructions
 

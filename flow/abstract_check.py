@@ -59,6 +59,13 @@ def edge_of(box, width, height):
     return "+".join(sides) or "inside"
 
 
+def rule_width(layer, box, drawn=None):
+    """Width that the spacing rules take for an obstruction: its design rule width, else its drawn width."""
+    given = drw.get((layer, box), 0)
+    drawn = drawn or box
+    return given if given > 0 else min(drawn[2] - drawn[0], drawn[3] - drawn[1])
+
+
 def overlaps(first, second):
     return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
 
@@ -171,10 +178,11 @@ for box in master.getObstructions():
     rect = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
     obstructions.setdefault(layer, []).append(rect)
     drw[(layer, rect)] = box.getDesignRuleWidth()
-read_shapes = sum(len(pin["shapes"]) for pin in lef_pins.values()) + sum(len(boxes) for boxes in obstructions.values())
+obstruction_count = sum(len(boxes) for boxes in obstructions.values())
+read_shapes = sum(len(pin["shapes"]) for pin in lef_pins.values()) + obstruction_count
 with open(args.lef) as lef:
     written_shapes = sum(1 for line in lef if line.split()[:1] in (["RECT"], ["POLYGON"]))
-print(f"abstract check: read {args.lef}, {len(lef_pins)} pins and {read_shapes - sum(len(pin['shapes']) for pin in lef_pins.values())} obstructions")
+print(f"abstract check: read {args.lef}, {len(lef_pins)} pins and {obstruction_count} obstructions")
 
 # Count the shapes that the reader took
 problems = []
@@ -264,9 +272,7 @@ for rect in shapes:
     for other in buckets.get(bucket - 1, []) + buckets[bucket] + buckets.get(bucket + 1, []):
         if other is not rect and other[0] <= span[1] and other[2] >= span[0] and other[1] < rect[3] and other[3] > rect[1]:
             span = [min(span[0], other[0]), max(span[1], other[2])]
-    shape_width = drw.get((RESERVED, rect), -1)
-    if shape_width <= 0:
-        shape_width = min(span[1] - span[0], rect[3] - rect[1])
+    shape_width = rule_width(RESERVED, rect, (span[0], rect[1], span[1], rect[3]))
     if shape_width > layer.getWidth():
         wide += 1
     reach = chip_half + layer.getSpacing(shape_width, 0)
@@ -298,6 +304,11 @@ for layer_name in OBSTRUCTED:
     for box in boxes:
         if box[0] < 0 or box[1] < 0 or box[2] > width or box[3] > height:
             problems.append(f"{layer_name} obstruction {box_text(box)} reaches outside the block")
+    tech_layer = tech.findLayer(layer_name)
+    wide = [box for box in boxes if tech_layer.getSpacing(rule_width(layer_name, box), 0) > pullback]
+    if wide:
+        problems.append(f"{len(wide)} {layer_name} obstructions, {box_text(wide[0])} the first, count as wide metal and need "
+                        f"more spacing than the {um(pullback)} um pull-back, so no pin of the layer can be reached")
     by_x = sorted(holes)
     starts = [hole[0] for hole in by_x]
     for box in boxes:
@@ -315,7 +326,8 @@ for layer_name in OBSTRUCTED:
         problems.append(f"{layer_name} is open at {box_text(region)}, outside every pull-back region")
 report("M1 to M6 obstructed", problems,
        f"the whole block on every layer but for {regions} pull-back regions, each pin grown by its layer's "
-       f"spacing ({', '.join(f'{name} {um(tech.findLayer(name).getSpacing())}' for name in ('M4', 'M5', 'M6'))} um)")
+       f"spacing ({', '.join(f'{name} {um(tech.findLayer(name).getSpacing())}' for name in ('M4', 'M5', 'M6'))} um), "
+       f"and every obstruction spaced as minimum-width metal")
 
 print(f"abstract check: {'FAIL' if misses else 'PASS'}, {misses} misses")
 sys.exit(1 if misses else 0)
