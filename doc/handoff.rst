@@ -2,99 +2,280 @@ Spodumene-MRE hand-off
 ======================
 
 Spodumene-MRE is handed to chip integration as one flat hard block of
-280.368 x 177.120 um. Every view is written from the final routed database,
-``build/flow/final/mre.odb``, which the ECO stage leaves after routing. How the
-block is placed and connected in the chip is in the integration notes.
+280.368 x 177.120 um. Every view is written from the final routed database of
+the released commit (``build/flow/final/mre.odb``), and each view reads on its
+own in your tools, without this repository. How the block is placed and
+connected in the chip is in the integration notes.
 
-Making the views
-----------------
+Views
+-----
 
-``make handoff`` writes the views into ``build/flow/handoff/`` and fails if any
-of them is missing or empty. It runs ``flow/handoff.tcl`` once for each corner,
-because a timing view written with both corners loaded takes the slow
-clock-to-output into the fast view. The slow session also writes the
-corner-free views. ``make bus-plan`` writes the bus plan into the same folder.
+``make handoff`` writes the views into ``build/flow/handoff/`` and then checks
+them against the block's own sign-off. The timing views and the constraints
+rest on the sign-off's extraction of the final layout, so run ``make signoff``
+first: the hand-off fails if the sign-off under ``build/signoff/full`` was made
+on another layout. ``make bus-plan`` writes the bus plan into the same folder.
 
-=====================  =====================================  ==========================================
-File                   View                                   Source, corner and extraction
-=====================  =====================================  ==========================================
-``mre.gds``            layout                                 copy of the flow's GDS merge
-                                                              (``build/flow/final/mre.gds``)
-``mre.lef``            abstract                               every shape as drawn, supply pins on the
-                                                              M9 straps
-``mre_slow.lib``       timing view, functional mode           SS, 0.63 V, 100 C, on ``mre.spef``
-``mre_fast.lib``       timing view, functional mode           FF, 0.77 V, 0 C, on ``mre.spef``
-``mre.v``              scan-inserted netlist                  without supplies, taps and fill
-``mre.pg.v``           scan-inserted netlist with supplies    every cell, taps and fill included
-``mre.spef``           parasitics                             the router's extraction with the kit's
-                                                              rules, one model for both corners
-``mre_func.sdc``       constraints, functional mode           copy of ``constraints/mre_func.sdc``
-``mre_shift.sdc``      constraints, scan shift mode           copy of ``constraints/mre_shift.sdc``
-``bus_plan.rst``       bus plan                               slow corner, see below
-=====================  =====================================  ==========================================
+=========================  ======================================  ==========================================
+File                       View                                    Source
+=========================  ======================================  ==========================================
+``mre.gds``                layout                                  the flow's GDS merge
+``mre.lef``                abstract                                ``flow/abstract.py``, from the final DEF
+``mre_slow.lib``           timing view, functional mode            SS, 0.63 V, 100 C, on ``mre_slow.spef``
+``mre_fast.lib``           timing view, functional mode            FF, 0.77 V, 0 C, on ``mre_fast.spef``
+``mre_slow_latency.tsv``   clock latency to the reference pins     SS, written with ``mre_slow.lib``
+``mre_fast_latency.tsv``   clock latency to the reference pins     FF, written with ``mre_fast.lib``
+``mre.v``                  scan-inserted netlist                   without supplies, taps and fill
+``mre.pg.v``               scan-inserted netlist with supplies     every cell, taps and fill included
+``mre_slow.spef``          parasitics                              the sign-off's SS extraction
+``mre_fast.spef``          parasitics                              the sign-off's FF extraction
+``mre_func.sdc``           constraints, functional mode            ``constraints/mre_func.sdc``, standalone
+``mre_shift.sdc``          constraints, scan shift mode            ``constraints/mre_shift.sdc``, standalone
+``timing_view.sdc``        constraints of the timing views         ``mre_func.sdc`` without driving cells
+``bus_plan.rst``           bus plan                                ``make bus-plan``, SS
+=========================  ======================================  ==========================================
 
 Use ``mre.v`` for simulation, static timing and equivalence, and ``mre.pg.v``
-for LVS and power-aware simulation.
+for LVS and power-aware simulation. The GDS holds the standard cells from the
+kit's layouts, but the 22 SRAM macros only as empty cells under their names
+(``fakeram7_64x256``, ``fakeram_256x64``, ``fakeram_256x128``,
+``fakeregfile_64x64``), because the kit has no layout for them. Your chip merge
+must supply them.
 
-The GDS holds the standard cells from the kit's layouts, but the 22 SRAM
-macros only as empty cells under their names (``fakeram7_64x256``,
-``fakeram_256x64``, ``fakeram_256x128``, ``fakeregfile_64x64``), because the
-kit has no layout for them. Your chip merge must supply them.
+Each view has a check that ``make handoff`` runs after writing them all, and
+the hand-off fails if any check fails. ``make handoff-bad`` runs each check on
+a bad input, which must fail.
 
-Abstract
-~~~~~~~~
-
-The chip routes over the block on every third M7 track (integration notes,
-Routing and power). The layout obstructs those tracks to keep its own wires off
-them, and these obstructions are taken out before the abstract is written, so
-that the tracks are open to your router. The abstract is written without bloat
-(``write_abstract_lef -bloat_factor 0``), because any bloat merges the block's
-own minimum-width M7 wires across the reserved tracks and closes them. It is
-therefore large (about 60 MB) and lists every wire of M1 to M9 as an
-obstruction.
-
-Timing views
-~~~~~~~~~~~~
-
-Each timing view is written by ``write_timing_model`` with the routed clock
-tree propagated, on the SPEF below, from a copy of the functional SDC without
-its ``set_driving_cell`` lines (``timing_view.sdc``, made at run time in the
-same folder). Kept in, the driving cell of the clock port would be counted into
-every arc of the view. The views leave out the timing exceptions that have a
-``-to`` list. These are the clock-domain crossings inside the block, which reach
-no port, so the arcs at the ports are not changed by them. The SRAM macros
-have typical views only, so the timing through them, at either corner, is an
-estimate.
-
-Parasitics
-~~~~~~~~~~
-
-``mre.spef`` is the router's own extraction (OpenROAD's ``extract_parasitics``)
-with the platform's rules file ``rcx_patterns.rules``, couplings included. The
-rules have one model, so the same SPEF serves both corners. It is not the
-sign-off extraction: the sign-off makes its own, under
-``build/signoff/full/parasitics/``, and the sign-off's slack rests on that one.
+=====================  =============================================  =========================================
+Check                  Holds                                          Bad input
+=====================  =============================================  =========================================
+``handoff-sdc-check``  each SDC reads alone, matches every name,      egress budget 10 ps longer; a port that
+                       leaves no endpoint unconstrained, and times    does not exist
+                       every port within 1 ps of the project's SDC
+``abstract-check``     pins, size, layers, obstructions and the       one pin moved by a track; one M7
+                       chip's M7 tracks, against the DEF              obstruction widened over a reserved track
+``handoff-top-check``  the block as its timing view in a top gives    ``mre_fast.lib`` with the ``ing_ready``
+                       each port group's slack of flat timing         arcs scaled to 80%
+=====================  =============================================  =========================================
 
 Constraints
-~~~~~~~~~~~
+-----------
 
-The SDC files are in ps and fF. They source the sign-off's helper script
-(``/opt/signoff/sdc.tcl``) and take each port budget from the mean clock
-arrival at the port registers through its ``at_mean_arrival``. A flow that
-reads them needs that script, or ``-clock clk`` and ``-clock hclk`` in place
-of the calls. The port budgets themselves are listed in the integration notes.
+The two SDCs are in ps and fF, and each reads in any SDC reader: it sources no
+file and calls no procedure. The project's own SDCs take each port budget from
+the mean clock arrival at the registers through the sign-off's helper
+(``at_mean_arrival``). The generator (``flow/handoff_sdc.tcl``) reads each one
+in a session of the final database with the SS, TT and FF cells loaded and
+writes a copy in which the helper's lines are replaced by their result: the
+clocks propagated, and for each clock a ``-reference_pin`` at the register
+clock pin nearest the mean arrival at all three corners. Every other line is
+kept, the written reasons of the exceptions among them. One file for each mode
+therefore serves every corner. The first line of each file names the
+generator, the project SDC, the database with its date, the start of the SHA-256
+of its DEF, and the commit. The budgets themselves are listed in the integration
+notes.
+
+=======  ===================================================  ================================
+Clock    Reference pin                                        Mean arrival at SS, TT, FF (ps)
+=======  ===================================================  ================================
+clk      ``u_editor.cap_hdr[267]$_DFF_P_/CLK``                275.8, 203.7, 163.3
+hclk     ``u_control.u_slave.req_wdata[23]$_DFFE_PP_/CLK``    125.3, 92.4, 73.6
+=======  ===================================================  ================================
+
+The pins change with the layout, so a new layout needs new files. In shift
+mode, note that the kit's clock gates (``ICGx*``) carry a condition on their
+falling clock arc, ``(ENA) + (!ENA * SE)``. With ``scan_en`` held at 1,
+OpenSTA drops that arc and leaves every register behind a clock gate untimed.
+The sign-off reads the gates without that condition, and so does the check
+below; do the same in your timing tool.
+
+``make handoff-sdc-check`` reads each file back in OpenSTA on the final netlist
+and the sign-off's extraction, one corner a session (SS with the slow cells, FF
+with the fast ones). A file fails if it reaches outside itself, if reading it
+gives any warning, if ``check_setup`` reports anything (a port without a delay,
+a clock pin with no clock or several, an unconstrained endpoint, a loop), or if
+any port's worst setup or hold slack differs by more than 1 ps from the
+project's SDC in the same kind of session. ``timing_view.sdc`` is read back
+under the same rules and compared line by line with the functional file
+without its driving cells.
+
+Timing views
+------------
+
+``make handoff-views`` writes ``mre_slow.lib`` and ``mre_fast.lib`` with
+``write_timing_model``, one layout tool session for each corner
+(``flow/handoff_views.tcl``), because a view written with both corners loaded
+takes the slow clock-to-output into the fast view. Each session reads only its
+corner's cells and SPEF, propagates the routed clock tree and reads
+``timing_view.sdc``. Kept in, the clock port's driving cell would be counted
+into every arc. The views leave out the exceptions with a ``-to`` list, which
+are the clock-domain crossings inside the block and reach no port. The SRAM
+macros have typical views only, so the timing through them is an estimate.
+
+Using the views
+~~~~~~~~~~~~~~~
+
+The arcs of a view count from the block's clock pin, with the block's clock
+tree inside them, while the port budgets count from the reference register,
+which the clock reaches a latency *L* after the pin. Give the budgets at the
+block's pins relative to the clock at its clock pin (``-reference_pin`` on the
+instance's ``clk`` or ``hclk``), with *L* from the latency files:
+
+==================  ===========================
+External delay      Value at the block's pin
+==================  ===========================
+input, ``-max``     budget + *L* late
+input, ``-min``     *L* early
+output, ``-max``    budget − *L* early
+output, ``-min``    −*L* late
+==================  ===========================
+
+=======  =========  ==============  =============
+Corner   Clock      *L* early (ps)  *L* late (ps)
+=======  =========  ==============  =============
+SS       ``clk``    245.52          289.85
+SS       ``hclk``   96.99           113.68
+FF       ``clk``    146.86          171.03
+FF       ``hclk``   61.00           70.99
+=======  =========  ==============  =============
+
+Propagate your clocks to the block's pins. With an ideal clock, OpenSTA takes
+the block's tree out of every arc, and the budgets above are then wrong by the
+tree's latency. The clock-to-output arcs are written without derates, and the
+setup and hold arcs carry the block's own.
+
+A view cannot carry two effects that the sign-off counts for each path. The
+sign-off credits the clock path that an output's launching register shares
+with the reference register (clock reconvergence pessimism removal), so your
+top reads each output lower than the sign-off does, by up to 33 ps at SS and
+18 ps at FF on this layout. The view also lumps the wire behind each input pin
+into the pin's capacitance, so your driver is slower than on the routed wire,
+and inputs with long wires read setup lower and hold higher, by up to about
+6 ps.
+
+Top-level check
+~~~~~~~~~~~~~~~
+
+``make handoff-top-check`` times the block as its Liberty cell in OpenSTA: a
+top with one instance of ``mre``, every port wired to a top port of the same
+name, under the budgets at the block's pins as above, the 27 ps setup and 8 ps
+hold uncertainty, the 5% derates, ``BUFx2`` drivers and 4 fF loads
+(``flow/handoff_top.sdc``). Setup is timed at SS on ``mre_slow.lib`` and hold
+at FF on ``mre_fast.lib``. The same figures come from a flat session on the
+final netlist with the sign-off's SPEF and ``constraints/mre_func.sdc``
+(``flow/handoff_flat.tcl``), which first times again the port paths of the
+sign-off's own report at that corner and must agree with each within 0.5 ps.
+For each port group, the check compares the top's worst slack with the flat
+worst slack without the reconvergence credit, and fails where they differ by
+more than the tolerance or where a group has no timed port on either side.
+
+The tolerances are the sum of four terms, measured on this layout or bounded
+from the tables:
+
+======================  ================  ================  ==========================================
+Term                    SS setup          FF hold           Cause
+======================  ================  ================  ==========================================
+Clock port              +2.7 ps           +1.0 ps           The sign-off drives each clock port with a
+                                                            ``BUFx4``; the view has no clock driver
+Reference register      ±1.0 ps           ±1.0 ps           The latency file and the flat session may
+                                                            count from different registers near the
+                                                            mean
+Input wires             0 to −5.6 ps      0 to +6.4 ps      The lumped pin capacitance above, at the
+                                                            longest input wire (``scan_in[0]``)
+Table interpolation     ±0.5 ps           ±0.5 ps           The tables' second differences
+Sum                     −4.4 to +4.2 ps   −0.5 to +8.9 ps
+======================  ================  ================  ==========================================
+
+The setup tolerance is therefore 5 ps and the hold tolerance 9 ps. Hold at SS
+and setup at FF are not compared, and ``rst_n``, whose only constraint is a
+bound that ignores the clock latency, is left out of the top. The release
+run's figures are in the release notes (doc/release.rst).
+
+Parasitics
+----------
+
+``mre_slow.spef`` and ``mre_fast.spef`` are the sign-off's own extraction of
+the final layout, on which the sign-off timed the block
+(``build/signoff/full/parasitics/SS.spef`` and ``FF.spef``). ``make
+handoff-parasitics`` first compares the sign-off's copy of the layout with the
+final DEF byte for byte, and fails if they differ. The two files are
+byte-identical, because the platform's rules file has one model, so the wires
+extract the same at every corner. Read each with its corner's view and cells,
+for example with ``read_spef -path`` on the block's instance for flat timing.
+
+Abstract
+--------
+
+``mre.lef`` is one ``CLASS BLOCK`` macro with ``FOREIGN mre 0 0``, ``ORIGIN 0
+0`` and the size of the die. ``make abstract`` writes it from the final DEF and
+the technology LEF with ``flow/abstract.py``. It is 0.88 MB.
+
+=========  ================================================================
+Layer      Contents
+=========  ================================================================
+M1 to M3   one obstruction over the whole block
+M4 to M6   the signal pins of the layer, exactly as in the DEF, and an
+           obstruction over the whole block but for a pull-back around each
+M7         the block's own wires, via landings and V6 and V7 cuts as
+           obstructions, with the chip's tracks left open
+M8, M9     ``VDD`` and ``VSS`` straps as pin shapes (16 and 11 of each)
+=========  ================================================================
+
+Every signal pin touches the block's edge (835 on M4 and 834 on M6 on the west
+and east edges, 214 on M5 on the north edge), so your router reaches it from
+outside the block. The M8 straps are pin shapes and not obstructions, because
+your M8 straps of the same nets lie over them.
+
+On its own layer each pin is cleared by the layer's minimum spacing, which is
+the pitch less the width: 0.024 um on M4 and M5 (pitch 0.048 um) and 0.032 um
+on M6 (pitch 0.064 um). A wire of yours that lands on a pin at the pin's width
+then keeps exactly the minimum spacing from the obstruction, and no second
+wire fits beside it. The block's own metal of other nets keeps at least that
+spacing from every pin, so none of it lies in a pull-back region. The
+technology spaces obstructions by their drawn width, and a wide obstruction on
+M4 to M6 would need 0.072 um, more than the pull-back. Every obstruction of M1
+to M6 is therefore written with ``DESIGNRULEWIDTH`` at the layer's minimum
+width. Note that a router which does not read ``DESIGNRULEWIDTH`` will find no
+access to the pins.
+
+Every third M7 track is the chip's, at x = 0.016 + 0.192k um from the block's
+origin (1,461 tracks). Your wire there is 0.032 um wide and needs 0.032 um from
+block metal of minimum width, so the block keeps all its M7 on the two free
+tracks of each period and in the column halfway between them, where the supply
+vias land. The obstructions are that metal merged within each column, 12,227
+rectangles each exactly 0.032 um wide, so that none counts as wide metal.
+
+The abstract gives no ``SYMMETRY``, so the block is placed at R0 only. Mirrored
+in x the reserved tracks would fall at x = 0.032 + 0.192k um, because the die
+is not a whole number of periods wide, and mirrored in y the M4 pins would fall
+half a track off their grid.
+
+``make abstract-check`` reads the file back with OpenROAD's LEF reader and
+holds it to the final DEF: every rectangle read, the size, every signal pin's
+layer, edge, rectangle, direction and use with no extra pin, the supply
+straps, the layers used, the reserved M7 tracks (no shape within the spacing
+rule of your minimum-width wire on any of them), and M1 to M6 obstructed over
+the whole block but for the pull-back regions, with every obstruction spaced as
+minimum-width metal.
+
+Outside the make targets, the abstract was placed in a trial top in OpenROAD.
+Its detailed router reached pins on all three edges and pin layers with no
+violation, and passed full-height M7 wires on 16 reserved tracks, while it
+found shorts on 26 of 32 such wires on free tracks. OpenROAD's global router
+reported congestion over the block on M7 and sent no net across on a reserved
+track, so guide those nets yourself if you route over the block with it.
 
 Bus plan
 --------
 
-``make bus-plan`` runs ``flow/bus_plan.tcl`` on the final database and writes
-``build/flow/handoff/bus_plan.rst``. Each wide bus is described as a chain of
-stages (pins, macro pins or registers, named by instance), and each segment is
-every net on a path from one stage to the next, traced through logic in the
-routed netlist. For each bus the plan gives its registers and pipeline
-stations, the share of its wire length on each layer, its total routed length
-and longest net, and the worst setup slack of each segment at the slow corner
-in functional mode.
+``make bus-plan`` runs ``flow/bus_plan.tcl`` on the final database. Each wide
+bus is described as a chain of stages (pins, macro pins or registers, named by
+instance), and each segment is every net on a path from one stage to the next,
+traced through logic in the routed netlist. For each bus the plan gives its
+registers and pipeline stations, the share of its wire on each layer, its
+routed length and longest net, and the worst setup slack of each segment at
+SS in functional mode, on the sign-off's SS extraction when the sign-off was
+run on this layout.
 
 =====================  ===========  ===================================================================
 Bus                    Bits         Stages
@@ -109,18 +290,22 @@ VLAN map reads         2 x 128      VLAN maps, port-state macro address
 Prune to copy FIFO     2 x 33       port-state capture, copy FIFO entries and head
 =====================  ===========  ===================================================================
 
-The slack is timed on the sign-off's SS parasitics when the sign-off run under
-``build/signoff/full`` was made on exactly this layout (its copy of the final
-DEF is compared byte for byte). Otherwise the router extracts the wires, and
-the plan says so in its first paragraph, which also names the commit and the
-database that it was made from. The plan fails, and writes nothing, when a
-stage matches no pin or register, when a segment has no net, when a net of a
-bus is not routed, or when a segment has no timed path. ``make bus-plan-bad``
-shows it failing on a copy of the final DEF whose descriptor buffer read nets
-have lost their wires.
+The plan fails, and writes nothing, when a stage matches no pin or register,
+a segment has no net, a net of a bus is not routed, or a segment has no timed
+path. ``make bus-plan-bad`` shows it failing on a copy of the final DEF whose
+descriptor buffer read nets have lost their wires. The plan of the released
+layout is kept as the bus plan document (doc/bus_plan.rst), a copy of the
+generated file. The macro read paths rest on the typical-only SRAM views, so
+their slack is an estimate.
 
-The plan of the signed-off layout is kept in the repository as the bus
-plan document (``doc/bus_plan.rst``), a copy of the generated file, whose
-first paragraph names the commit and the database that it was made from. Run ``make bus-plan`` for
-the current layout. The macro read paths rest on the typical-only SRAM views,
-so their slack is an estimate.
+Known limits
+------------
+
+* The SRAM macros have typical views only and no layout in the kit. The timing
+  through them is an estimate at either corner, and the GDS holds them as
+  empty cells.
+* The input paths to the ingress registers meet hold at SS with the budget's
+  ``BUFx2`` driver. A session whose inputs have no driver read −5 ps of hold
+  at SS on one of them, so a much faster driver in the chip needs a look.
+* The views give the functional mode only. Time scan shift flat, with
+  ``mre_shift.sdc``.

@@ -32,8 +32,9 @@ East pin order
 ~~~~~~~~~~~~~~
 
 The east pins follow the egress queue's bit order, which this block defines.
-From south to north they are one M6 pitch (0.064 um) apart, alternate between
-M4 and M6, and are centred on the gap between the two east header macros,
+From south to north they are one M6 pitch (0.064 um) apart on average, each
+snapped to its own layer's track grid (0.020 to 0.108 um between neighbours),
+alternate between M4 and M6, and are centred on the gap between the two east header macros,
 through which the output bus leaves.
 
 ===========  =================================  =========================================
@@ -60,7 +61,8 @@ block has no wire on them. Between them only minimum-width M7 is used.
 
 The chip's power straps on M8 and M9 lie over the block, and the block's grid
 rises to them: M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps under the
-chip's. The block's supply pins are its M9 straps. The IR budget of the block
+chip's. The block's supply pins are its M8 and M9 straps, as the abstract gives
+them. The IR budget of the block
 assumes that the chip's bump landings on M9 for VDD and for VSS are each on a
 50 um grid over the block, or closer. The block's own limit is 3% of the
 supply on each rail, and because the drops of the levels add, the chip's grid
@@ -77,8 +79,11 @@ mode.
 Port budgets
 ------------
 
-The budgets count from the mean arrival of the clock at the block's port
-registers.
+The budgets count from the mean arrival of the clock at the block's
+registers. The hand-off SDCs name the register clock pin nearest that mean as
+the reference pin of every budget, and the hand-off notes (doc/handoff.rst,
+Timing views) give the clock latency to that pin at each corner, which you
+add to the budgets when you time the block as its timing view.
 
 ==============================  ==========  ========================================
 Ports                           Clock       External delay
@@ -96,9 +101,9 @@ Scan ports in shift mode        either      20% of the period
 Every output is driven from a register, and every data input goes to a
 register of the block's first stage. These registers are not held at the
 edge: in the signed-off layout the ingress port registers sit from 2 um to
-162 um in from the west edge (98 um on average), and their input paths meet
-the 400 ps budget with 117 ps to spare at SS. The bus plan gives the figures
-of each segment.
+146 um in from the west edge (86 um on average), and the ingress inputs meet
+the 400 ps budget with 62 ps to spare at SS (the worst is ``ing_last`` to a
+clock gate's enable). The bus plan gives the figures of each segment.
 
 Resets
 ------

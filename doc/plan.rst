@@ -468,7 +468,8 @@ estimates. The port budgets leave room for a few tens of micrometres of wire
 at the slow corner's worst, and more where the path is fast. The ingress port
 registers are not held next to the west edge, because a placement region
 there made both timing and routing worse (run 05). In the signed-off layout they
-sit up to 162 um in and still meet the budget with 117 ps to spare. A hop over one macro column is
+sit up to 146 um in, and the ingress inputs still meet the budget with 62 ps
+to spare. A hop over one macro column is
 at most 34 um, and the longest planned wire between stations is the beat bus,
 about 230 um. Hold must be met at both SS and FF, including the 50 ps hold
 time of every macro input.
