@@ -24,6 +24,7 @@ Run  Stage reached              Tool              WNS (ps)      TNS (ps)  Hold (
 12   frozen RTL, sign-off       layout, sign-off  +62.9         0         +6.1       0          0    24,798         12_frozen_signoff.rst
 13   clock slew, sign-off       layout, sign-off  +61.7         0         +7.3       0          0    24,821         13_clock_slew_signoff.rst
 14   mutant proofs              proofs            n/a           n/a       n/a        n/a        n/a  n/a            14_mutant_proofs.rst
+15   release 1.0, clean clone   layout, sign-off  +61.7         0         +7.3       0          0    24,821         15_release.rst
 ===  =========================  ================  ============  ========  =========  =========  ===  =============  ===========================
 
 Run 08's slack figures are sign-off's, on its own extraction of the routed
@@ -32,7 +33,9 @@ after it does not reach the layout) with the layout scripts of the commit that
 adds this table. Run 10 changed only the M8 strap pitch; its layout was
 checked for grid, power, IR, routing, DRC and LVS, and its slack in a separate
 run. Run 12 is the whole sign-off of that same layout with the RTL frozen at
-commit bec95aa, which gave ``SIGNOFF PASS`` at commit 890390b. The picture
+commit bec95aa, which gave ``SIGNOFF PASS`` at commit 890390b. Run 13 rebuilt
+the layout with the clock-path slew limit, and run 15, the release, rebuilt it
+from a clean clone of commit e9b70d2 to the same DEF. The picture
 ``layout.png`` is that layout, drawn by ``make picture-final`` and scaled to
 700 pixels wide. The figures that the record check compares are in
-``signoff.csv``, written by ``signoff run --record`` in run 12.
+``signoff.csv``, written by ``signoff run --record`` in run 13.
