@@ -10,6 +10,7 @@ include tools/checks.mk
 include tests/checks.mk
 include tests/mutants/mutants.mk
 include flow/handoff.mk
+include eco/eco.mk
 
 export DESIGN RTL_FILES COPY_FIFO_DEPTH FUNC_SDC SHIFT_SDC BUILD THREADS
 export PLATFORM_DIR TECH_LEF CELL_LEF MACRO_LEF MACRO_LIB SLOW_LIB RC_TCL SYNTH_DONT_USE PLACE_DONT_USE
@@ -118,9 +119,10 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/gds.py
 	  --top $(DESIGN) --out $@ 2>&1 | tee $(@D)/gds.log
 
 # Clock skew and insertion delay of the final layout at each sign-off corner
+CLOCK_REPORT_DB ?= $(BUILD)/final/$(DESIGN).odb
 clock-report: $(BUILD)/final/$(DESIGN).odb
 	for corner in slow typical fast; do \
-	  CORNER=$$corner CLOCK_DB=$(BUILD)/final/$(DESIGN).odb $(LAYOUT) flow/clock_report.tcl 2>&1 | tee $(BUILD)/final/clock_$$corner.log || exit 1; \
+	  CORNER=$$corner CLOCK_DB=$(CLOCK_REPORT_DB) $(LAYOUT) flow/clock_report.tcl 2>&1 | tee $(dir $(CLOCK_REPORT_DB))clock_$$corner.log || exit 1; \
 	done
 	@echo "clock-report: every corner passed"
 
@@ -156,16 +158,21 @@ clock-slew-bad: $(BUILD)/cts/$(DESIGN).odb
 	grep -m 3 'MISS clock' $(BUILD)/clock_slew_bad/run.log
 	@echo "clock-slew-bad: the weakened tree fails as it should"
 
-# Sign-off of the whole layout and the project's own checks; all run before any is judged.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# Sign-off of release 1.0 and of ECO 1 on it, and the project's own checks on both layouts; all run
+# before any is judged. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: gds
+signoff: gds eco1-start eco1-copy eco1-synth eco1-gds
 	signoff run signoff/mre.toml --out build/signoff/full $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff.log; \
 	verdict=$$?; \
+	signoff run signoff/mre_eco1.toml --out build/signoff/eco1 $(SIGNOFF_ARGS) 2>&1 | tee $(ECO1)/signoff.log || verdict=1; \
 	$(MAKE) --no-print-directory clock-report || verdict=1; \
 	$(MAKE) --no-print-directory clock-slew || verdict=1; \
-	$(MAKE) --no-print-directory check-floorplan check-vt check-review scan-sim xcheck mutant-proofs || verdict=1; \
-	test $$verdict -eq 0 && tail -n 1 $(BUILD)/signoff.log | grep -q '^SIGNOFF PASS'
+	$(MAKE) --no-print-directory check-floorplan check-vt scan-sim xcheck mutant-proofs || verdict=1; \
+	$(MAKE) --no-print-directory eco1-checks || verdict=1; \
+	$(MAKE) --no-print-directory check-review || verdict=1; \
+	tail -n 1 $(BUILD)/signoff.log | grep '^SIGNOFF PASS' || verdict=1; \
+	tail -n 1 $(ECO1)/signoff.log | grep '^SIGNOFF PASS' || verdict=1; \
+	test $$verdict -eq 0
 
 # Floorplan and scan targets on the placed design
 CHECK_LEF = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)
@@ -187,8 +194,9 @@ check-floorplan-bad:
 
 # SLVT share of the routed design's cells
 VT_MAX_SLVT = 25
+VT_DEF ?= $(BUILD)/final/$(DESIGN).def
 check-vt: $(BUILD)/final/$(DESIGN).odb
-	python3 flow/check_vt.py --def $(BUILD)/final/$(DESIGN).def --max-slvt $(VT_MAX_SLVT) | tee $(BUILD)/check_vt.log
+	python3 flow/check_vt.py --def $(VT_DEF) --max-slvt $(VT_MAX_SLVT) | tee $(dir $(VT_DEF))check_vt.log
 
 # The same check must fail on the routed DEF with its LVT cells renamed SLVT
 check-vt-bad: $(BUILD)/final/$(DESIGN).odb
@@ -197,19 +205,20 @@ check-vt-bad: $(BUILD)/final/$(DESIGN).odb
 	grep 'FAIL SLVT share' $(BUILD)/check_vt_bad.log
 	@echo "check-vt-bad: the bad case fails as it should"
 
-# Each row of the design review against the runs of the last whole sign-off
+# Each row of the design review against the runs of the last whole sign-offs of both releases
 REVIEW_REPORT ?= build/signoff/full/report.json
+REVIEW_ECO1_REPORT ?= build/signoff/eco1/report.json
 check-review:
 	@mkdir -p $(BUILD)
 	python3 tests/review/check_review.py --review doc/design_review.rst --design design.json \
-	  --report $(REVIEW_REPORT) | tee $(BUILD)/check_review.log
+	  --report $(REVIEW_REPORT) --design $(ECO1)/design.json --report $(REVIEW_ECO1_REPORT) | tee $(BUILD)/check_review.log
 
 # The same check must fail on a row that names a run the bench does not have
 check-review-bad:
 	@mkdir -p $(BUILD)
 	sed 's/``drain``/``unlink``/' doc/design_review.rst > $(BUILD)/review_bad.rst
 	! python3 tests/review/check_review.py --review $(BUILD)/review_bad.rst --design design.json \
-	  --report $(REVIEW_REPORT) > $(BUILD)/check_review_bad.log
+	  --report $(REVIEW_REPORT) --design $(ECO1)/design.json --report $(REVIEW_ECO1_REPORT) > $(BUILD)/check_review_bad.log
 	grep 'MISS E1.*unlink: not a bench run' $(BUILD)/check_review_bad.log
 	@echo "check-review-bad: the bad case fails as it should"
 
