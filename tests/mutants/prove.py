@@ -86,9 +86,24 @@ MUTANTS = {
 }
 
 
+# The design file names the RTL; a patched copy's file names it under the copy's folder
+DESIGN = ROOT / "design.json"
+
+
+def source_root():
+    return DESIGN.parent
+
+
 def rtl_files():
-    design = json.loads((ROOT / "design.json").read_text())
-    return [name for name in design["files"] if name not in WRAPPERS]
+    design = json.loads(DESIGN.read_text())
+    prefix = source_root().relative_to(ROOT).as_posix()
+    names = []
+    for name in design["files"]:
+        if prefix != "." and name.startswith(prefix + "/"):
+            name = name[len(prefix) + 1:]
+        if name not in WRAPPERS:
+            names.append(name)
+    return names
 
 
 def report(message):
@@ -98,11 +113,11 @@ def report(message):
 def copy_rtl(folder, edit, prefix):
     """Copy the RTL and the proof models, apply one edit, and prefix every module and package name."""
     folder.mkdir(parents=True, exist_ok=True)
-    sources = [ROOT / name for name in rtl_files()] + [HERE / "models.sv"]
+    sources = [source_root() / name for name in rtl_files()] + [HERE / "models.sv"]
     copies = []
     for source in sources:
         text = source.read_text()
-        relative = str(source.relative_to(ROOT))
+        relative = source.name if source.parent == HERE else str(source.relative_to(source_root()))
         if edit and relative == edit[0]:
             count = text.count(edit[1])
             if count != 1:
@@ -403,7 +418,7 @@ def run_sby(work, top, engine, mode, depth, timeout):
 def prove(name, bad, timeout):
     """Run one proof, or its bad case, and tell whether it ended as it should."""
     proof = PROOFS[name]
-    work = ROOT / "build" / "mutants" / (name + ("-bad" if bad else ""))
+    work = WORK / (name + ("-bad" if bad else ""))
     shutil.rmtree(work, ignore_errors=True)
     work.mkdir(parents=True)
     start = time.time()
@@ -464,7 +479,13 @@ def main():
     parser.add_argument("names", nargs="+", help="mutant numbers or proof names")
     parser.add_argument("--bad", action="store_true", help="prove a caught mutant or a planted fault, which must fail")
     parser.add_argument("--timeout", type=int, default=420)
+    parser.add_argument("--design", default="design.json", help="design file that names the RTL")
+    parser.add_argument("--work", default="build/mutants", help="folder of the proof runs")
     args = parser.parse_args()
+    global DESIGN, WORK
+    DESIGN = ROOT / args.design
+    WORK = ROOT / args.work
+    report(f"prove: RTL from {DESIGN.relative_to(ROOT)}")
 
     verdict = 0
     for item in args.names:
