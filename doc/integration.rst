@@ -105,6 +105,18 @@ edge: in the signed-off layout the ingress port registers sit from 2 um to
 the 400 ps budget with 62 ps to spare at SS (the worst is ``ing_last`` to a
 clock gate's enable). The bus plan gives the figures of each segment.
 
+Routed groups
+-------------
+
+From release 1.1 a routed group's copy to the packet's source port is not
+dropped for its port, so it can leave in another VLAN of that port. The block
+cannot tell the VLAN that a packet came in on. The control plane must therefore
+keep a routed group's list free of every port and VLAN on which that group's
+packets can arrive, and give each incoming interface of a routed flow its own
+group, as IP multicast routing leaves the incoming interface out of the list.
+Bridged groups are unchanged: their copies to the source port are dropped and
+counted in DROP_SRC.
+
 Resets
 ------
 
@@ -127,6 +139,11 @@ the chip.
   so that both leave reset in the same cycle. Hold it low for at least 8
   ``hclk`` cycles. A transfer may start in the first cycle after ``hresetn``
   rises.
+* At power-up, assert ``rst_n`` and ``hresetn`` together: both must be low
+  before the first edge of either clock, and each must stay low for its own
+  minimum time. They may be released in either order. The control path's
+  proofs start from this state. Without it, the slave's power-up state could
+  hold a request to an unmapped region, which the core would then take.
 * ``eqm_drop`` is synchronous to ``clk``. A copy is judged against the vector
   as driven in some cycle between its packet's acceptance and its departure, so
   change it only between packets or accept either outcome for copies in flight.

@@ -165,15 +165,26 @@ Order       Condition                                                     Counte
 ==========  ============================================================  ============
 1           copy 1 of a node with valid 1 clear: not a copy               none
 2           ``eqm_drop`` bit of the copy's port is 1                      DROP_CONG
-3           copy's port equals the packet's source port                   DROP_SRC
+3           the group's routed bit is clear and the copy's port equals    DROP_SRC
+            the packet's source port
 4           port state bit of the port, in the instance that the VLAN     DROP_STATE
             map gives for the copy's VLAN, is 0
 5           otherwise the copy is sent                                    COPY_OUT
 ==========  ============================================================  ============
 
-A copy that meets several conditions counts under the first. ``eqm_drop`` is
-registered at its port and is read for a copy once, when its node is read, so a
-copy is judged against the vector as driven in some cycle between its packet's
+A copy that meets several conditions counts under the first. A bridged copy to
+the packet's source port is dropped. A routed copy to the source port goes on
+to the port state rule, so it is sent with the MAC and TTL edits or dropped in
+DROP_STATE. Release 1.0 dropped every copy to the source port in DROP_SRC,
+routed or not; release 1.1 applies condition 3 to bridged groups only.
+
+The block cannot tell the VLAN that a packet came in on, so the control plane
+must keep a routed group's list free of every port and VLAN on which that
+group's packets can arrive, as IP multicast routing leaves out the incoming
+interface. Give each incoming interface of a routed flow its own group.
+
+``eqm_drop`` is registered at its port and is read for a copy once, when its
+node is read, so a copy is judged against the vector as driven in some cycle between its packet's
 acceptance and its departure. Change it only between packets, or accept either
 outcome for copies in flight.
 
@@ -377,6 +388,10 @@ Reset                     Effect
 ``rst_n`` is synchronized to ``clk`` inside the block. It must stay low for at
 least 32 ``clk`` cycles and at least 6 ``hclk`` cycles. ``ing_ready`` rises no
 later than 8 ``clk`` cycles after ``rst_n`` rises.
+
+At power-up, ``rst_n`` and ``hresetn`` must both be low before the first edge
+of either clock, and each must stay low for its own minimum time from then on.
+They may rise in either order. After power-up each can be asserted alone.
 
 ``hresetn`` must be synchronous to ``hclk`` in both its assertion and its
 release: the integration registers it on ``hclk`` before it reaches this slave
