@@ -4,7 +4,10 @@ Design review
 The architecture of Spodumene-MRE was reviewed before design work by working
 concrete cases through it: ordinary traffic (A), limits, errors and mode
 changes (B), the area, timing and power budgets (C), and an unfocused reading
-(D). A second reading of the plan (E) found four more faults. Every row below
+(D). A second reading of the plan (E) found four more faults. ECO 1 (release
+1.1) was read against the requirements, the plan and the released RTL and
+layout (F), which found four minor faults, and the mutant proofs raised one
+more (F5). Every row below
 was shown with a failing case, and each names the bench run (``+test=NAME``)
 or the flow run that covers it. The fixes are part of the specification
 (doc/interface.rst) and of the plan (doc/plan.rst).
@@ -200,3 +203,48 @@ or the flow run that covers it. The fixes are part of the specification
        requirement.
      - the integration notes, and the input budget on ``hresetn`` in the
        constraints (no simulation)
+   * - F1
+     - A routed group whose packets arrive on two interfaces, with the list
+       {(P3, V10), (P5, V20)}: a packet that comes in on P5 in V20 gets a
+       routed copy straight back to (P5, V20), which release 1.0 dropped. The
+       block has no incoming VLAN to compare.
+     - Minor
+     - The specification and the integration notes require a routed group's
+       list to hold no port and VLAN on which its packets arrive, with one
+       group for each incoming interface.
+     - ``routed_source``
+   * - F2
+     - The ECO's sign-off with the released design file would judge the 1.0
+       RTL and bench, and gate simulation would run the 1.0 bench on the ECO
+       netlist, which fails in the mixed run at the first routed copy to its
+       source port.
+     - Minor
+     - make writes a design file for the patched copy (build/eco1), and the
+       ECO's sign-off configuration names it.
+     - ``mixed``, ``routed_source``
+   * - F3
+     - The 1.0 ECO stage repairs slew and hold, legalizes and fills again, so
+       running it on the ECO's database moves cells, and reusing the 1.0 GDS
+       rule under another build folder rebuilds the 1.0 chain from synthesis.
+     - Minor
+     - A separate ECO script (flow/eco1.tcl) with its own make rule, whose
+       inputs are the released final database and that script.
+     - the frozen check, which keeps ports, pins, pin order, outline, clock
+       tree and placement
+   * - F4
+     - The 1.0 bench's group builder never puts one port in both lanes of a
+       node, so a node {(P, V1), (P, V2)} with source port P, in which both
+       lanes change at once, is never drawn.
+     - Minor
+     - The ECO's bench draws such nodes in routed and bridged groups, and the
+       directed run checks COPY_OUT, DROP_SRC and DROP_STATE for them.
+     - ``routed_source``
+   * - F5
+     - The mutant proofs start with ``rst_n`` and ``hresetn`` both asserted,
+       which the specification did not require at power-up. From any other
+       start the slave could hold a request to an unmapped region that the
+       core then takes.
+     - Minor
+     - The specification (Resets) and the integration notes require both
+       resets to be low before the first clock edge at power-up.
+     - the mutant proofs, run by ``make signoff`` on both releases
