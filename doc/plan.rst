@@ -30,8 +30,8 @@ The walker reads the packet's group entry and then follows its list of nodes.
 It keeps up to four packets in flight, and each of its access slots is a node
 read, a group read or a control access. Each node holds two copies, which go
 down the two lanes of the prune unit. A copy is dropped there when the congestion
-vector flags its port, when it returns to the source port, or when its port is
-not forwarding in its VLAN's spanning-tree instance. The congestion drop is
+vector flags its port, when a bridged group's copy returns to the source port,
+or when its port is not forwarding in its VLAN's spanning-tree instance. The congestion drop is
 taken on the node read's output, at the earliest point in the block, so a
 dropped copy never costs an editor cycle. Dropping at the earliest point keeps
 doomed packets from using fabric and buffer capacity, as noted in
@@ -478,3 +478,39 @@ SLVT cells are at most 25% of the cells, and LVT is used freely. The copy FIFO
 depth (``COPY_FIFO_DEPTH``) was the sizing parameter for the first synthesis.
 It is set to 32, the top of its range, and the design still measures about
 24,000 cells, which is the corrected planned size.
+
+ECO 1 (release 1.1)
+-------------------
+
+Release 1.1 applies the source-port rule to bridged groups only (interface
+specification, Copies). It is made as an ECO on the routed 1.0 database, so
+the 1.0 RTL, bench, constraints and flow scripts stay as they are and still
+rebuild the released DEF byte for byte.
+
+In the prune stage the source compare of each lane is gated by the group's
+routed bit, which is a register output (``nd_routed``). The patched RTL reads
+``to_source[l] = ~nd_routed & (port[l] == nd_src)``. In the 1.0 layout each
+lane's compare is one net, "port differs from source", which the candidate
+flop's D gate reads directly and the source flop's D gate reads through an
+inverter. One OR2 of that net with the routed bit (the inverter on
+``nd_routed``'s output) takes its place at both loads, so the ECO adds two
+cells and no flop, port, macro or clock sink.
+
+=====================  ================================================================
+Step                   Where
+=====================  ================================================================
+Patches                eco/: RTL, bench, reference model and its tests, design file
+Patched copy           ``make eco1-copy``: build/eco1, with its own design file
+Reference netlist      ``make eco1-synth``: the patched copy with the 1.0 settings
+ECO stage              ``make eco1-gds``: flow/eco1.tcl on build/flow/final/mre.odb
+Compare paths          ``make eco1-paths``: the four compare flops at SS and FF,
+                       before and after
+Sign-off               signoff/mre_eco1.toml, with a frozen table against the 1.0 DEF
+=====================  ================================================================
+
+The ECO stage finds the compare and the routed bit by query from the register
+names, takes out the fill under each new gate in the nearest free stretch of a
+row, places the gate there, reroutes the touched nets with an incremental
+global route and a detailed route, fills again and joins the new cells to the
+rails. The router also moves some neighbouring wires to clear its own shorts,
+which the run record counts.
