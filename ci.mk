@@ -1,7 +1,8 @@
-# Continuous integration: the model's tests, the bench with coverage and mutants, and the flow through placement
+# Continuous integration: the model's tests, the bench with coverage and mutants on both releases, and the
+# flow through placement
 
 CI_OUT = build/ci
-CI_STEPS = ci-model ci-bench ci-flow
+CI_STEPS = ci-model ci-bench ci-eco1 ci-flow
 
 .PHONY: ci $(CI_STEPS)
 
@@ -27,3 +28,9 @@ ci-model:
 ci-bench:
 	signoff run signoff/mre.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci | tee $(CI_OUT)/bench_report.txt
 	tail -n 1 $(CI_OUT)/bench_report.txt | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+
+# The same on the ECO's patched copy: its model tests, then its bench, coverage and mutants
+ci-eco1: eco1-copy
+	cd $(ECO1) && python3 -m unittest discover -s tests -t . -v
+	signoff run signoff/mre_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco1 | tee $(CI_OUT)/eco1_bench_report.txt
+	tail -n 1 $(CI_OUT)/eco1_bench_report.txt | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'

@@ -6,7 +6,7 @@ ECO1_PATCHES = eco/rtl.patch eco/tb.patch eco/model.patch eco/design.patch
 ECO1_SOURCES = design.json $(sort $(shell find rtl tb model -type f)) tests/__init__.py tests/test_model.py
 ECO1_DESIGN_FILES = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO1)/design.json
 
-.PHONY: eco1-copy eco1-synth eco1-layout eco1-gds eco1-start eco1-paths eco1-checks
+.PHONY: eco1-copy eco1-synth eco1-layout eco1-gds eco1-start eco1-paths eco1-checks eco1-picture
 
 # Patched copy of the released sources, with a design file of its own
 eco1-copy: $(ECO1)/design.json
@@ -41,6 +41,11 @@ $(ECO1)/final/$(DESIGN).gds: $(ECO1)/final/$(DESIGN).odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py --def $(ECO1)/final/$(DESIGN).def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) --gds $(GDS_FILES) --allow-empty '$(GDS_ALLOW_EMPTY)' \
 	  --top $(DESIGN) --out $@ 2>&1 | tee $(@D)/gds.log
+
+# Picture of the ECO's layout
+eco1-picture: $(ECO1)/final/$(DESIGN).odb
+	PICTURE_DEF=$(ECO1)/final/$(DESIGN).def PICTURE=$(ECO1)/final/$(DESIGN).png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl
 
 # The compare's paths on the release's database and on the ECO's
 eco1-paths: $(ECO1)/final/$(DESIGN).odb

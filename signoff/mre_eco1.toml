@@ -12,6 +12,33 @@ gds = "build/eco1/final/mre.gds"
 start = "build/flow/final/mre.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
+# The change needs one OR2 on each lane's compare and no other cell. It reroutes five nets: the
+# two compare outputs that the gates now take, the two gate outputs, and the routed bit that both
+# gates read. The router also moves neighbours of the routed bit's new branch to clear the
+# shorts and spacing misses that the branch first makes; 69 such nets moved in the ECO run, and
+# the bound allows for them.
+[[goal]]
+figure = "cells_added"
+min = 2
+max = 2
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+min = 5
+max = 80
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["build/eco1/tb/models/fakeram7_64x256.v"]
