@@ -41,6 +41,13 @@ for source in SOURCES:
         shutil.copy2(path, target)
 print(f"eco: copied {' '.join(SOURCES)} to {out}")
 
+# Link the model tests to the released vectors, so that both releases read the same files
+vectors = out / "tests" / "cases"
+if vectors.is_symlink() or vectors.exists():
+    vectors.unlink()
+vectors.symlink_to(pathlib.Path("tests/cases").resolve())
+print(f"eco: linked {vectors} to the released vectors")
+
 # Apply each patch exactly: no fuzz, no offset, nothing reversed or left over
 for patch in args.patches:
     if not pathlib.Path(patch).is_file():
