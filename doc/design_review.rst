@@ -192,7 +192,8 @@ or the flow run that covers it. The fixes are part of the specification
      - Serious
      - A beat with ``ing_last`` high is discarded when beat 0 is expected,
        and counted in BEAT_DISCARD.
-     - ``framing``
+     - ``framing``, which release 1.1's bench runs at the start of
+       ``routed_source``
    * - E4
      - The plan called ``hresetn`` synchronous "as AMBA defines it", but the
        AMBA protocol allows its assertion to be asynchronous, which this

@@ -5,7 +5,7 @@
      "plusargs": ["+test=workload", "+test=latency", "+test=mixed +seed=1", "+test=control", "+test=reset_core",
                   "+test=reset_fabric", "+test=reset_both", "+test=slots", "+test=ordering", "+test=drain",
 -                 "+test=framing", "+test=edits"]
-+                 "+test=framing", "+test=edits", "+test=routed_source"]
++                 "+test=edits", "+test=routed_source"]
    },
    "spec": "doc/interface.rst",
    "model": "model/mre_model.py",

@@ -106,7 +106,27 @@
      setup_base(0, 8);
      setup_instances(2, 40);
      setup_vlans(8, 0);
-@@ -1444,3 +1445,258 @@
+@@ -1204,12 +1205,17 @@
+ 
+   // Beat framing
+   static task test_framing();
+-    int groups [$];
+-    int id /* verilator public */;
+     start_up(0);
+     setup_instances(1, 0);
+     setup_vlans(4, 1);
+     setup_profiles(4);
++    framing_steps();
++  endtask
++
++  // Stray beats and a core reset between two beats, on the tables that the caller set up
++  static task framing_steps();
++    int groups [$];
++    int id /* verilator public */;
+     for (int k = 0; k < 3; k++) begin
+       int g /* verilator public */;
+       g = free_group();
+@@ -1444,3 +1450,264 @@
      end
      note($sformatf("control: %0d back-to-back writes and reads agree", entries.size()));
    endtask
@@ -174,6 +194,9 @@
 +    setup_instances(1, 0);
 +    setup_vlans(4, 1);
 +    setup_profiles(4);
++
++    // Run the framing steps first, because the bench has room for twelve runs only
++    framing_steps();
 +    copy_log_on = 1'b1;
 +
 +    // VLANs 0 and 1 forward every port, VLANs 2 and 3 map to an instance that blocks only the source port
@@ -232,9 +255,12 @@
 +      end
 +    end
 +
-+    // One packet at a time, each copy checked for its outcome, port, edits and counter
-+    for (int k = 0; k < 4; k++)
-+      total[k] = 0;
++    // One packet at a time, each copy checked for its outcome, port, edits and counter. The counts
++    // start from those left by the framing steps.
++    total[SENT] = exp_copy_out;
++    total[DROP_CONG] = exp_drop[DROP_CONG];
++    total[DROP_SRC] = exp_drop[DROP_SRC];
++    total[DROP_STATE] = exp_drop[DROP_STATE];
 +    for (int phase = 0; phase < 2; phase++) begin
 +      set_eqm((phase == 1) ? 64'd1 << source : '0);
 +      note($sformatf("routed_source: one packet per group from port %0d, port %0d %s", source, source,
