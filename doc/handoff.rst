@@ -3,18 +3,25 @@ Spodumene-MRE hand-off
 
 Spodumene-MRE is handed to chip integration as one flat hard block of
 280.368 x 177.120 um. Every view is written from the final routed database of
-the released commit (``build/flow/final/mre.odb``), and each view reads on its
-own in your tools, without this repository. How the block is placed and
-connected in the chip is in the integration notes.
+release 1.1 (``build/eco1/final/mre.odb``), and each view reads on its own in
+your tools, without this repository. Release 1.1 is an ECO on the routed
+database of release 1.0. It adds one gate to each prune lane, placed in free
+sites, and keeps the ports, pins, outline, placement and clock tree of 1.0.
+How the block is placed and connected in the chip is in the integration notes.
 
 Views
 -----
 
-``make handoff`` writes the views into ``build/flow/handoff/`` and then checks
+``make handoff`` writes the views into ``build/eco1/handoff/`` and then checks
 them against the block's own sign-off. The timing views and the constraints
-rest on the sign-off's extraction of the final layout, so run ``make signoff``
-first: the hand-off fails if the sign-off under ``build/signoff/full`` was made
-on another layout. ``make bus-plan`` writes the bus plan into the same folder.
+rest on the sign-off's extraction of the final layout, so sign off release 1.1
+first (``signoff run signoff/mre_eco1.toml --out build/signoff/eco1``): the
+hand-off fails if the sign-off under ``build/signoff/eco1`` was made on another
+layout. ``make bus-plan`` writes the bus plan into the same folder. Both
+targets first build the ECO's database if it is missing or older than its
+inputs. To check another layout or sign-off run, set ``HANDOFF_LAYOUT`` (the
+folder of the final database), ``HANDOFF_SIGNOFF`` (the sign-off run folder)
+and ``HANDOFF`` (the output folder) on the make command line.
 
 =========================  ======================================  ==========================================
 File                       View                                    Source
@@ -50,8 +57,10 @@ a bad input, which must fail.
 Check                  Holds                                          Bad input
 =====================  =============================================  =========================================
 ``handoff-sdc-check``  each SDC reads alone, matches every name,      egress budget 10 ps longer; a port that
-                       leaves no endpoint unconstrained, and times    does not exist
-                       every port within 1 ps of the project's SDC
+                       leaves no endpoint unconstrained, times every  does not exist; a ``clk`` reference pin
+                       port as the project's SDC does on the same     17 ps from the mean arrival
+                       reference pins, and each pin lies near the
+                       mean clock arrival
 ``abstract-check``     pins, size, layers, obstructions and the       one pin moved by a track; one M7
                        chip's M7 tracks, against the DEF              obstruction widened over a reserved track
 ``handoff-top-check``  the block as its timing view in a top gives    ``mre_fast.lib`` with the ``ing_ready``
@@ -78,7 +87,7 @@ notes.
 =======  ===================================================  ================================
 Clock    Reference pin                                        Mean arrival at SS, TT, FF (ps)
 =======  ===================================================  ================================
-clk      ``u_editor.cap_hdr[267]$_DFF_P_/CLK``                275.8, 203.7, 163.3
+clk      ``u_editor.cap_hdr[271]$_DFF_P_/CLK``                275.9, 203.7, 163.3
 hclk     ``u_control.u_slave.req_wdata[23]$_DFFE_PP_/CLK``    125.3, 92.4, 73.6
 =======  ===================================================  ================================
 
@@ -92,12 +101,31 @@ below; do the same in your timing tool.
 ``make handoff-sdc-check`` reads each file back in OpenSTA on the final netlist
 and the sign-off's extraction, one corner a session (SS with the slow cells, FF
 with the fast ones). A file fails if it reaches outside itself, if reading it
-gives any warning, if ``check_setup`` reports anything (a port without a delay,
-a clock pin with no clock or several, an unconstrained endpoint, a loop), or if
-any port's worst setup or hold slack differs by more than 1 ps from the
-project's SDC in the same kind of session. ``timing_view.sdc`` is read back
-under the same rules and compared line by line with the functional file
-without its driving cells.
+gives any warning, or if ``check_setup`` reports anything (a port without a
+delay, a clock pin with no clock or several, an unconstrained endpoint, a
+loop). ``timing_view.sdc`` is read back under the same rules and compared line
+by line with the functional file without its driving cells. Each mode's file
+is then held to the project's SDC in the same kind of session, in two parts:
+
+* The project's SDC is read with the file's reference pins in place of the
+  helper's calls, and every other line as it stands. Every port's worst setup
+  slack must agree with the file's within 1 ps, and its worst hold slack within
+  0.5 ps.
+* The clock arrival at each reference pin of the file, midway between early
+  and late, must lie within 0.5 ps of the helper's mean arrival in that
+  session.
+
+The reference pins are judged by their arrival and not by their names, because
+the project's SDC asks for a register clock pin at the mean arrival, and many
+registers qualify. The helper's pick among them changes with the corners and
+the tool of the session, while their early and late arrivals differ by a few
+ps, because the derates spread them differently. On this layout the helper
+picks ``u_prune.drop_q[50]$_DFF_P_/CLK`` in the check's SS session, 0.16 ps
+nearer the mean than the file's pin, yet its late arrival is 2.7 ps earlier
+and its early arrival 2.4 ps later, which moves the setup and hold slack of
+every ``clk`` port by as much. The log of each run names both pins, and the
+resolved project SDC is kept beside the run's tables in
+``build/eco1/handoff_sdc/check/``.
 
 Timing views
 ------------
@@ -133,9 +161,9 @@ output, ``-min``    −*L* late
 =======  =========  ==============  =============
 Corner   Clock      *L* early (ps)  *L* late (ps)
 =======  =========  ==============  =============
-SS       ``clk``    245.52          289.85
+SS       ``clk``    245.61          289.98
 SS       ``hclk``   96.99           113.68
-FF       ``clk``    146.86          171.03
+FF       ``clk``    146.97          171.18
 FF       ``hclk``   61.00           70.99
 =======  =========  ==============  =============
 
@@ -163,11 +191,16 @@ hold uncertainty, the 5% derates, ``BUFx2`` drivers and 4 fF loads
 (``flow/handoff_top.sdc``). Setup is timed at SS on ``mre_slow.lib`` and hold
 at FF on ``mre_fast.lib``. The same figures come from a flat session on the
 final netlist with the sign-off's SPEF and ``constraints/mre_func.sdc``
-(``flow/handoff_flat.tcl``), which first times again the port paths of the
-sign-off's own report at that corner and must agree with each within 0.5 ps.
-For each port group, the check compares the top's worst slack with the flat
-worst slack without the reconvergence credit, and fails where they differ by
-more than the tolerance or where a group has no timed port on either side.
+(``flow/handoff_flat.tcl``), read with the reference pins of
+``timing_view.sdc`` in place of the helper's calls, so that the flat figures
+count from the registers that the views and their latency files count from. A
+second flat session at each corner reads the same SDC with the sign-off's own
+reference pins at that corner, taken from its effective SDC
+(``timing/func/SS/effective.sdc`` and ``FF``), times again the port paths of
+the sign-off's own report, and must agree with each within 0.5 ps. For each
+port group, the check compares the top's worst slack with the flat worst slack
+without the reconvergence credit, and fails where they differ by more than the
+tolerance or where a group has no timed port on either side.
 
 The tolerances are the sum of four terms, measured on this layout or bounded
 from the tables:
@@ -177,16 +210,16 @@ Term                    SS setup          FF hold           Cause
 ======================  ================  ================  ==========================================
 Clock port              +2.7 ps           +1.0 ps           The sign-off drives each clock port with a
                                                             ``BUFx4``; the view has no clock driver
-Reference register      ±1.0 ps           ±1.0 ps           The latency file and the flat session may
-                                                            count from different registers near the
-                                                            mean
+Reference register      0                 0                 The flat session counts from the view's
+                                                            own reference registers
 Input wires             0 to −5.6 ps      0 to +6.4 ps      The lumped pin capacitance above, at the
                                                             longest input wire (``scan_in[0]``)
 Table interpolation     ±0.5 ps           ±0.5 ps           The tables' second differences
-Sum                     −4.4 to +4.2 ps   −0.5 to +8.9 ps
+Sum                     −3.4 to +3.2 ps   +0.5 to +7.9 ps
 ======================  ================  ================  ==========================================
 
-The setup tolerance is therefore 5 ps and the hold tolerance 9 ps. Hold at SS
+The setup tolerance of 5 ps and the hold tolerance of 9 ps cover these sums
+with at least 1 ps to spare. Hold at SS
 and setup at FF are not compared, and ``rst_n``, whose only constraint is a
 bound that ignores the clock latency, is left out of the top. The release
 run's figures are in the release notes (doc/release.rst).
@@ -196,7 +229,7 @@ Parasitics
 
 ``mre_slow.spef`` and ``mre_fast.spef`` are the sign-off's own extraction of
 the final layout, on which the sign-off timed the block
-(``build/signoff/full/parasitics/SS.spef`` and ``FF.spef``). ``make
+(``build/signoff/eco1/parasitics/SS.spef`` and ``FF.spef``). ``make
 handoff-parasitics`` first compares the sign-off's copy of the layout with the
 final DEF byte for byte, and fails if they differ. The two files are
 byte-identical, because the platform's rules file has one model, so the wires
@@ -293,10 +326,10 @@ Prune to copy FIFO     2 x 33       port-state capture, copy FIFO entries and he
 The plan fails, and writes nothing, when a stage matches no pin or register,
 a segment has no net, a net of a bus is not routed, or a segment has no timed
 path. ``make bus-plan-bad`` shows it failing on a copy of the final DEF whose
-descriptor buffer read nets have lost their wires. The plan of the released
-layout is kept as the bus plan document (doc/bus_plan.rst), a copy of the
-generated file. The macro read paths rest on the typical-only SRAM views, so
-their slack is an estimate.
+descriptor buffer read nets have lost their wires. A copy of a generated plan
+is kept as the bus plan document (doc/bus_plan.rst), and its first lines name
+the database that it was written from. The macro read paths rest on the
+typical-only SRAM views, so their slack is an estimate.
 
 Known limits
 ------------

@@ -1,8 +1,8 @@
 # Block abstract
 
-ABSTRACT_DEF ?= $(BUILD)/final/$(DESIGN).def
-ABSTRACT_LEF ?= $(BUILD)/handoff/$(DESIGN).lef
-ABSTRACT_BAD ?= $(BUILD)/abstract
+ABSTRACT_DEF ?= $(HANDOFF_LAYOUT)/$(DESIGN).def
+ABSTRACT_LEF ?= $(HANDOFF)/$(DESIGN).lef
+ABSTRACT_BAD ?= $(dir $(HANDOFF))abstract
 ABSTRACT_CHECK = openroad -no_init -no_splash -exit -threads 1 -python flow/abstract_check.py \
   --tech-lef $(TECH_LEF) --def $(ABSTRACT_DEF) --reserved-step $(M7_RESERVED_STEP) --macro $(DESIGN)
 

@@ -1,6 +1,10 @@
 # Hand-off views and bus plan
 
-HANDOFF = $(BUILD)/handoff
+# Release 1.1: the ECO's final layout and its sign-off run. BUILD stays at the 1.0 flow, because
+# its stage rules would rebuild the whole release 1.0 chain under any other folder.
+HANDOFF_LAYOUT = build/eco1/final
+HANDOFF_SIGNOFF = build/signoff/eco1
+HANDOFF = build/eco1/handoff
 HANDOFF_VIEWS = $(DESIGN).gds $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN)_slow_latency.tsv \
   $(DESIGN)_fast_latency.tsv $(DESIGN).v $(DESIGN).pg.v $(DESIGN)_slow.spef $(DESIGN)_fast.spef \
   $(DESIGN)_func.sdc $(DESIGN)_shift.sdc timing_view.sdc
@@ -11,30 +15,34 @@ include flow/abstract.mk
 
 .PHONY: handoff handoff-netlists handoff-bad bus-plan bus-plan-bad
 
+# Inner makes take the layout as the outer one left it. Make hands no -o down, and without it each
+# inner make would bring the release 1.0 chain up to date again.
+HANDOFF_INNER = --no-print-directory -o $(HANDOFF_LAYOUT)/$(DESIGN).odb -o $(HANDOFF_LAYOUT)/$(DESIGN).gds
+
 # Every view of the final layout, each checked against the block's own sign-off. The views rest on
 # the sign-off's extraction, so the sign-off must have run on this layout first. Every check runs
 # before any is judged.
-handoff: $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds
+handoff: $(HANDOFF_LAYOUT)/$(DESIGN).odb $(HANDOFF_LAYOUT)/$(DESIGN).gds
 	@mkdir -p $(HANDOFF)
 	rm -f $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
-	cp $(BUILD)/final/$(DESIGN).gds $(HANDOFF)/$(DESIGN).gds
-	$(MAKE) --no-print-directory handoff-netlists handoff-sdc
-	$(MAKE) --no-print-directory handoff-views abstract
+	cp $(HANDOFF_LAYOUT)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).gds
+	$(MAKE) $(HANDOFF_INNER) handoff-netlists handoff-sdc
+	$(MAKE) $(HANDOFF_INNER) handoff-views abstract
 	@for view in $(HANDOFF_VIEWS); do \
 	  test -s $(HANDOFF)/$$view || { echo "handoff: FAIL $(HANDOFF)/$$view is missing or empty"; exit 1; }; \
 	done
 	@verdict=0; \
 	for check in handoff-sdc-check abstract-check handoff-top-check; do \
-	  $(MAKE) --no-print-directory $$check || { echo "handoff: FAIL $$check"; verdict=1; }; \
+	  $(MAKE) $(HANDOFF_INNER) $$check || { echo "handoff: FAIL $$check"; verdict=1; }; \
 	done; \
 	test $$verdict -eq 0
 	@ls -l $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 	@echo "handoff: every view is in $(HANDOFF) and matches the block's sign-off"
 
 # Netlists for timing and simulation, and for LVS with every cell and its supplies
-handoff-netlists: $(BUILD)/final/$(DESIGN).odb
+handoff-netlists: $(HANDOFF_LAYOUT)/$(DESIGN).odb
 	@mkdir -p $(HANDOFF)
-	HANDOFF=$(HANDOFF) HANDOFF_DB=$(BUILD)/final/$(DESIGN).odb $(LAYOUT) flow/handoff.tcl 2>&1 | tee $(HANDOFF)/handoff_netlists.log
+	HANDOFF=$(HANDOFF) HANDOFF_DB=$(HANDOFF_LAYOUT)/$(DESIGN).odb $(LAYOUT) flow/handoff.tcl 2>&1 | tee $(HANDOFF)/handoff_netlists.log
 
 # Each hand-off check must fail on its bad input
 handoff-bad: handoff-sdc-check-bad abstract-check-bad handoff-top-check-bad
@@ -42,17 +50,16 @@ handoff-bad: handoff-sdc-check-bad abstract-check-bad handoff-top-check-bad
 
 # The plan of the wide buses from the final layout, timed on the sign-off parasitics where they
 # belong to this layout, else on the router's own extraction
-BUS_PLAN_SIGNOFF = build/signoff/full
-bus-plan: $(BUILD)/final/$(DESIGN).odb
+bus-plan: $(HANDOFF_LAYOUT)/$(DESIGN).odb
 	@mkdir -p $(HANDOFF)
 	@spef=; \
-	if test -s $(BUS_PLAN_SIGNOFF)/parasitics/SS.spef && cmp -s $(BUS_PLAN_SIGNOFF)/layout/final.def $(BUILD)/final/$(DESIGN).def; then \
-	  spef=$(BUS_PLAN_SIGNOFF)/parasitics/SS.spef; echo "bus-plan: timing on $$spef"; \
+	if test -s $(HANDOFF_SIGNOFF)/parasitics/SS.spef && cmp -s $(HANDOFF_SIGNOFF)/layout/final.def $(HANDOFF_LAYOUT)/$(DESIGN).def; then \
+	  spef=$(HANDOFF_SIGNOFF)/parasitics/SS.spef; echo "bus-plan: timing on $$spef"; \
 	else \
 	  echo "bus-plan: no sign-off parasitics of this layout, so the wires are extracted here"; \
 	fi; \
-	BUS_PLAN_INPUT=$(BUILD)/final/$(DESIGN).odb BUS_PLAN_SPEF=$$spef BUS_PLAN_OUT=$(HANDOFF)/bus_plan.rst \
-	  BUS_PLAN_RUN="commit $$(git rev-parse --short HEAD)$$(git status --porcelain -- rtl flow constraints | grep -q . && echo ' with local changes'), $(BUILD)/final/$(DESIGN).odb of $$(date -u -r $(BUILD)/final/$(DESIGN).odb '+%Y-%m-%d %H:%M UTC')" \
+	BUS_PLAN_INPUT=$(HANDOFF_LAYOUT)/$(DESIGN).odb BUS_PLAN_SPEF=$$spef BUS_PLAN_OUT=$(HANDOFF)/bus_plan.rst \
+	  BUS_PLAN_RUN="commit $$(git rev-parse --short HEAD)$$(git status --porcelain -- rtl flow constraints eco | grep -q . && echo ' with local changes'), $(HANDOFF_LAYOUT)/$(DESIGN).odb of $$(date -u -r $(HANDOFF_LAYOUT)/$(DESIGN).odb '+%Y-%m-%d %H:%M UTC')" \
 	  $(LAYOUT) flow/bus_plan.tcl 2>&1 | tee $(HANDOFF)/bus_plan.log
 	@test -s $(HANDOFF)/bus_plan.rst || { echo "bus-plan: FAIL no plan written"; exit 1; }
 	@echo "bus-plan: wrote $(HANDOFF)/bus_plan.rst"
@@ -60,9 +67,9 @@ bus-plan: $(BUILD)/final/$(DESIGN).odb
 # The same plan must fail on a copy of the final DEF whose descriptor buffer read nets have lost
 # their wires. Cutting the nets themselves would not do, because the router's reader stops at
 # any pin or net that it leaves open.
-BUS_PLAN_BAD = $(BUILD)/busplan
+BUS_PLAN_BAD = $(dir $(HANDOFF))busplan
 BUS_PLAN_CUT = ( u_editor.u_desc.u_macro rdata_out
-bus-plan-bad: $(BUILD)/final/$(DESIGN).odb
+bus-plan-bad: $(HANDOFF_LAYOUT)/$(DESIGN).odb
 	@mkdir -p $(BUS_PLAN_BAD)
 	rm -f $(BUS_PLAN_BAD)/bus_plan.rst
 	awk -v cut='$(BUS_PLAN_CUT)' ' \
@@ -72,7 +79,7 @@ bus-plan-bad: $(BUILD)/final/$(DESIGN).odb
 	  { record = record $$0 "\n" } \
 	  / ;$$/ { if (index(record, cut) && sub(/\n *\+ ROUTED .*/, " ;\n", record)) cut_nets++; printf "%s", record; record = "" } \
 	  END { print "bus-plan-bad: " cut_nets + 0 " nets lost their wires" > "/dev/stderr"; exit cut_nets == 0 }' \
-	  $(BUILD)/final/$(DESIGN).def > $(BUS_PLAN_BAD)/bad.def
+	  $(HANDOFF_LAYOUT)/$(DESIGN).def > $(BUS_PLAN_BAD)/bad.def
 	! BUS_PLAN_INPUT=$(BUS_PLAN_BAD)/bad.def BUS_PLAN_SPEF= BUS_PLAN_OUT=$(BUS_PLAN_BAD)/bus_plan.rst BUS_PLAN_RUN="bad case" \
 	  $(LAYOUT) flow/bus_plan.tcl > $(BUS_PLAN_BAD)/bus_plan.log 2>&1
 	grep "MISS Copy descriptor" $(BUS_PLAN_BAD)/bus_plan.log | head -n 3

@@ -1,9 +1,8 @@
 # Hand-off constraints
 
-HANDOFF_SDC_OUT = $(BUILD)/handoff
-HANDOFF_SDC_WORK = $(BUILD)/handoff_sdc
+HANDOFF_SDC_OUT = $(HANDOFF)
+HANDOFF_SDC_WORK = $(dir $(HANDOFF))handoff_sdc
 HANDOFF_SDC_VIEWS = $(HANDOFF_SDC_WORK)/views
-HANDOFF_SDC_SIGNOFF = build/signoff/full
 HANDOFF_SDC_MODES = func shift
 HANDOFF_SDC_FILES = $(DESIGN)_func.sdc $(DESIGN)_shift.sdc timing_view.sdc
 
@@ -26,25 +25,25 @@ $(HANDOFF_SDC_VIEWS)/%.lib: $(LIB_DIR)/%.lib
 	mv $@.new $@
 
 # Identify the final layout by its DEF, its date and the commit
-handoff_sdc_def = DEF sha256 $$(sha256sum $(BUILD)/final/$(DESIGN).def | cut -c1-16)
-handoff_sdc_layout = $(BUILD)/final/$(DESIGN).odb of $$(date -u -r $(BUILD)/final/$(DESIGN).odb '+%Y-%m-%d %H:%M UTC'), \
-  $(handoff_sdc_def), commit $$(git rev-parse --short HEAD)$$(git status --porcelain -- flow constraints | grep -q . && echo ' with local changes')
+handoff_sdc_def = DEF sha256 $$(sha256sum $(HANDOFF_LAYOUT)/$(DESIGN).def | cut -c1-16)
+handoff_sdc_layout = $(HANDOFF_LAYOUT)/$(DESIGN).odb of $$(date -u -r $(HANDOFF_LAYOUT)/$(DESIGN).odb '+%Y-%m-%d %H:%M UTC'), \
+  $(handoff_sdc_def), commit $$(git rev-parse --short HEAD)$$(git status --porcelain -- flow constraints eco | grep -q . && echo ' with local changes')
 
 # Standalone SDC of each mode and the timing view's SDC, with the reference pins of the final layout
 # written out. The pins are found on the sign-off parasitics where they belong to this layout.
-handoff-sdc: $(BUILD)/final/$(DESIGN).odb $(HANDOFF_SDC_GATED)
+handoff-sdc: $(HANDOFF_LAYOUT)/$(DESIGN).odb $(HANDOFF_SDC_GATED)
 	@mkdir -p $(HANDOFF_SDC_OUT) $(HANDOFF_SDC_VIEWS)
 	rm -f $(addprefix $(HANDOFF_SDC_OUT)/,$(HANDOFF_SDC_FILES))
 	@spef=; \
-	if test -s $(HANDOFF_SDC_SIGNOFF)/parasitics/SS.spef && cmp -s $(HANDOFF_SDC_SIGNOFF)/layout/final.def $(BUILD)/final/$(DESIGN).def; then \
-	  spef=$(HANDOFF_SDC_SIGNOFF)/parasitics/SS.spef; echo "handoff-sdc: timing on $$spef"; \
+	if test -s $(HANDOFF_SIGNOFF)/parasitics/SS.spef && cmp -s $(HANDOFF_SIGNOFF)/layout/final.def $(HANDOFF_LAYOUT)/$(DESIGN).def; then \
+	  spef=$(HANDOFF_SIGNOFF)/parasitics/SS.spef; echo "handoff-sdc: timing on $$spef"; \
 	else \
 	  echo "handoff-sdc: no sign-off parasitics of this layout, so the wires are extracted here"; \
 	fi; \
 	layout="$(handoff_sdc_layout)"; \
 	for mode in $(HANDOFF_SDC_MODES); do \
 	  start=$$(date +%s); \
-	  HANDOFF_SDC_MODE=$$mode HANDOFF_SDC_DB=$(BUILD)/final/$(DESIGN).odb HANDOFF_SDC_SPEF=$$spef \
+	  HANDOFF_SDC_MODE=$$mode HANDOFF_SDC_DB=$(HANDOFF_LAYOUT)/$(DESIGN).odb HANDOFF_SDC_SPEF=$$spef \
 	  HANDOFF_SDC_OUT=$(HANDOFF_SDC_OUT) HANDOFF_SDC_WORK=$(HANDOFF_SDC_WORK) HANDOFF_SDC_LAYOUT="$$layout" $(HANDOFF_SDC_LIBS) \
 	    $(LAYOUT) flow/handoff_sdc.tcl 2>&1 | tee $(HANDOFF_SDC_WORK)/handoff_sdc_$$mode.log || exit 1; \
 	  echo "handoff-sdc: $$mode took $$(( $$(date +%s) - start )) s"; \
@@ -54,11 +53,12 @@ handoff-sdc: $(BUILD)/final/$(DESIGN).odb $(HANDOFF_SDC_GATED)
 	done
 	@echo "handoff-sdc: wrote $(addprefix $(HANDOFF_SDC_OUT)/,$(HANDOFF_SDC_FILES))"
 
-# One timing session of the check: mode, corner, SDC, table, the table to compare with, and 1 for
-# a hand-off copy, which must not reach outside itself
+# One timing session of the check: mode, corner, SDC, table, the table to compare with, 1 for a
+# hand-off copy, which must not reach outside itself, and for the project's SDC the hand-off copy
+# whose reference pins stand in for the helper's
 handoff_sdc_session = CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_SDC=$(3) CHECK_TABLE=$(4) CHECK_REFERENCE=$(5) CHECK_STANDALONE=$(6) \
-  CHECK_NETLIST=$(BUILD)/final/$(DESIGN).v \
-  CHECK_SPEF=$(HANDOFF_SDC_SIGNOFF)/parasitics/$(if $(filter slow,$(2)),SS,FF).spef $(HANDOFF_SDC_LIBS) \
+  CHECK_PINS=$(7) CHECK_NETLIST=$(HANDOFF_LAYOUT)/$(DESIGN).v \
+  CHECK_SPEF=$(HANDOFF_SIGNOFF)/parasitics/$(if $(filter slow,$(2)),SS,FF).spef $(HANDOFF_SDC_LIBS) \
   sta -no_init -no_splash -threads $(THREADS) -exit flow/handoff_sdc_check.tcl
 
 # Runs of the check by mode and corner. The timing view's SDC is read back alone, because its
@@ -73,12 +73,14 @@ handoff_sdc_copy_func = $(DESIGN)_func.sdc
 handoff_sdc_copy_shift = $(DESIGN)_shift.sdc
 
 # Each hand-off SDC read back in plain timing sessions on the final netlist and the sign-off
-# parasitics, one corner a session. Each mode's copy is held to the project's SDC in the same kind
-# of session. The runs go side by side, one thread each, and every run ends before any is judged.
-handoff-sdc-check: $(BUILD)/final/$(DESIGN).odb $(HANDOFF_SDC_GATED)
+# parasitics, one corner a session. Each mode's copy is held to the project's SDC read on the
+# copy's own reference pins in the same kind of session, and each of those pins must lie near the
+# mean clock arrival of that session. The runs go side by side, one thread each, and every run
+# ends before any is judged.
+handoff-sdc-check: $(HANDOFF_LAYOUT)/$(DESIGN).odb $(HANDOFF_SDC_GATED)
 	@mkdir -p $(HANDOFF_SDC_CHECK)
-	@cmp -s $(HANDOFF_SDC_SIGNOFF)/layout/final.def $(BUILD)/final/$(DESIGN).def || \
-	  { echo "handoff-sdc-check: FAIL the sign-off parasitics in $(HANDOFF_SDC_SIGNOFF) are not of this layout; run the sign-off first"; exit 1; }
+	@cmp -s $(HANDOFF_SIGNOFF)/layout/final.def $(HANDOFF_LAYOUT)/$(DESIGN).def || \
+	  { echo "handoff-sdc-check: FAIL the sign-off parasitics in $(HANDOFF_SIGNOFF) are not of this layout; run the sign-off first"; exit 1; }
 	@layout="$(handoff_sdc_def)"; \
 	for file in $(HANDOFF_SDC_FILES); do \
 	  head -n 1 $(HANDOFF_SDC_OUT)/$$file | grep -qF "$$layout" || \
@@ -99,13 +101,13 @@ handoff-sdc-check: $(BUILD)/final/$(DESIGN).odb $(HANDOFF_SDC_GATED)
 	  test "$$(tail -n 1 $(HANDOFF_SDC_CHECK)/$$run.verdict 2>/dev/null)" = PASS || { echo "handoff-sdc-check: FAIL $$run"; verdict=1; }; \
 	done; \
 	test $$verdict -eq 0 || exit 1
-	@echo "handoff-sdc-check: every hand-off SDC reads back alone, and each mode times every port within 1 ps of the project's SDC"
+	@echo "handoff-sdc-check: every hand-off SDC reads back alone, each mode times every port as the project's SDC does on the same reference pins, and each pin lies within 0.5 ps of the mean clock arrival"
 
 $(HANDOFF_SDC_CHECK)/view_%.verdict: FORCE
 	@run=$(basename $@); \
 	start=$$(date +%s); \
 	echo "handoff-sdc-check: view_$* started"; \
-	$(call handoff_sdc_session,func,$*,$(HANDOFF_SDC_OUT)/timing_view.sdc,$$run.handoff.tsv,,1) > $$run.handoff.log 2>&1; \
+	$(call handoff_sdc_session,func,$*,$(HANDOFF_SDC_OUT)/timing_view.sdc,$$run.handoff.tsv,,1,) > $$run.handoff.log 2>&1; \
 	status=$$?; \
 	{ grep -h '^MISS' $$run.handoff.log | head -n 20; \
 	  grep -h '^handoff-sdc-check: .* ports timed' $$run.handoff.log; \
@@ -113,37 +115,53 @@ $(HANDOFF_SDC_CHECK)/view_%.verdict: FORCE
 	  test $$status -eq 0 && echo PASS || echo FAIL; } > $@; \
 	echo "handoff-sdc-check: view_$* ended with $$(tail -n 1 $@)"
 
+# A mode run: the project's SDC on the copy's reference pins, which also judges those pins, then
+# the copy itself against that session's table
 $(HANDOFF_SDC_CHECK)/%.verdict: FORCE
 	@run=$(basename $@); \
+	copy=$(HANDOFF_SDC_OUT)/$(handoff_sdc_copy_$(call handoff_sdc_name,$*)); \
 	start=$$(date +%s); \
 	echo "handoff-sdc-check: $* started"; \
-	if ! $(call handoff_sdc_session,$(call handoff_sdc_name,$*),$(call handoff_sdc_corner,$*),$(handoff_sdc_project_$(call handoff_sdc_name,$*)),$$run.project.tsv,,0) \
-	  > $$run.project.log 2>&1; then \
-	  { grep -h '^MISS' $$run.project.log | head -n 20; \
-	    echo "handoff-sdc-check: $* $(handoff_sdc_project_$(call handoff_sdc_name,$*)) does not read cleanly"; echo FAIL; } > $@; \
-	else \
-	  $(call handoff_sdc_session,$(call handoff_sdc_name,$*),$(call handoff_sdc_corner,$*),$(HANDOFF_SDC_OUT)/$(handoff_sdc_copy_$(call handoff_sdc_name,$*)),$$run.handoff.tsv,$$run.project.tsv,1) \
+	rm -f $$run.project.tsv $$run.handoff.tsv; \
+	$(call handoff_sdc_session,$(call handoff_sdc_name,$*),$(call handoff_sdc_corner,$*),$(handoff_sdc_project_$(call handoff_sdc_name,$*)),$$run.project.tsv,,0,$$copy) \
+	  > $$run.project.log 2>&1; \
+	project=$$?; \
+	handoff=1; \
+	if test -s $$run.project.tsv; then \
+	  $(call handoff_sdc_session,$(call handoff_sdc_name,$*),$(call handoff_sdc_corner,$*),$$copy,$$run.handoff.tsv,$$run.project.tsv,1,) \
 	    > $$run.handoff.log 2>&1; \
-	  status=$$?; \
-	  { grep -h '^MISS' $$run.handoff.log | head -n 20; \
-	    grep -h '^handoff-sdc-check: .* ports compared' $$run.handoff.log; \
-	    echo "handoff-sdc-check: $* took $$(( $$(date +%s) - start )) s"; \
-	    test $$status -eq 0 && echo PASS || echo FAIL; } > $@; \
+	  handoff=$$?; \
 	fi; \
+	{ grep -h '^MISS' $$run.project.log | head -n 20; \
+	  grep -h '^handoff-sdc-check: .* reference pin ' $$run.project.log; \
+	  test $$project -eq 0 || echo "handoff-sdc-check: $* the project's SDC on the copy's reference pins failed"; \
+	  if test -s $$run.project.tsv; then \
+	    grep -h '^MISS' $$run.handoff.log | head -n 20; \
+	    grep -h '^handoff-sdc-check: .* ports compared' $$run.handoff.log; \
+	  else \
+	    echo "handoff-sdc-check: $* wrote no table of the project's SDC, so the copy was not compared"; \
+	  fi; \
+	  echo "handoff-sdc-check: $* took $$(( $$(date +%s) - start )) s"; \
+	  test $$project -eq 0 -a $$handoff -eq 0 && echo PASS || echo FAIL; } > $@; \
 	echo "handoff-sdc-check: $* ended with $$(tail -n 1 $@)"
 
 # The same check must fail on a copy with the egress output budget 10 ps longer, naming those
-# ports, and on one whose egress outputs name a port that does not exist
+# ports, on one whose egress outputs name a port that does not exist, and on one whose clk budgets
+# count from a register far from the mean arrival. The clock reaches that editor flop about 17 ps
+# before the mean at SS. The project's SDC read on the same pin would agree with the copy, so only
+# the judgment of the pin by its arrival can fail it.
 HANDOFF_SDC_BAD = $(HANDOFF_SDC_WORK)/bad
-handoff-sdc-check-bad: $(BUILD)/final/$(DESIGN).odb $(HANDOFF_SDC_GATED)
+HANDOFF_SDC_FAR_PIN = u_editor.read_routed$$_DFFE_PP_/CLK
+handoff-sdc-check-bad: $(HANDOFF_LAYOUT)/$(DESIGN).odb $(HANDOFF_SDC_GATED)
 	@mkdir -p $(HANDOFF_SDC_BAD)
 	sed 's/-max 485 \$$egress_out/-max 495 $$egress_out/' $(HANDOFF_SDC_OUT)/$(DESIGN)_func.sdc > $(HANDOFF_SDC_BAD)/budget.sdc
 	sed 's/get_ports {eg_valid eg_hdr\* eg_desc\*}/get_ports {eg_valid eg_ready eg_hdr* eg_desc*}/' $(HANDOFF_SDC_OUT)/$(DESIGN)_func.sdc > $(HANDOFF_SDC_BAD)/port.sdc
-	@for bad in budget port; do \
+	sed 's#^\(set [a-z_]* \[list -clock clk -reference_pin \[get_pins {\)[^}]*}#\1$(HANDOFF_SDC_FAR_PIN)}#' $(HANDOFF_SDC_OUT)/$(DESIGN)_func.sdc > $(HANDOFF_SDC_BAD)/far.sdc
+	@for bad in budget port far; do \
 	  ! cmp -s $(HANDOFF_SDC_OUT)/$(DESIGN)_func.sdc $(HANDOFF_SDC_BAD)/$$bad.sdc || { echo "handoff-sdc-check-bad: FAIL the $$bad case changed nothing"; exit 1; }; \
 	done
-	$(call handoff_sdc_session,func,slow,$(FUNC_SDC),$(HANDOFF_SDC_BAD)/project.tsv,,0) > $(HANDOFF_SDC_BAD)/project.log 2>&1
-	! $(call handoff_sdc_session,func,slow,$(HANDOFF_SDC_BAD)/budget.sdc,$(HANDOFF_SDC_BAD)/budget.tsv,$(HANDOFF_SDC_BAD)/project.tsv,1) \
+	$(call handoff_sdc_session,func,slow,$(FUNC_SDC),$(HANDOFF_SDC_BAD)/project.tsv,,0,$(HANDOFF_SDC_OUT)/$(DESIGN)_func.sdc) > $(HANDOFF_SDC_BAD)/project.log 2>&1
+	! $(call handoff_sdc_session,func,slow,$(HANDOFF_SDC_BAD)/budget.sdc,$(HANDOFF_SDC_BAD)/budget.tsv,$(HANDOFF_SDC_BAD)/project.tsv,1,) \
 	  > $(HANDOFF_SDC_BAD)/budget.log 2>&1
 	grep '^handoff-sdc-check: .* ports compared' $(HANDOFF_SDC_BAD)/budget.log
 	grep -m 3 '^MISS' $(HANDOFF_SDC_BAD)/budget.log
@@ -151,8 +169,15 @@ handoff-sdc-check-bad: $(BUILD)/final/$(DESIGN).odb $(HANDOFF_SDC_GATED)
 	egress=$$(grep -c '^MISS func slow budget.sdc: eg_\(valid\|hdr\[[0-9]*\]\|desc\[[0-9]*\]\) setup slack' $(HANDOFF_SDC_BAD)/budget.log); \
 	echo "handoff-sdc-check-bad: $$egress of $$misses misses name an egress output"; \
 	test $$egress -eq 1089 -a $$misses -eq 1089 || { echo "handoff-sdc-check-bad: FAIL the budget case should miss the 1,089 egress outputs alone"; exit 1; }
-	! $(call handoff_sdc_session,func,slow,$(HANDOFF_SDC_BAD)/port.sdc,$(HANDOFF_SDC_BAD)/port.tsv,$(HANDOFF_SDC_BAD)/project.tsv,1) \
+	! $(call handoff_sdc_session,func,slow,$(HANDOFF_SDC_BAD)/port.sdc,$(HANDOFF_SDC_BAD)/port.tsv,$(HANDOFF_SDC_BAD)/project.tsv,1,) \
 	  > $(HANDOFF_SDC_BAD)/port.log 2>&1
 	grep '^handoff-sdc-check: .* ports compared' $(HANDOFF_SDC_BAD)/port.log
 	grep "^MISS func slow port.sdc: read_sdc: .*'eg_ready' not found" $(HANDOFF_SDC_BAD)/port.log
-	@echo "handoff-sdc-check-bad: both bad copies fail as they should"
+	! $(call handoff_sdc_session,func,slow,$(FUNC_SDC),$(HANDOFF_SDC_BAD)/far.project.tsv,,0,$(HANDOFF_SDC_BAD)/far.sdc) \
+	  > $(HANDOFF_SDC_BAD)/far.log 2>&1
+	grep '^handoff-sdc-check: .* reference pin ' $(HANDOFF_SDC_BAD)/far.log
+	grep '^MISS' $(HANDOFF_SDC_BAD)/far.log
+	@grep -q '^MISS func slow mre_func.sdc: clk reference pin u_editor.read_routed.* from the mean arrival' $(HANDOFF_SDC_BAD)/far.log || \
+	  { echo "handoff-sdc-check-bad: FAIL the far case did not name the clk reference pin"; exit 1; }
+	@test $$(grep -c '^MISS' $(HANDOFF_SDC_BAD)/far.log) -eq 1 || { echo "handoff-sdc-check-bad: FAIL the far case missed more than its clk reference pin"; exit 1; }
+	@echo "handoff-sdc-check-bad: all three bad copies fail as they should"

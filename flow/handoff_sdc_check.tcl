@@ -6,7 +6,9 @@ set sdc $::env(CHECK_SDC)
 set table $::env(CHECK_TABLE)
 set reference $::env(CHECK_REFERENCE)
 set standalone $::env(CHECK_STANDALONE)
-set tolerance 1.0
+set copy $::env(CHECK_PINS)
+set tolerance {setup 1.0 hold 0.5}
+set pin_tolerance 0.5
 set label "$mode $corner [file tail $sdc]"
 set misses 0
 set t0 [clock milliseconds]
@@ -48,12 +50,50 @@ link_design $::env(DESIGN)
 progress "reading $::env(CHECK_SPEF)"
 read_spef $::env(CHECK_SPEF)
 
+# Put the hand-off copy's reference pins in place of the helper's calls in the project's SDC.
+# Registers at the mean arrival differ in their early and late arrivals by a few ps, and the
+# helper's pick among them changes with the corners and tool of the session, so the copy is held
+# to the project's SDC on its own pins, and its pins are judged by their arrival further down.
+set read_file $sdc
+set calls {}
+if {$copy ne ""} {
+  set pins {}
+  set in [open $copy]
+  foreach line [split [read $in] \n] {
+    if {[regexp {^\s*set\s+\w+\s+\[list -clock (\w+) -reference_pin \[get_pins \{([^{}]+)\}\]\]\s*$} $line -> clock pin]} {
+      dict set pins $clock $pin
+    }
+  }
+  close $in
+  set resolved {}
+  set number 0
+  foreach line [split [string trimright $text \n] \n] {
+    incr number
+    if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $line -> variable clock]} {
+      if {[dict exists $pins $clock]} {
+        set line "set $variable \[list -clock $clock -reference_pin \[get_pins {[dict get $pins $clock]}\]\]"
+        lappend calls $clock
+      } else {
+        miss "[file tail $copy] names no reference pin for $clock, so line $number keeps the helper's pick"
+      }
+    } elseif {[regexp {at_mean_arrival} $line]} {
+      miss "line $number calls the helper in a form that can't be replaced: [string trim $line]"
+    }
+    lappend resolved $line
+  }
+  set read_file [file rootname $table].sdc
+  set out [open $read_file w]
+  puts $out [join $resolved \n]
+  close $out
+  puts "handoff-sdc-check: $label: [llength $calls] helper calls replaced by the reference pins of $copy in $read_file"
+}
+
 # Read the constraints and keep every message. The project's own SDC asks the sign-off helper for
 # the reference pins, which it gives only once the tree is built.
-progress "reading $sdc"
+progress "reading $read_file"
 set ::clock_tree_built 1
 sta::redirect_string_begin
-set stopped [catch {read_sdc $sdc} error]
+set stopped [catch {read_sdc $read_file} error]
 set messages [sta::redirect_string_end]
 if {$stopped} {
   miss "read_sdc stopped: $error"
@@ -64,6 +104,11 @@ foreach line [split $messages \n] {
   if {[regexp -nocase {warning|error} $line]} {
     miss "read_sdc: [string trim $line]"
   }
+}
+
+# Propagate the clocks, as the helper's calls would have done while the SDC was read
+if {[llength $calls]} {
+  set_propagated_clock [all_clocks]
 }
 
 # Check for ports without delays, unclocked registers, loops and unconstrained ends
@@ -105,6 +150,32 @@ foreach name [lsort -dictionary [dict keys $slacks]] {
 close $out
 progress "[dict size $slacks] ports written to $table"
 
+# Judge each reference pin of the copy by its clock arrival, midway between early and late,
+# against the helper's mean in this session, and name the helper's own pick beside it. The
+# arrivals are read only now, because this timer crashes on a pin's arrival before its first
+# timing update.
+proc clock_arrival {pin clock} {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late]} {
+    error "handoff-sdc-check: no arrival of $clock at [get_full_name $pin]"
+  }
+  set rise [sta::time_sta_ui [lindex [[get_clocks $clock] waveform] 0]]
+  expr {($early + $late) / 2 - $rise}
+}
+foreach clock $calls {
+  set pin [get_pins [dict get $pins $clock]]
+  set mean [mean_clock_arrival $clock]
+  set offset [expr {[clock_arrival $pin $clock] - $mean}]
+  set pick [lindex [at_mean_arrival $clock] end]
+  puts [format "handoff-sdc-check: %s: %s reference pin %s of the copy, %+.3f ps from the mean arrival of %.3f ps; the helper picks %s, %+.3f ps" \
+    $label $clock [get_full_name $pin] $offset $mean [get_full_name $pick] [expr {[clock_arrival $pick $clock] - $mean}]]
+  if {abs($offset) > $pin_tolerance} {
+    miss [format "%s reference pin %s lies %+.3f ps from the mean arrival of %.3f ps, over %.1f ps" \
+      $clock [get_full_name $pin] $offset $mean $pin_tolerance]
+  }
+}
+
 # Compare each port with the project's own SDC in the same kind of session
 if {$reference ne ""} {
   set expected {}
@@ -120,7 +191,7 @@ if {$reference ne ""} {
   set compared 0
   set timed 0
   set largest 0.0
-  set where "none"
+  set where "every slack alike"
   foreach name [lsort -dictionary [dict keys [dict merge $expected $slacks]]] {
     if {![dict exists $slacks $name]} {
       miss "$name is in the reference but not in this session"
@@ -144,7 +215,7 @@ if {$reference ne ""} {
         set largest $difference
         set where "$side at $name"
       }
-      if {$difference > $tolerance} {
+      if {$difference > [dict get $tolerance $side]} {
         miss [format "%s %s slack %.3f ps against %.3f ps under the project's SDC, %.3f ps apart" \
           $name $side $have $want $difference]
       }

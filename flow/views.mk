@@ -1,9 +1,8 @@
 # Hand-off parasitics, timing views and their top-level check
 
-VIEWS_SIGNOFF = build/signoff/full
 VIEWS_CHECK = $(HANDOFF)/top_check
 VIEWS_BAD = $(VIEWS_CHECK)/bad
-VIEWS_LAYOUT = $(BUILD)/final/$(DESIGN)
+VIEWS_LAYOUT = $(HANDOFF_LAYOUT)/$(DESIGN)
 STA = sta -no_init -no_splash -threads $(THREADS) -exit
 
 # Allowed difference between the top and flat timing of a port group, in ps. The hold one is
@@ -19,11 +18,11 @@ FLAT_CROSS_TOLERANCE = 0.5
 .PHONY: handoff-parasitics handoff-views handoff-top-check handoff-top-check-bad
 
 # The views are made on whatever final layout is there, and only where the sign-off under
-# VIEWS_SIGNOFF was run on exactly that layout
+# HANDOFF_SIGNOFF was run on exactly that layout
 define views_same_layout
-	@test -s $(VIEWS_LAYOUT).def -a -s $(VIEWS_LAYOUT).odb || { echo "$@: FAIL no final layout in $(BUILD)/final"; exit 1; }
-	@cmp -s $(VIEWS_SIGNOFF)/layout/final.def $(VIEWS_LAYOUT).def || { \
-	  echo "$@: FAIL the sign-off under $(VIEWS_SIGNOFF) was not run on $(VIEWS_LAYOUT).def: run it on this layout first"; exit 1; }
+	@test -s $(VIEWS_LAYOUT).def -a -s $(VIEWS_LAYOUT).odb || { echo "$@: FAIL no final layout in $(HANDOFF_LAYOUT)"; exit 1; }
+	@cmp -s $(HANDOFF_SIGNOFF)/layout/final.def $(VIEWS_LAYOUT).def || { \
+	  echo "$@: FAIL the sign-off under $(HANDOFF_SIGNOFF) was not run on $(VIEWS_LAYOUT).def: run it on this layout first"; exit 1; }
 endef
 
 # Sign-off's extraction of the final layout, one file for each corner
@@ -32,10 +31,10 @@ handoff-parasitics:
 	@mkdir -p $(HANDOFF)
 	rm -f $(HANDOFF)/$(DESIGN)_slow.spef $(HANDOFF)/$(DESIGN)_fast.spef
 	@for corner in SS FF; do \
-	  test -s $(VIEWS_SIGNOFF)/parasitics/$$corner.spef || { echo "$@: FAIL $(VIEWS_SIGNOFF)/parasitics/$$corner.spef is missing or empty"; exit 1; }; \
+	  test -s $(HANDOFF_SIGNOFF)/parasitics/$$corner.spef || { echo "$@: FAIL $(HANDOFF_SIGNOFF)/parasitics/$$corner.spef is missing or empty"; exit 1; }; \
 	done
-	cp $(VIEWS_SIGNOFF)/parasitics/SS.spef $(HANDOFF)/$(DESIGN)_slow.spef
-	cp $(VIEWS_SIGNOFF)/parasitics/FF.spef $(HANDOFF)/$(DESIGN)_fast.spef
+	cp $(HANDOFF_SIGNOFF)/parasitics/SS.spef $(HANDOFF)/$(DESIGN)_slow.spef
+	cp $(HANDOFF_SIGNOFF)/parasitics/FF.spef $(HANDOFF)/$(DESIGN)_fast.spef
 	@if cmp -s $(HANDOFF)/$(DESIGN)_slow.spef $(HANDOFF)/$(DESIGN)_fast.spef; then \
 	  echo "$@: the two corners' files are byte-identical, because the extraction rules have one model"; \
 	else \
@@ -56,21 +55,33 @@ handoff-views: handoff-parasitics
 	done
 	@echo "$@: both timing views and their clock latencies in $(HANDOFF)"
 
-# Flat timing of the ports on the final netlist with the sign-off's extraction, cross-checked
-# against the port paths of the sign-off's own report at that corner
-$(VIEWS_CHECK)/flat_%.tsv: $(VIEWS_SIGNOFF)/parasitics/%.spef $(FUNC_SDC) flow/handoff_flat.tcl flow/port_groups.tcl
+# Flat timing of the ports on the final netlist with the sign-off's extraction, under the
+# project's SDC with the reference pins of the timing views' SDC, so that the flat figures count
+# from the registers that the views and their latency files count from
+FLAT_RUN = CORNER=$(if $(filter SS,$*),slow,fast) FLAT_DB=$(VIEWS_LAYOUT).odb FLAT_SPEF=$(HANDOFF_SIGNOFF)/parasitics/$*.spef \
+  PORT_GROUPS=flow/port_groups.tcl $(LAYOUT) flow/handoff_flat.tcl
+$(VIEWS_CHECK)/flat_%.tsv: $(HANDOFF_SIGNOFF)/parasitics/%.spef $(HANDOFF)/timing_view.sdc $(FUNC_SDC) flow/handoff_flat.tcl flow/port_groups.tcl
 	$(views_same_layout)
 	@mkdir -p $(@D)
-	CORNER=$(if $(filter SS,$*),slow,fast) FLAT_DB=$(VIEWS_LAYOUT).odb FLAT_SPEF=$< \
-	  FLAT_REPORT=$(VIEWS_SIGNOFF)/timing/func/$*/$(if $(filter SS,$*),setup,hold).rpt \
-	  FLAT_OUT=$@.new FLAT_CROSS=$(@D)/cross_$*.tsv PORT_GROUPS=flow/port_groups.tcl \
-	  $(LAYOUT) flow/handoff_flat.tcl 2>&1 | tee $(@D)/flat_$*.log
+	FLAT_PINS=$(HANDOFF)/timing_view.sdc FLAT_SDC=$(@D)/flat_$*.sdc FLAT_REPORT= FLAT_CROSS= FLAT_OUT=$@.new \
+	  $(FLAT_RUN) 2>&1 | tee $(@D)/flat_$*.log
+	mv $@.new $@
+
+# The port paths of the sign-off's own report at that corner timed again flat, under the project's
+# SDC with the sign-off's own reference pins at that corner, taken from its effective SDC
+$(VIEWS_CHECK)/cross_%.tsv: $(HANDOFF_SIGNOFF)/parasitics/%.spef $(HANDOFF_SIGNOFF)/timing/func/%/effective.sdc $(FUNC_SDC) \
+  flow/handoff_flat.tcl
+	$(views_same_layout)
+	@mkdir -p $(@D)
+	FLAT_PINS=$(HANDOFF_SIGNOFF)/timing/func/$*/effective.sdc FLAT_SDC=$(@D)/cross_$*.sdc \
+	  FLAT_REPORT=$(HANDOFF_SIGNOFF)/timing/func/$*/$(if $(filter SS,$*),setup,hold).rpt FLAT_CROSS=$@.new FLAT_OUT= \
+	  $(FLAT_RUN) 2>&1 | tee $(@D)/cross_$*.log
 	mv $@.new $@
 
 # The block as its timing view in a top, under the port budgets at its pins: setup at SS on the
 # slow view and hold at FF on the fast one, against the flat figures of the same groups
 TOP_RUN = TOP_SDC=flow/handoff_top.sdc TOP_PORTS=$(VIEWS_LAYOUT).v PORT_GROUPS=flow/port_groups.tcl $(STA) flow/handoff_top.tcl
-handoff-top-check: $(VIEWS_CHECK)/flat_SS.tsv $(VIEWS_CHECK)/flat_FF.tsv
+handoff-top-check: $(VIEWS_CHECK)/flat_SS.tsv $(VIEWS_CHECK)/flat_FF.tsv $(VIEWS_CHECK)/cross_SS.tsv $(VIEWS_CHECK)/cross_FF.tsv
 	@for file in $(foreach corner,slow fast,$(DESIGN)_$(corner).lib $(DESIGN)_$(corner)_latency.tsv); do \
 	  test -s $(HANDOFF)/$$file || { echo "$@: FAIL $(HANDOFF)/$$file is missing: make handoff-views writes it"; exit 1; }; \
 	  test $(HANDOFF)/$$file -nt $(VIEWS_LAYOUT).odb || { echo "$@: FAIL $(HANDOFF)/$$file is older than the final layout"; exit 1; }; \
