@@ -1,5 +1,62 @@
-Spodumene-MRE release 1.0
-=========================
+Spodumene-MRE releases
+======================
+
+Release 1.1
+-----------
+
+Release 1.1 changes one rule of release 1.0: the source-port drop applies
+only to copies of bridged groups, so a routed group's copy can leave on the
+port that the packet came in on, in another VLAN of that port. The interface
+specification (Copies) states the rule and what 1.0 did, and the integration
+notes give the control plane's rule for routed groups that goes with it.
+Ports, registers, counters, ordering, latency and throughput are unchanged.
+
+Release 1.1 is an ECO on the routed database of release 1.0. The 1.0 RTL,
+bench, constraints and flow scripts are unchanged, and ``make signoff``
+rebuilds the 1.0 database from them to the released DEF, byte for byte,
+before it runs the ECO. The change lives in eco/ as patches to a copy of the
+sources (RTL, bench, reference model and its tests, and the design file), and
+flow/eco1.tcl adds one OR2 to each prune lane in free sites of the 1.0 layout
+and reroutes the touched nets. runs/16_eco1.rst records the gates, the nets
+and the paths before and after.
+
+``make signoff`` signs off both releases: signoff/mre.toml for 1.0 and
+signoff/mre_eco1.toml for 1.1, whose frozen table holds ports, pins, pin
+order, outline, clock tree and placement to the 1.0 layout and whose goals
+bound the cells added, removed, resized and moved and the nets rerouted. The
+project's own checks run on both layouts.
+
+=========================  ==================================  ==================================
+Figure                     Release 1.1                         Release 1.0
+=========================  ==================================  ==================================
+Setup, ``clk`` at SS       +65.3 ps, both modes                +61.7 ps, both modes
+Hold, worst corner         +7.3 ps at FF                       +7.3 ps at FF
+Cells added, moved         2 added, none removed or moved      n/a
+Nets rerouted              74 (5 touched, 69 neighbours)       n/a
+Static IR drop             2.17% VDD, 1.93% VSS                2.17% VDD, 1.93% VSS
+Power, workload at TT      73.8 mW (estimate)                  73.8 mW (estimate)
+Latency, throughput        12 cycles, 0.800 copies a cycle     12 cycles, 0.800 copies a cycle
+Die area                   49,659 um²                          49,659 um²
+=========================  ==================================  ==================================
+
+The hand-off views and the bus plan of release 1.1 are written from its
+database into ``build/eco1/handoff/`` by ``make handoff`` and ``make
+bus-plan``, each held by the same check as in 1.0 (the table under Release
+1.0, Views, and doc/handoff.rst).
+
+Known limits of release 1.1, beyond those of 1.0:
+
+* A routed group's list must hold no port and VLAN on which that group's
+  packets arrive. The block cannot check this, because it does not know the
+  incoming VLAN.
+* The router moved 69 nets that the change does not touch, one of them a
+  clock net of the walker's gated clock, whose cells and sinks are unchanged.
+* The bench's directed run and its scoreboard rest on the same reading of the
+  rule, and no run flips a group's routed bit while its packets have copies to
+  the source port in flight.
+
+Release 1.0
+-----------
 
 Release 1.0 of Spodumene-MRE is commit e9b70d2. Its RTL is the one
 frozen at commit bec95aa, and its outline is the one fixed at that freeze
@@ -9,7 +66,7 @@ build folder: ``make signoff SIGNOFF_ARGS=--release``, then ``make handoff``
 and ``make bus-plan``.
 
 Sign-off
---------
+~~~~~~~~
 
 The sign-off gave ``SIGNOFF PASS`` with the release bars and nothing open, and
 every project check passed. The pending list is empty.
@@ -29,7 +86,7 @@ Die area                   49,659 um² (goal 49,650 to 49,660)
 The README gives every target against its measured figure.
 
 Views
------
+~~~~~
 
 The views are written into ``build/flow/handoff/`` from the final routed
 database of the release commit. doc/handoff.rst describes each one and how to
@@ -55,7 +112,7 @@ Each check was seen to fail on a bad input (``make handoff-bad``,
 ``make bus-plan-bad``).
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 * The SRAM macros have typical-only timing views and no layout in the kit.
   Timing through them, power and IR drop are estimates, and the GDS holds the

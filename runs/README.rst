@@ -25,6 +25,7 @@ Run  Stage reached              Tool              WNS (ps)      TNS (ps)  Hold (
 13   clock slew, sign-off       layout, sign-off  +61.7         0         +7.3       0          0    24,821         13_clock_slew_signoff.rst
 14   mutant proofs              proofs            n/a           n/a       n/a        n/a        n/a  n/a            14_mutant_proofs.rst
 15   release 1.0, clean clone   layout, sign-off  +61.7         0         +7.3       0          0    24,821         15_release.rst
+16   ECO 1 on release 1.0       layout, sign-off  +65.3         0         +7.3       0          0    24,821         16_eco1.rst
 ===  =========================  ================  ============  ========  =========  =========  ===  =============  ===========================
 
 Run 08's slack figures are sign-off's, on its own extraction of the routed
@@ -37,5 +38,10 @@ commit bec95aa, which gave ``SIGNOFF PASS`` at commit 890390b. Run 13 rebuilt
 the layout with the clock-path slew limit, and run 15, the release, rebuilt it
 from a clean clone of commit e9b70d2 to the same DEF. The picture
 ``layout.png`` is that layout, drawn by ``make picture-final`` and scaled to
-700 pixels wide. The figures that the record check compares are in
-``signoff.csv``, written by ``signoff run --record`` in run 13.
+700 pixels wide. Run 16 is ECO 1 (release 1.1) on the database of run 15,
+signed off as ``mre_eco1``. Its area is the 1.0 cell area with the two OR2
+gates in former fill sites (24,821 um2 with the macros, as before to the
+nearest um2), and ``layout_1_1.png`` is its layout, drawn by ``make
+eco1-picture`` at the same scale. The figures that the record check compares
+are in ``signoff.csv``, written by ``signoff run --record``: the rows of
+``mre`` in run 13, those of ``mre_eco1`` in run 16.

@@ -65,9 +65,10 @@ for row, case, severity, fix, covered in rows:
     seen = []
     if flow_checks:
         for check in flow_checks:
-            judged = [(path, checks[check].get("status")) for path, _, checks in runs if check in checks]
+            judged = [(path, checks[check].get("status")) for path, _, checks in runs
+                      if check in checks and checks[check].get("status") != "n/a"]
             if not judged:
-                seen.append(f"check {check}: not in any report")
+                seen.append(f"check {check}: judged in no report")
             seen += [f"check {check} in {path}: {status}" for path, status in judged if status != "pass"]
     elif tests:
         for test in tests:
