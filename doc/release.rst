@@ -4,6 +4,13 @@ Spodumene-MRE releases
 Release 1.1
 -----------
 
+Release 1.1 of Spodumene-MRE is commit 9fc7df1. Every figure and view below
+comes from one run (run 17, runs/17_release_1_1.rst) on a clean clone of that
+commit with an empty build folder: ``make signoff SIGNOFF_ARGS=--release``,
+then ``make handoff`` and ``make bus-plan``. Both sign-offs gave ``SIGNOFF
+PASS`` with the release bars and nothing open, every project check passed on
+both layouts, and the pending list is empty.
+
 Release 1.1 changes one rule of release 1.0: the source-port drop applies
 only to copies of bridged groups, so a routed group's copy can leave on the
 port that the packet came in on, in another VLAN of that port. The interface
@@ -41,8 +48,32 @@ Die area                   49,659 um²                          49,659 um²
 
 The hand-off views and the bus plan of release 1.1 are written from its
 database into ``build/eco1/handoff/`` by ``make handoff`` and ``make
-bus-plan``, each held by the same check as in 1.0 (the table under Release
-1.0, Views, and doc/handoff.rst).
+bus-plan``. doc/handoff.rst describes each one and how to use it.
+
+=========================================  =======================================  =====================================
+View                                       Files                                    Check that holds it
+=========================================  =======================================  =====================================
+Layout                                     ``mre.gds``                              sign-off of ``mre_eco1``: DRC, LVS,
+                                                                                    routing, frozen
+Scan-inserted netlist                      ``mre.v``, ``mre.pg.v``                  sign-off: equivalence with the
+                                                                                    patched synthesis, gatesim;
+                                                                                    ``make eco1-checks`` (scan shift)
+Constraints by mode                        ``mre_func.sdc``, ``mre_shift.sdc``      ``make handoff-sdc-check``: every
+                                                                                    port within 1 ps (hold 0.5 ps) of
+                                                                                    the project's SDC on the same
+                                                                                    reference pins, each pin within
+                                                                                    0.5 ps of the mean clock arrival
+Timing views                               ``mre_slow.lib``, ``mre_fast.lib``,      ``make handoff-top-check``
+                                           ``mre_*_latency.tsv``
+Parasitics                                 ``mre_slow.spef``, ``mre_fast.spef``     the sign-off's own extraction of
+                                                                                    this layout, compared by its DEF
+Abstract                                   ``mre.lef``                              ``make abstract-check``
+Bus plan                                   ``bus_plan.rst``, doc/bus_plan.rst       ``make bus-plan``
+=========================================  =======================================  =====================================
+
+Each check was seen to fail on a bad input (``make handoff-bad``, ``make
+bus-plan-bad``), the constraint check also on a copy whose reference pin lies
+17 ps from the mean arrival.
 
 Known limits of release 1.1, beyond those of 1.0:
 

@@ -26,6 +26,7 @@ Run  Stage reached              Tool              WNS (ps)      TNS (ps)  Hold (
 14   mutant proofs              proofs            n/a           n/a       n/a        n/a        n/a  n/a            14_mutant_proofs.rst
 15   release 1.0, clean clone   layout, sign-off  +61.7         0         +7.3       0          0    24,821         15_release.rst
 16   ECO 1 on release 1.0       layout, sign-off  +65.3         0         +7.3       0          0    24,821         16_eco1.rst
+17   release 1.1, clean clone   layout, sign-off  +65.3         0         +7.3       0          0    24,821         17_release_1_1.rst
 ===  =========================  ================  ============  ========  =========  =========  ===  =============  ===========================
 
 Run 08's slack figures are sign-off's, on its own extraction of the routed
@@ -39,7 +40,8 @@ the layout with the clock-path slew limit, and run 15, the release, rebuilt it
 from a clean clone of commit e9b70d2 to the same DEF. The picture
 ``layout.png`` is that layout, drawn by ``make picture-final`` and scaled to
 700 pixels wide. Run 16 is ECO 1 (release 1.1) on the database of run 15,
-signed off as ``mre_eco1``. Its area is the 1.0 cell area with the two OR2
+signed off as ``mre_eco1``, and run 17, the release of 1.1, rebuilt both
+layouts from a clean clone of commit 9fc7df1 to the same DEFs. Its area is the 1.0 cell area with the two OR2
 gates in former fill sites (24,821 um2 with the macros, as before to the
 nearest um2), and ``layout_1_1.png`` is its layout, drawn by ``make
 eco1-picture`` at the same scale. The figures that the record check compares

@@ -20,14 +20,17 @@ bec95aa), bench, constraints and flow scripts are unchanged and rebuild the
 1.0 DEF byte for byte, the change is a set of patches in `eco/` applied to a
 copy under `build/eco1`, and `flow/eco1.tcl` adds one OR2 gate to each prune
 lane in free sites of the 1.0 layout. `make signoff` signs off both releases,
-1.0 as `mre` and 1.1 as `mre_eco1`. The figures below come from run 16
-(runs/16_eco1.rst) at the commit that adds it, where both gave `SIGNOFF PASS`
-and every project check passed. The release notes are in
-[doc/release.rst](doc/release.rst).
+1.0 as `mre` and 1.1 as `mre_eco1`. Release 1.1 is commit 9fc7df1: from a
+clean clone of it with an empty build folder, `make signoff
+SIGNOFF_ARGS=--release` gave `SIGNOFF PASS` for both with nothing open and
+every project check passing, and `make handoff` and `make bus-plan` passed
+every hand-off check on the 1.1 database (run 17, runs/17_release_1_1.rst).
+The 1.1 figures below come from that run, and 1.0's from its own release run
+(run 15). The release notes are in [doc/release.rst](doc/release.rst).
 
 ## Targets and results
 
-| Target | Specification | Release 1.1 (run 16) | Release 1.0 (run 15) |
+| Target | Specification | Release 1.1 (run 17, commit 9fc7df1) | Release 1.0 (run 15, commit e9b70d2) |
 |---|---|---|---|
 | Core clock at SS, 5% OCV | 889 ps, setup slack >= 0 | +65.3 ps, routed and extracted, both modes | +61.7 ps |
 | Hold at SS and FF | slack >= 0 | +7.3 ps (FF) | +7.3 ps (FF) |
@@ -96,32 +99,32 @@ each step, and their versions, are listed in [tools/README.rst](tools/README.rst
 
 ## Sign-off
 
-In run 16, `signoff run signoff/mre.toml` on the rebuilt 1.0 layout ended
-`SIGNOFF PASS mre: 30 passed; not applicable: frozen, antenna, rebuilt,
-levels`, and `signoff run signoff/mre_eco1.toml --record` on the ECO layout
-ended:
+In the release run of 1.1 (run 17), `signoff run signoff/mre.toml --release`
+on the rebuilt 1.0 layout ended `SIGNOFF PASS mre: 30 passed; not
+applicable: frozen, antenna, rebuilt, levels`, and `signoff run
+signoff/mre_eco1.toml --release` on the ECO layout ended:
 
 ```
 PASS  lock         2 of 2 items passed, 1 s
-PASS  bench        16 of 16 items passed, 108 s
-PASS  equiv        6 of 6 items passed, 232 s
-PASS  coverage     3 of 3 items passed, 233 s
-PASS  mutants      7 of 7 items passed, 289 s
-PASS  frozen       6 of 6 items passed, 460 s
-PASS  gatesim      24 of 24 items passed, 462 s
-PASS  slack        36 of 36 items passed, 600 s
-PASS  ir           2 of 2 items passed, 1188 s
-PASS  drc          3 of 3 items passed, 1272 s
-PASS  clocks       16 of 16 items passed, 1368 s
+PASS  bench        16 of 16 items passed, 104 s
+PASS  coverage     3 of 3 items passed, 178 s
+PASS  equiv        6 of 6 items passed, 220 s
+PASS  mutants      7 of 7 items passed, 257 s
+PASS  frozen       6 of 6 items passed, 422 s
+PASS  gatesim      24 of 24 items passed, 428 s
+PASS  slack        36 of 36 items passed, 470 s
+PASS  ir           2 of 2 items passed, 1021 s
+PASS  drc          3 of 3 items passed, 1094 s
+PASS  clocks       16 of 16 items passed, 1091 s
 PASS  goals        11 of 11 items passed, 0 s
-PASS  faults       1 of 1 items passed, 108 s
-N/A   record       15 figures were written to runs/signoff.csv, not compared
-SIGNOFF PASS mre_eco1: 30 passed; not applicable: antenna, rebuilt, levels, record
+PASS  faults       1 of 1 items passed, 74 s
+PASS  record       17 of 17 items passed, 0 s
+SIGNOFF PASS mre_eco1: 31 passed; not applicable: antenna, rebuilt, levels
 ```
 
 The fault of `mre_eco1` takes the RTL change back out of the patched copy,
 and the bench's `routed_source` run fails on it. The project's own checks,
-which `make signoff` runs after both commands, all passed in the same run, on
+which `make signoff` runs after both commands, all passed in the same run. On
 the 1.0 layout: `make clock-report` (skew and insertion delay at each
 corner), `make clock-slew` (the slew at every pin of both clock trees in both
 modes at SS, TT and FF, against the SDC's 60 ps), `make check-floorplan`
