@@ -271,6 +271,7 @@ module mre_tb;
       "drain":        bench::test_drain();
       "framing":      bench::test_framing();
       "edits":        bench::test_edits();
+      "routed_source": bench::test_routed_source();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 

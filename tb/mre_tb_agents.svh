@@ -105,8 +105,10 @@
           fail("eg_valid high while the core is in reset");
         copies_seen++;
         last_copy_cycle = cyc;
-        if (copy_log_on)
+        if (copy_log_on) begin
           copy_cycles.push_back(cyc);
+          copy_descs.push_back(eg_desc);
+        end
         if (!core_in_reset) begin
           outstanding++;
           if (outstanding > EG_CREDITS)

@@ -23,6 +23,7 @@
     traffic_groups.delete();
     traffic_src_hit = 0;
     traffic_gap = 0;
+    same_port_share = 0;
     traffic_sent = 0;
   endfunction
 

@@ -67,7 +67,8 @@
     end
   endtask
 
-  // Build a list of `copies` copies on distinct ports; pairs_only keeps copy 1 present where it can
+  // Build a list of `copies` copies on distinct ports, apart from the nodes that same_port_share puts on one
+  // port in two VLANs; pairs_only keeps copy 1 present where it can
   static task build_group(input int g, input int copies, input bit routed, input bit pairs_only,
                           input logic [63:0] allowed, input int head);
     int sizes [$];
@@ -99,8 +100,12 @@
       node[25:0] = random_copy(port0);
       if (sizes[k] == 2) begin
         port1 = pick_port(taken, allowed);
+        if (same_port_share > 0 && rand_range(0, 99) < same_port_share)
+          port1 = port0;
         taken[port1] = 1'b1;
         node[52:27] = random_copy(port1);
+        while (port1 == port0 && node[44:33] == node[17:6])
+          node[52:27] = random_copy(port1);
         node[26] = 1'b1;
       end else begin
         node[26] = 1'b0;

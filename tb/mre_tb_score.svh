@@ -173,7 +173,7 @@
     if (eqm_now[port]) begin
       it.may_drop = 1'b1;
       it.reason = 2'(DROP_CONG);
-    end else if (port == src) begin
+    end else if (port == src && !routed) begin
       it.may_drop = 1'b1;
       it.reason = 2'(DROP_SRC);
     end else begin

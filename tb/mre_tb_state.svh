@@ -10,6 +10,7 @@
   localparam int DROP_CONG  = 0;
   localparam int DROP_SRC   = 1;
   localparam int DROP_STATE = 2;
+  localparam int SENT       = 3;
 
   // Register map
   localparam logic [31:0] A_ID           = 32'h00000;
@@ -122,6 +123,7 @@
   int            target_node_r;
   int            target_inst_r;
   int            b2_group;
+  int            same_port_share;
 
   // Ingress driver
   localparam int D_IDLE  = 0;
@@ -165,6 +167,7 @@
   int            copies_seen;
   longint        last_copy_cycle;
   longint        copy_cycles [$];
+  logic [63:0]   copy_descs [$];
   bit            copy_log_on = 1'b0;
   bit            ready_check_pending = 1'b0;
   int            ready_wait;
