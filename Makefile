@@ -10,14 +10,13 @@ include tools/checks.mk
 include tests/checks.mk
 include tests/mutants/mutants.mk
 include flow/handoff.mk
-include eco/eco.mk
 
 export DESIGN RTL_FILES COPY_FIFO_DEPTH FUNC_SDC SHIFT_SDC BUILD THREADS
 export PLATFORM_DIR TECH_LEF CELL_LEF MACRO_LEF MACRO_LIB SLOW_LIB RC_TCL SYNTH_DONT_USE PLACE_DONT_USE
 export CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACRO_KEEPOUT SITE TAP_CELL TAP_DISTANCE M7_RESERVED_STEP
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED
 export FAST_LIB TYPICAL_LIB CTS_ROOT_BUF CTS_BUF_LIST CTS_WIRE_LAYER CTS_MAX_SKEW CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
-export CLOCK_SKEW_LIMIT CLOCK_INSERTION_LIMIT SETUP_MARGIN HOLD_MARGIN FILL_CELLS
+export CLOCK_SKEW_SHARE CLOCK_INSERTION_SHARE SETUP_MARGIN HOLD_MARGIN FILL_CELLS
 
 .PHONY: synth floorplan pdn scan global place cts route eco gds clock-report clock-report-bad clock-slew clock-slew-bad picture-final signoff ci-flow check-floorplan check-floorplan-bad check-vt check-vt-bad check-review check-review-bad equiv early picture FORCE
 
@@ -31,6 +30,31 @@ cts: $(BUILD)/cts/$(DESIGN).odb
 route: $(BUILD)/route/$(DESIGN).odb
 eco: $(BUILD)/final/$(DESIGN).odb
 gds: $(BUILD)/final/$(DESIGN).gds
+
+# The 1.125 GHz grade's constraints are the flow's with the clk period of that grade. The file is
+# committed for sign-off and its hand-off, and sdc-grades fails when it is stale.
+GRADE_SDC = constraints/mre_func.sdc
+grade_sdc = sed -e '1s/.*/\# Spodumene-MRE functional mode, 1.125 GHz grade. Written by make write-grade-sdc from mre_fast_func.sdc/' \
+  -e 's/^set clk_period 800$$/set clk_period 889/' $(FUNC_SDC)
+
+.PHONY: sdc-grades design-files
+sdc-grades:
+	@mkdir -p build/design
+	$(grade_sdc) > build/design/mre_func.sdc
+	@grep -q '^set clk_period 889$$' build/design/mre_func.sdc || { echo "sdc-grades: FAIL no clk period line in $(FUNC_SDC)"; exit 1; }
+	@cmp -s build/design/mre_func.sdc $(GRADE_SDC) || { diff $(GRADE_SDC) build/design/mre_func.sdc; \
+	  echo "sdc-grades: FAIL $(GRADE_SDC) is stale: run make write-grade-sdc"; exit 1; }
+	@echo "sdc-grades: $(GRADE_SDC) is $(FUNC_SDC) at 889 ps"
+
+write-grade-sdc:
+	$(grade_sdc) > $(GRADE_SDC)
+
+# The 1.25 GHz grade's design file: design.json with the clk period of that grade
+design-files: build/design/mre_fast.json
+build/design/mre_fast.json: design.json
+	@mkdir -p $(@D)
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); c = d["clocks"][0]; assert c["port"] == "clk"; \
+	  c["period_ns"] = c["target_ns"] = 0.8; json.dump(d, open(sys.argv[2], "w"), indent=2)' $< $@
 
 # Record what a stage reads, and touch the record only when that content changes
 define record_inputs

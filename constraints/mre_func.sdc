@@ -1,4 +1,4 @@
-# Spodumene-MRE functional mode
+# Spodumene-MRE functional mode, 1.125 GHz grade. Written by make write-grade-sdc from mre_fast_func.sdc
 
 set clk_period 889
 set hclk_period 4000

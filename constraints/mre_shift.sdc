@@ -71,8 +71,9 @@ set_input_delay -clock hclk -min 0 $fabric_unread
 set_max_delay $shift_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# Crossings keep their functional bound of one core period while the chains shift
-set clk_period 889
+# Crossings keep their functional bound of one core period while the chains shift. The faster
+# grade's period bounds both grades.
+set clk_period 800
 
 # Control request into the core: one flop, taken through the u_req_sync synchronizer
 set control_request [get_cells {u_control.u_slave.req$*}]

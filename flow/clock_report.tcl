@@ -2,8 +2,6 @@
 
 set_thread_count $::env(THREADS)
 set corner $::env(CORNER)
-set skew_limit $::env(CLOCK_SKEW_LIMIT)
-set insertion_limit $::env(CLOCK_INSERTION_LIMIT)
 
 # Read the kit at this corner alone, as sign-off times it
 read_lef $::env(TECH_LEF)
@@ -24,9 +22,15 @@ set block [ord::get_db_block]
 
 # Time the clocks through the tree, on extracted wires once the design is routed
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
+read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
 source $::env(RC_TCL)
+
+# Hold both trees to the project's shares of the clk period that this grade's constraints give
+set period [get_property [get_clocks clk] period]
+set skew_limit [expr {$::env(CLOCK_SKEW_SHARE) * $period / 100.0}]
+set insertion_limit [expr {$::env(CLOCK_INSERTION_SHARE) * $period / 100.0}]
+puts [format "clock report: clk period %.0f ps, skew limit %.1f ps, insertion limit %.1f ps" $period $skew_limit $insertion_limit]
 set routed 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {

@@ -4,7 +4,7 @@
 DESIGN          = mre
 RTL_FILES      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 COPY_FIFO_DEPTH ?= 32
-FUNC_SDC        = constraints/mre_func.sdc
+FUNC_SDC        = constraints/mre_fast_func.sdc
 SHIFT_SDC       = constraints/mre_shift.sdc
 BUILD          ?= build/flow
 
@@ -54,16 +54,16 @@ PLACE_DENSITY   = 0.62
 PLACE_SEED      = 1
 PLACE_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF* DFF* DHL* DLL* ICG*
 
-# Clock tree: wires estimated on M5, the layer of the trunks. The report holds skew to 5% and
-# insertion to 40% of the clk period.
+# Clock tree: wires estimated on M5, the layer of the trunks. The clock report holds skew to 5% and
+# insertion to 40% of the clk period of each grade.
 CTS_ROOT_BUF    = BUFx16f_ASAP7_75t_L
 CTS_BUF_LIST    = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 CTS_WIRE_LAYER  = M5
 CTS_MAX_SKEW    = 40
 CTS_CLUSTER_SIZE = 24
 CTS_CLUSTER_DIAMETER = 30
-CLOCK_SKEW_LIMIT = 44
-CLOCK_INSERTION_LIMIT = 355
+CLOCK_SKEW_SHARE = 5
+CLOCK_INSERTION_SHARE = 40
 
 # Timing repair after the tree, at both corners, in ps
 SETUP_MARGIN    = 10
