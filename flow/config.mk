@@ -13,24 +13,31 @@ PLATFORM_DIR    = $(FLOW_HOME)/platforms/asap7
 LIB_DIR         = $(PLATFORM_DIR)/lib/NLDM
 TECH_LEF        = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEF        = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-                  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+                  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 MACROS          = fakeram7_64x256 fakeram_256x64 fakeram_256x128 fakeregfile_64x64
 MACRO_LEF       = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 MACRO_LIB       = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 RC_TCL          = $(PLATFORM_DIR)/setRC.tcl
 
-# LVT logic; the RVT sequential view is read for the clock gate that the wrappers instantiate
+# LVT logic. SLVT is read for the clock tree, the clock gates that ports enable and the repairs
+# after placement, and the RVT sequential view for the clock gate that the wrappers instantiate.
 SLOW_LIB        = $(LIB_DIR)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
                   $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
                   $(LIB_DIR)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
                   $(LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
                   $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+                  $(LIB_DIR)/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
                   $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 FAST_LIB        = $(subst _SS_,_FF_,$(SLOW_LIB))
 TYPICAL_LIB     = $(subst _SS_,_TT_,$(SLOW_LIB))
 
-# Synthesis: flops with QN only, so that each has an SDFH twin
-SYNTH_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASR* DHL* DLL* DFF*_R
+# Synthesis: LVT, and flops with QN only, so that each has an SDFH twin
+SYNTH_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASR* DHL* DLL* DFF*_R *_ASAP7_75t_SL
 
 # Floorplan: the core outline is fixed at RTL freeze, sized from the synthesized area at the
 # starting utilization and aspect ratio; the die adds CORE_MARGIN on each side
@@ -49,19 +56,22 @@ M7_RESERVED_STEP = 3
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M7
 
-# Placement
+# Placement: LVT. Setup repair after the tree may take SLVT cells too.
 PLACE_DENSITY   = 0.62
 PLACE_SEED      = 1
-PLACE_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF* DFF* DHL* DLL* ICG*
+PLACE_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF* DFF* DHL* DLL* ICG* *_ASAP7_75t_SL
+SETUP_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF* DFF* DHL* DLL* ICG*
 
 # Clock tree: wires estimated on M5, the layer of the trunks. The clock report holds skew to 5% and
 # insertion to 40% of the clk period of each grade.
-CTS_ROOT_BUF    = BUFx16f_ASAP7_75t_L
-CTS_BUF_LIST    = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+CTS_ROOT_BUF    = BUFx16f_ASAP7_75t_SL
+CTS_BUF_LIST    = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+CTS_GATE_CELL   = ICGx1_ASAP7_75t_SL
 CTS_WIRE_LAYER  = M5
 CTS_MAX_SKEW    = 40
 CTS_CLUSTER_SIZE = 24
 CTS_CLUSTER_DIAMETER = 30
+CTS_OPTIONS     =
 CLOCK_SKEW_SHARE = 5
 CLOCK_INSERTION_SHARE = 40
 
@@ -70,5 +80,6 @@ SETUP_MARGIN    = 10
 HOLD_MARGIN     = 5
 
 # Routing and fill
-FILL_CELLS      = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+FILL_CELLS      = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
+                  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 PYTHON_EXE      ?= python3

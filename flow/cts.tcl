@@ -10,10 +10,27 @@ source $::env(RC_TCL)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(PLACE_DONT_USE)
 
-# Put a buffer on every data port, so that each port is driven and loaded by one known cell.
-# scan_en is under case analysis and gets its buffer tree from repair_design instead.
+# Put a buffer on every data port, so that each port is driven and loaded by one known cell, and
+# keep it through the repairs. scan_en is under case analysis and gets its buffer tree from
+# repair_design instead.
 buffer_ports -inputs -outputs
+set_opt_config -keep_port_buffers 1
 detailed_placement
+
+# Give the clock gates that an input port enables the SLVT cell. The tree puts these gates near the
+# root, ahead of their large gated banks, so their enables have the least time of any input path.
+set port_gates {}
+foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only] {
+  if {[get_property $pin lib_pin_name] eq "ENA"} {
+    lappend port_gates [get_cells -of_objects $pin]
+  }
+}
+unset_dont_use [get_lib_cells */$::env(CTS_GATE_CELL)]
+foreach gate [lsort -unique $port_gates] {
+  puts "cts: [get_full_name $gate] is enabled from a port, [get_property $gate ref_name] -> $::env(CTS_GATE_CELL)"
+  replace_cell $gate $::env(CTS_GATE_CELL)
+}
+set_dont_use $::env(PLACE_DONT_USE)
 
 # Estimate clock wires on M5, because the trunks from the north pins run there and M5 has a
 # third of the platform's mean clock resistance
@@ -22,9 +39,13 @@ set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 # Build both trees from their pins at the middle of the north edge. The macros hang behind their
 # wrappers' clock gates, so each macro clock pin is a branch of one gate, balanced like the gated
 # register banks. Clusters stay within one channel, because no clock cell can sit over a macro.
+# The tree is built of SLVT buffers, which cut its insertion delay.
+unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+set_dont_use $::env(SETUP_DONT_USE)
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIST) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -max_skew $::env(CTS_MAX_SKEW) -apply_ndr root_only
+  -max_skew $::env(CTS_MAX_SKEW) -apply_ndr root_only {*}$::env(CTS_OPTIONS)
+set_dont_use $::env(PLACE_DONT_USE)
 report_clock_skew
 report_cts
 
@@ -44,8 +65,12 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
-# Repair setup and hold at both corners; hold buffers go at the macro inputs too
+# Repair setup and hold at both corners; hold buffers go at the macro inputs too. Only setup repair
+# may take SLVT cells, so that they stand only where a path needs them.
+unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+set_dont_use $::env(SETUP_DONT_USE)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+set_dont_use $::env(PLACE_DONT_USE)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose

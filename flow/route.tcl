@@ -17,13 +17,17 @@ set_dont_use $::env(PLACE_DONT_USE)
 # Route on the gcell grid. Overflow ends the run here, because detailed routing would not clear it.
 global_route -congestion_report_file $build/route/congestion.rpt -verbose
 
-# Repair on the global routes' parasitics, at both corners, and route the changes again
+# Repair on the global routes' parasitics, at both corners, and route the changes again. Only setup
+# repair may take SLVT cells.
 estimate_parasitics -global_routing
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+set_dont_use $::env(SETUP_DONT_USE)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+set_dont_use $::env(PLACE_DONT_USE)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental
