@@ -12,10 +12,10 @@ include tests/mutants/mutants.mk
 include flow/handoff.mk
 
 export DESIGN RTL_FILES COPY_FIFO_DEPTH FUNC_SDC SHIFT_SDC BUILD THREADS
-export PLATFORM_DIR TECH_LEF CELL_LEF MACRO_LEF MACRO_LIB SLOW_LIB RC_TCL SYNTH_DONT_USE PLACE_DONT_USE
+export PLATFORM_DIR TECH_LEF CELL_LEF MACRO_LEF MACRO_LIB SLOW_LIB RC_TCL SYNTH_DONT_USE PLACE_DONT_USE SETUP_DONT_USE
 export CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACRO_KEEPOUT SITE TAP_CELL TAP_DISTANCE M7_RESERVED_STEP
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED
-export FAST_LIB TYPICAL_LIB CTS_ROOT_BUF CTS_BUF_LIST CTS_WIRE_LAYER CTS_MAX_SKEW CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
+export FAST_LIB TYPICAL_LIB CTS_ROOT_BUF CTS_BUF_LIST CTS_WIRE_LAYER CTS_MAX_SKEW CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_GATE_CELL CTS_OPTIONS
 export CLOCK_SKEW_SHARE CLOCK_INSERTION_SHARE SETUP_MARGIN HOLD_MARGIN FILL_CELLS
 
 .PHONY: synth floorplan pdn scan global place cts route eco gds clock-report clock-report-bad clock-slew clock-slew-bad picture-final signoff ci-flow check-floorplan check-floorplan-bad check-vt check-vt-bad check-review check-review-bad equiv early picture FORCE
@@ -49,12 +49,14 @@ sdc-grades:
 write-grade-sdc:
 	$(grade_sdc) > $(GRADE_SDC)
 
-# The 1.25 GHz grade's design file: design.json with the clk period of that grade
+# The 1.25 GHz grade's design file: design.json with the clk period and the constraints of that grade
 design-files: build/design/mre_fast.json
-build/design/mre_fast.json: design.json
+build/design/mre_fast.json: design.json FORCE
 	@mkdir -p $(@D)
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); c = d["clocks"][0]; assert c["port"] == "clk"; \
-	  c["period_ns"] = c["target_ns"] = 0.8; json.dump(d, open(sys.argv[2], "w"), indent=2)' $< $@
+	  c["period_ns"] = c["target_ns"] = 0.8; d["flow"]["sdc"] = [sys.argv[3]]; json.dump(d, open(sys.argv[2], "w"), indent=2)' \
+	  $< $@.new $(FUNC_SDC)
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "design file written: $@"; fi
 
 # Record what a stage reads, and touch the record only when that content changes
 define record_inputs
@@ -62,6 +64,31 @@ define record_inputs
 	@{ sha256sum $(1); echo '$(2)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
+
+# Release 1.1's floorplan with its pins, the fast grade's frozen start, built by that release's own
+# make from an export of its commit (the clone needs its history). That make takes RTL_FILES,
+# COPY_FIFO_DEPTH and PYTHON_EXE from the environment where they are set, so this make's exports of
+# them are dropped. The make is called through a variable so that make -n only prints it.
+RELEASE11_COMMIT = 9fc7df1
+RELEASE11 = build/release11
+RELEASE11_DEF = $(RELEASE11)/floorplan.def
+release11_make = env -u RTL_FILES -u COPY_FIFO_DEPTH -u PYTHON_EXE $(MAKE) --no-print-directory
+
+.PHONY: release11-floorplan
+release11-floorplan: $(RELEASE11_DEF)
+
+$(RELEASE11)/commit: FORCE
+	@mkdir -p $(@D)
+	@git rev-parse --verify '$(RELEASE11_COMMIT)^{commit}' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "release 1.1 commit: $$(cat $@)"; fi
+
+$(RELEASE11_DEF): $(RELEASE11)/commit
+	rm -rf $(RELEASE11)/src $(RELEASE11)/flow $@
+	mkdir -p $(RELEASE11)/src
+	git archive $$(cat $<) | tar -x -C $(RELEASE11)/src
+	$(release11_make) -C $(RELEASE11)/src BUILD=$(abspath $(RELEASE11))/flow THREADS=$(THREADS) floorplan 2>&1 \
+	  | tee $(RELEASE11)/make.log
+	cp $(RELEASE11)/flow/floorplan/$(DESIGN).def $@
 
 LAYOUT_VIEWS = flow/setup.tcl $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) $(SLOW_LIB) $(MACRO_LIB)
 
@@ -115,14 +142,14 @@ LAYOUT_CORNERS = flow/setup_corners.tcl $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) $(S
 
 # Clock trees, then setup and hold repair at both corners
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/$(DESIGN).odb FORCE
-	$(call record_inputs,$< $(FUNC_SDC) flow/cts.tcl $(LAYOUT_CORNERS),$(CTS_ROOT_BUF) $(CTS_BUF_LIST) $(CTS_WIRE_LAYER) $(CTS_MAX_SKEW) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(SETUP_MARGIN) $(HOLD_MARGIN))
+	$(call record_inputs,$< $(FUNC_SDC) flow/cts.tcl $(LAYOUT_CORNERS),$(CTS_ROOT_BUF) $(CTS_BUF_LIST) $(CTS_WIRE_LAYER) $(CTS_MAX_SKEW) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_GATE_CELL) $(CTS_OPTIONS) $(SETUP_DONT_USE) $(SETUP_MARGIN) $(HOLD_MARGIN))
 
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
 	$(LAYOUT) flow/cts.tcl 2>&1 | tee $(@D)/cts.log
 
 # Global route, antenna repair, detailed route and fill
 $(BUILD)/route/inputs.sha: $(BUILD)/cts/$(DESIGN).odb FORCE
-	$(call record_inputs,$< $(FUNC_SDC) flow/route.tcl $(LAYOUT_CORNERS),$(SETUP_MARGIN) $(HOLD_MARGIN) $(FILL_CELLS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+	$(call record_inputs,$< $(FUNC_SDC) flow/route.tcl $(LAYOUT_CORNERS),$(SETUP_DONT_USE) $(SETUP_MARGIN) $(HOLD_MARGIN) $(FILL_CELLS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 	$(LAYOUT) flow/route.tcl 2>&1 | tee $(@D)/route.log
@@ -135,25 +162,29 @@ $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
 	$(LAYOUT) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
 
 # GDS merge with the cells kept as instances
-GDS_FILES = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+GDS_FILES = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 GDS_ALLOW_EMPTY = fakeram.*|fakeregfile.*
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/final/$(DESIGN).def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) --gds $(GDS_FILES) --allow-empty '$(GDS_ALLOW_EMPTY)' \
 	  --top $(DESIGN) --out $@ 2>&1 | tee $(@D)/gds.log
 
-# Clock skew and insertion delay of the final layout at each sign-off corner
+# Clock skew and insertion delay of the final layout at each sign-off corner, against the shares of
+# the clk period in CLOCK_SDC
 CLOCK_REPORT_DB ?= $(BUILD)/final/$(DESIGN).odb
+CLOCK_SDC ?= $(FUNC_SDC)
 clock-report: $(BUILD)/final/$(DESIGN).odb
 	for corner in slow typical fast; do \
-	  CORNER=$$corner CLOCK_DB=$(CLOCK_REPORT_DB) $(LAYOUT) flow/clock_report.tcl 2>&1 | tee $(dir $(CLOCK_REPORT_DB))clock_$$corner.log || exit 1; \
+	  CORNER=$$corner CLOCK_SDC=$(CLOCK_SDC) CLOCK_DB=$(CLOCK_REPORT_DB) $(LAYOUT) flow/clock_report.tcl 2>&1 \
+	    | tee $(dir $(CLOCK_REPORT_DB))clock_$(basename $(notdir $(CLOCK_SDC)))_$$corner.log || exit 1; \
 	done
-	@echo "clock-report: every corner passed"
+	@echo "clock-report: every corner passed against $(CLOCK_SDC)"
 
 # The same report must fail on a tree with one sink moved far off its branch
 clock-report-bad: $(BUILD)/cts/$(DESIGN).odb
 	$(LAYOUT) flow/clock_bad.tcl
-	! CORNER=slow CLOCK_DB=$(BUILD)/clock_bad.odb $(LAYOUT) flow/clock_report.tcl > $(BUILD)/clock_report_bad.log 2>&1
+	! CORNER=slow CLOCK_SDC=$(FUNC_SDC) CLOCK_DB=$(BUILD)/clock_bad.odb $(LAYOUT) flow/clock_report.tcl > $(BUILD)/clock_report_bad.log 2>&1
 	grep 'MISS' $(BUILD)/clock_report_bad.log
 	@echo "clock-report-bad: the bad tree fails as it should"
 
@@ -182,20 +213,30 @@ clock-slew-bad: $(BUILD)/cts/$(DESIGN).odb
 	grep -m 3 'MISS clock' $(BUILD)/clock_slew_bad/run.log
 	@echo "clock-slew-bad: the weakened tree fails as it should"
 
-# Sign-off of release 1.0 and of ECO 1 on it, and the project's own checks on both layouts; all run
-# before any is judged. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# Sign-off of release 2.0: the one layout at 800 ps as mre_fast and at 889 ps as mre, then the
+# project's own checks, the clock ones at both grades. Everything runs before any verdict is taken.
+# Scan shift runs once, because both grades shift at the 10 ns shift clock. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: gds eco1-start eco1-copy eco1-synth eco1-gds
-	signoff run signoff/mre.toml --out build/signoff/full $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff.log; \
-	verdict=$$?; \
-	signoff run signoff/mre_eco1.toml --out build/signoff/eco1 $(SIGNOFF_ARGS) 2>&1 | tee $(ECO1)/signoff.log || verdict=1; \
-	$(MAKE) --no-print-directory clock-report || verdict=1; \
-	$(MAKE) --no-print-directory clock-slew || verdict=1; \
-	$(MAKE) --no-print-directory check-floorplan check-vt scan-sim xcheck mutant-proofs || verdict=1; \
-	$(MAKE) --no-print-directory eco1-checks || verdict=1; \
-	$(MAKE) --no-print-directory check-review || verdict=1; \
-	tail -n 1 $(BUILD)/signoff.log | grep '^SIGNOFF PASS' || verdict=1; \
-	tail -n 1 $(ECO1)/signoff.log | grep '^SIGNOFF PASS' || verdict=1; \
+SIGNOFF_LOGS = build/signoff
+submake = $(MAKE) --no-print-directory
+signoff: gds design-files sdc-grades release11-floorplan
+	@mkdir -p $(SIGNOFF_LOGS)
+	verdict=0; \
+	signoff run signoff/mre_fast.toml --out $(SIGNOFF_LOGS)/fast $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOGS)/fast.log || verdict=1; \
+	signoff run signoff/mre.toml --out $(SIGNOFF_LOGS)/full $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOGS)/full.log || verdict=1; \
+	$(submake) clock-report CLOCK_SDC=$(FUNC_SDC) || verdict=1; \
+	$(submake) clock-report CLOCK_SDC=$(GRADE_SDC) || verdict=1; \
+	$(submake) clock-slew CLOCK_SLEW_SDCS="$(FUNC_SDC) $(GRADE_SDC) $(SHIFT_SDC)" || verdict=1; \
+	$(submake) check-floorplan || verdict=1; \
+	$(submake) check-vt || verdict=1; \
+	$(submake) scan-sim || verdict=1; \
+	$(submake) xcheck || verdict=1; \
+	$(submake) mutant-proofs || verdict=1; \
+	$(submake) check-review || verdict=1; \
+	for grade in fast full; do \
+	  tail -n 1 $(SIGNOFF_LOGS)/$$grade.log | grep '^SIGNOFF PASS' || { echo "signoff: $$grade did not pass"; verdict=1; }; \
+	done; \
 	test $$verdict -eq 0
 
 # Floorplan and scan targets on the placed design
@@ -229,26 +270,28 @@ check-vt-bad: $(BUILD)/final/$(DESIGN).odb
 	grep 'FAIL SLVT share' $(BUILD)/check_vt_bad.log
 	@echo "check-vt-bad: the bad case fails as it should"
 
-# Each row of the design review against the runs of the last whole sign-offs of both releases
+# Each row of the design review against the last whole sign-off of both grades and the clock report
+REVIEW_FAST_REPORT ?= build/signoff/fast/report.json
 REVIEW_REPORT ?= build/signoff/full/report.json
-REVIEW_ECO1_REPORT ?= build/signoff/eco1/report.json
-check-review:
+REVIEW_ARGS = --review $(1) --design build/design/mre_fast.json --report $(REVIEW_FAST_REPORT) \
+  --design design.json --report $(REVIEW_REPORT) \
+  $(foreach sdc,$(FUNC_SDC) $(GRADE_SDC),$(foreach corner,slow typical fast,\
+    --log 'the clock report=$(BUILD)/final/clock_$(basename $(notdir $(sdc)))_$(corner).log'))
+check-review: build/design/mre_fast.json
 	@mkdir -p $(BUILD)
-	python3 tests/review/check_review.py --review doc/design_review.rst --design design.json \
-	  --report $(REVIEW_REPORT) --design $(ECO1)/design.json --report $(REVIEW_ECO1_REPORT) | tee $(BUILD)/check_review.log
+	python3 tests/review/check_review.py $(call REVIEW_ARGS,doc/design_review.rst) | tee $(BUILD)/check_review.log
 
 # The same check must fail on a row that names a run the bench does not have
-check-review-bad:
+check-review-bad: build/design/mre_fast.json
 	@mkdir -p $(BUILD)
 	sed 's/``drain``/``unlink``/' doc/design_review.rst > $(BUILD)/review_bad.rst
-	! python3 tests/review/check_review.py --review $(BUILD)/review_bad.rst --design design.json \
-	  --report $(REVIEW_REPORT) --design $(ECO1)/design.json --report $(REVIEW_ECO1_REPORT) > $(BUILD)/check_review_bad.log
+	! python3 tests/review/check_review.py $(call REVIEW_ARGS,$(BUILD)/review_bad.rst) > $(BUILD)/check_review_bad.log
 	grep 'MISS E1.*unlink: not a bench run' $(BUILD)/check_review_bad.log
 	@echo "check-review-bad: the bad case fails as it should"
 
 # Sign-off's early checks on the placed design
-early: $(BUILD)/place/$(DESIGN).odb
-	signoff run signoff/mre.toml --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/early | tee $(BUILD)/early.log
+early: $(BUILD)/place/$(DESIGN).odb build/design/mre_fast.json
+	signoff run signoff/mre_fast.toml --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/early | tee $(BUILD)/early.log
 	tail -n 1 $(BUILD)/early.log | grep -q '^SIGNOFF PARTIAL'
 
 # Pictures of the floorplan and of the placed design
@@ -264,7 +307,7 @@ picture-final: $(BUILD)/final/$(DESIGN).odb
 	  openroad -no_init -no_splash -exit flow/picture.tcl
 
 # The flow through placement and its checks
-ci-flow: check-floorplan-bad place check-floorplan equiv early
+ci-flow: sdc-grades check-floorplan-bad place check-floorplan equiv early
 
 # Equivalence of the flow's last netlist with the RTL
 EQUIV_NETLIST ?= $(BUILD)/place/$(DESIGN).v

@@ -1,14 +1,13 @@
-# Continuous integration: the model's tests, the bench with coverage and mutants on both releases, and the
-# flow through placement
+# Continuous integration: the model's tests, the bench at both grades with coverage and mutants at
+# 1.25 GHz, and the flow through placement on the 800 ps constraints
 
 CI_OUT = build/ci
-CI_STEPS = ci-model ci-bench ci-eco1 ci-flow
+CI_STEPS = ci-model ci-bench-fast ci-bench ci-flow
 
 .PHONY: ci $(CI_STEPS)
 
 ci:
-	@mkdir -p $(CI_OUT)
-	@passed=0; failed=0; \
+	@mkdir -p $(CI_OUT); passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "ci: running $$step"; \
 	  if $(MAKE) --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1; then \
@@ -24,13 +23,15 @@ ci:
 ci-model:
 	python3 -m unittest discover -s tests -t . -v
 
-# Lock, design, bench, coverage and mutants; pending rows keep the verdict OPEN
-ci-bench:
-	signoff run signoff/mre.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci | tee $(CI_OUT)/bench_report.txt
-	tail -n 1 $(CI_OUT)/bench_report.txt | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+# Lock, design, bench, coverage and mutants of the 1.25 GHz grade; pending rows keep the verdict OPEN
+ci-bench-fast: design-files
+	@mkdir -p $(CI_OUT)
+	signoff run signoff/mre_fast.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_fast \
+	  | tee $(CI_OUT)/bench_fast_report.txt
+	tail -n 1 $(CI_OUT)/bench_fast_report.txt | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 
-# The same on the ECO's patched copy: its model tests, then its bench, coverage and mutants
-ci-eco1: eco1-copy
-	cd $(ECO1) && python3 -m unittest discover -s tests -t . -v
-	signoff run signoff/mre_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco1 | tee $(CI_OUT)/eco1_bench_report.txt
-	tail -n 1 $(CI_OUT)/eco1_bench_report.txt | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+# Lock, design and bench of the 1.125 GHz grade, whose clocks drift in phase through every run
+ci-bench:
+	@mkdir -p $(CI_OUT)
+	signoff run signoff/mre.toml --only lock,design,bench --out build/signoff/ci | tee $(CI_OUT)/bench_report.txt
+	tail -n 1 $(CI_OUT)/bench_report.txt | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'

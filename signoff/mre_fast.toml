@@ -23,6 +23,12 @@ model = ["tb/models/fakeram_256x128.v"]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.v"]
 
+# Release 2.0 must drop in where release 1.1 sits, so its ports, pin shapes, pin order and outline
+# are held to the 1.1 floorplan, which make release11-floorplan rebuilds from that release's commit
+[frozen]
+start = "build/release11/floorplan.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mre_fast_func.sdc"]

@@ -8,7 +8,7 @@ SCAN_NETLISTS = place final
 .PHONY: scan-sim scan-sim-bad xcheck xcheck-bad
 
 # Trace each chain in a netlist, then shift through it. The kit models only the RVT cells, so
-# the netlist's LVT names are mapped onto them.
+# the netlist's LVT and SLVT names are mapped onto them.
 scan-sim:
 	@test -n "$(CELL_MODELS)" || { echo "scan: FAIL no cell models under FLOW_HOME"; exit 1; }
 	@for netlist in $(SCAN_NETLISTS); do \
@@ -16,7 +16,7 @@ scan-sim:
 	  test -s $$input || { echo "scan: FAIL $$input is missing"; exit 1; }; \
 	  rm -rf $$run && mkdir -p $$run; \
 	  python3 tests/scan/chains.py $$input --include $$run/chains.svh || exit 1; \
-	  sed 's/_ASAP7_75t_L /_ASAP7_75t_R /g' $$input > $$run/$(DESIGN).v; \
+	  sed -e 's/_ASAP7_75t_L /_ASAP7_75t_R /g' -e 's/_ASAP7_75t_SL /_ASAP7_75t_R /g' $$input > $$run/$(DESIGN).v; \
 	  $(call check_sim,scan_tb,$$run,tests/scan/scan_tb.sv $$run/$(DESIGN).v,$(CELL_MODELS) $(MACRO_MODELS)) \
 	    | grep -v 'warning:' | tee $$run/scan.log || exit 1; \
 	done

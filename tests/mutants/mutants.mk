@@ -1,19 +1,19 @@
 # Mutant proofs
 
-MUTANT_SURVIVORS = 14 22 29 96
-MUTANT_PROVE     = python3 tests/mutants/prove.py
+MUTANT_REPORTS ?= build/signoff/fast/report.json build/signoff/full/report.json
+MUTANT_PROVE    = python3 tests/mutants/prove.py $(addprefix --report ,$(MUTANT_REPORTS))
 
-.PHONY: mutant-proofs mutant-proofs-bad $(addprefix mutant-proof-,$(MUTANT_SURVIVORS))
+.PHONY: mutant-proofs mutant-proofs-bad
 
-# Decide every surviving mutant
+# Decide every survivor of the sign-off runs' mutant draws
 mutant-proofs:
-	$(MUTANT_PROVE) $(MUTANT_SURVIVORS)
+	$(MUTANT_PROVE)
 
-# Decide one surviving mutant
-$(addprefix mutant-proof-,$(MUTANT_SURVIVORS)): mutant-proof-%:
+# Decide one mutant, named by its number in the draw
+mutant-proof-%:
 	$(MUTANT_PROVE) $*
 
 # The same proofs must fail with a counterexample on a caught mutant or a planted fault
 mutant-proofs-bad:
-	$(MUTANT_PROVE) --bad $(MUTANT_SURVIVORS)
+	$(MUTANT_PROVE) --bad
 	@echo "mutant-proofs-bad: every bad case fails as it should"

@@ -2,6 +2,8 @@
 """Mutant proofs"""
 
 import argparse
+import csv
+import hashlib
 import json
 import re
 import shutil
@@ -77,6 +79,22 @@ PROOFS = {
                               "gate_editor.u_prof.u_source": "profile_gate_rdata"}),
 }
 
+# Each mutant as sign-off's draw describes it, after its file and line. The proofs hold only for
+# these changes, so a draw that gives one of these numbers to another change stops the run.
+DRAWN = {
+    "14": "bit 4 of a constant inverted in 'REGION_PROF: begin', in the logic of u_control.u_sequencer.req_addr "
+          "(Yosys's $pmux, pin A, bit 4 of 11)",
+    "22": "u_control.u_slave.req_region[2] stuck at 0 in 'REGION_NODE: begin', in the logic of "
+          "u_control.u_sequencer.req_table (Yosys's $eq, pin A, bit 2 of 3)",
+    "29": "'alloc_valid & (alloc_slot == SLOT_W'(s))' stuck at 1 in 'allocated[s] | (alloc_valid & "
+          "(alloc_slot == SLOT_W'(s)))', in the logic of u_slot_tracker.allocated",
+    "96": "u_editor.pq_take stuck at 1 in 'copy_issue | pq_take', in the logic of u_editor.prof_ce",
+    "104": "u_control.u_sequencer.cq_write inverted",
+    "18": "'dec_slot == SLOT_W'(s)' stuck at 1, in the logic of u_slot_tracker.minus_dec",
+    "6": "bit 1 of a constant inverted in 'hdr_rdata[135:128] == 8'h08', in the logic of u_editor.read_ipv4_tagged "
+         "(Yosys's $eq, pin B, bit 1 of 4)",
+}
+
 # Proofs that decide each mutant
 MUTANTS = {
     "14": ["request", "sequencer-14", "walker", "editor"],
@@ -86,24 +104,11 @@ MUTANTS = {
 }
 
 
-# The design file names the RTL; a patched copy's file names it under the copy's folder
 DESIGN = ROOT / "design.json"
 
 
-def source_root():
-    return DESIGN.parent
-
-
 def rtl_files():
-    design = json.loads(DESIGN.read_text())
-    prefix = source_root().relative_to(ROOT).as_posix()
-    names = []
-    for name in design["files"]:
-        if prefix != "." and name.startswith(prefix + "/"):
-            name = name[len(prefix) + 1:]
-        if name not in WRAPPERS:
-            names.append(name)
-    return names
+    return [name for name in json.loads(DESIGN.read_text())["files"] if name not in WRAPPERS]
 
 
 def report(message):
@@ -113,11 +118,11 @@ def report(message):
 def copy_rtl(folder, edit, prefix):
     """Copy the RTL and the proof models, apply one edit, and prefix every module and package name."""
     folder.mkdir(parents=True, exist_ok=True)
-    sources = [source_root() / name for name in rtl_files()] + [HERE / "models.sv"]
+    sources = [ROOT / name for name in rtl_files()] + [HERE / "models.sv"]
     copies = []
     for source in sources:
         text = source.read_text()
-        relative = source.name if source.parent == HERE else str(source.relative_to(source_root()))
+        relative = source.name if source.parent == HERE else str(source.relative_to(ROOT))
         if edit and relative == edit[0]:
             count = text.count(edit[1])
             if count != 1:
@@ -474,24 +479,98 @@ def prove(name, bad, timeout):
     return status == "PASS", seconds
 
 
+def read_draw(path):
+    """Read the mutant draw of one sign-off run, which must have been made on the committed RTL."""
+    if not path.exists():
+        raise SystemExit(f"prove: FAIL no sign-off report {path}")
+    run = json.loads(path.read_text())
+    check = run.get("checks", {}).get("mutants", {})
+    if check.get("status") not in ("pass", "fail"):
+        raise SystemExit(f"prove: FAIL {path} has no mutant check that ran")
+    for name in json.loads(DESIGN.read_text())["files"]:
+        if run.get("inputs", {}).get(name) != hashlib.sha256((ROOT / name).read_bytes()).hexdigest():
+            raise SystemExit(f"prove: FAIL {path} was made on another {name} than the committed one")
+
+    # Split each change into its file and line, where the draw gives them, and the change itself
+    mutants = {}
+    with open(path.parent / "mutants" / "mutants.csv", newline="") as table:
+        for row in csv.DictReader(table):
+            place = re.match(r"(?:(\S+?\.s?v):(\d+): )?(.+)$", row["change"])
+            if not place or not row["number"].isdigit():
+                raise SystemExit(f"prove: FAIL unread line of mutant {row['number']} in {path.parent}/mutants/mutants.csv")
+            mutants[row["number"]] = dict(verdict=row["verdict"], run=row["run"], file=place.group(1),
+                                          line=place.group(2), change=place.group(3))
+    if not mutants:
+        raise SystemExit(f"prove: FAIL no mutant in {path.parent}/mutants/mutants.csv")
+    survivors = [number for number, mutant in mutants.items() if mutant["verdict"] == "survived"]
+    report(f"prove: {run['name']} draws {len(mutants)} mutants from {path}, survivors {' '.join(survivors) or 'none'}")
+    return run["name"], mutants
+
+
+def check_drawn(draws, number, verdicts):
+    """Stop unless every draw gives the mutant the change that its edit makes, with one of the verdicts."""
+    for config, mutants in draws:
+        mutant = mutants.get(number)
+        if not mutant:
+            raise SystemExit(f"prove: FAIL the draw of {config} has no mutant {number}")
+        if mutant["file"] != EDITS[number][0] or mutant["change"] != DRAWN[number]:
+            raise SystemExit(f"prove: FAIL mutant {number} of {config} is now {mutant['file']}:{mutant['line']}: "
+                             f"{mutant['change']}, not the change that its edit makes")
+        if mutant["verdict"] not in verdicts:
+            raise SystemExit(f"prove: FAIL mutant {number} is {mutant['verdict']} in {config}, not {' or '.join(verdicts)}")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("names", nargs="+", help="mutant numbers or proof names")
+    parser.add_argument("names", nargs="*", help="mutant numbers or proof names; by default every survivor of the draws")
+    parser.add_argument("--report", required=True, action="append", type=Path,
+                        help="report.json of a sign-off run with its mutant check, once for each configuration")
     parser.add_argument("--bad", action="store_true", help="prove a caught mutant or a planted fault, which must fail")
     parser.add_argument("--timeout", type=int, default=420)
-    parser.add_argument("--design", default="design.json", help="design file that names the RTL")
     parser.add_argument("--work", default="build/mutants", help="folder of the proof runs")
     args = parser.parse_args()
-    global DESIGN, WORK
-    DESIGN = ROOT / args.design
+    global WORK
     WORK = ROOT / args.work
-    report(f"prove: RTL from {DESIGN.relative_to(ROOT)}")
+
+    # Read the draws, which must agree on every mutant because they are made on the same RTL
+    draws = [read_draw(path) for path in args.report]
+    for number in set().union(*(mutants for _, mutants in draws)):
+        places = {(mutants[number]["file"], mutants[number]["change"]) for _, mutants in draws if number in mutants}
+        if len(places) != 1 or not all(number in mutants for _, mutants in draws):
+            raise SystemExit(f"prove: FAIL the draws differ on mutant {number}")
+    survivors = sorted({number for _, mutants in draws for number, mutant in mutants.items()
+                        if mutant["verdict"] == "survived"}, key=int)
+    if args.names:
+        items = args.names
+    elif args.bad:
+        items = sorted(MUTANTS, key=int)
+    else:
+        items = survivors
 
     verdict = 0
-    for item in args.names:
+    for item in items:
+        # A survivor of one configuration that the bench catches in another is decided by that run
+        if item in survivors and item not in MUTANTS:
+            caught = [(config, mutants[item]["run"]) for config, mutants in draws if mutants[item]["verdict"] == "caught"]
+            mutant = draws[0][1][item]
+            place = f"{mutant['file']}:{mutant['line']}: {mutant['change']}" if mutant["file"] else mutant["change"]
+            if caught and not args.bad:
+                report(f"mutant {item}: caught in {', '.join(f'{config} by {run}' for config, run in caught)}, "
+                       f"no proof needed ({place})")
+            else:
+                report(f"mutant {item}: FAIL no proof of this survivor ({place})")
+                verdict = 1
+            continue
+
         names = MUTANTS.get(item, [item])
         if any(name not in PROOFS for name in names):
             raise SystemExit(f"prove: FAIL unknown proof {item}")
+        if item in MUTANTS:
+            check_drawn(draws, item, ("survived", "caught", "equivalent"))
+        if args.bad:
+            for name in names:
+                if PROOFS[name]["mutant"]:
+                    check_drawn(draws, PROOFS[name]["bad"], ("caught",))
         results = [prove(name, args.bad, args.timeout) for name in names]
         good = all(ok for ok, _ in results)
         seconds = sum(spent for _, spent in results)
@@ -502,6 +581,11 @@ def main():
             report(f"mutant {item}: {'PROVED' if good else 'FAIL'} by {', '.join(names)} ({seconds} s)")
         if not good:
             verdict = 1
+    if not args.names and not args.bad:
+        for item in sorted(set(MUTANTS) - set(survivors), key=int):
+            report(f"mutant {item}: no draw leaves it alive, so its proofs are not run")
+    if not items:
+        report("prove: no survivor in the draws, nothing to prove")
     sys.exit(verdict)
 
 
