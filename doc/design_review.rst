@@ -7,9 +7,15 @@ changes (B), the area, timing and power budgets (C), and an unfocused reading
 (D). A second reading of the plan (E) found four more faults. ECO 1 (release
 1.1) was read against the requirements, the plan and the released RTL and
 layout (F), which found four minor faults, and the mutant proofs raised one
-more (F5). Every row below
-was shown with a failing case, and each names the bench run (``+test=NAME``)
-or the flow run that covers it. The fixes are part of the specification
+more (F5). The ECO's design file and layout stage (F2, F3) left main when
+release 2.0 took the 1.1 rule into the RTL, and releases 1.0 and 1.1 rebuild
+from commit 9fc7df1. The 1.25 GHz grade of release 2.0 and its limits were
+read against the requirements and the released project (G), without a run,
+which gave three serious and two minor rows.
+
+Every row below was shown with a failing case, and each names the bench run
+(``+test=NAME``) or the flow run that covers it. From release 2.0 each row is
+held to the sign-offs of both grades. The fixes are part of the specification
 (doc/interface.rst) and of the plan (doc/plan.rst).
 
 .. list-table::
@@ -192,8 +198,7 @@ or the flow run that covers it. The fixes are part of the specification
      - Serious
      - A beat with ``ing_last`` high is discarded when beat 0 is expected,
        and counted in BEAT_DISCARD.
-     - ``framing``, which release 1.1's bench runs at the start of
-       ``routed_source``
+     - ``routed_source``, which runs the framing steps first
    * - E4
      - The plan called ``hresetn`` synchronous "as AMBA defines it", but the
        AMBA protocol allows its assertion to be asynchronous, which this
@@ -230,8 +235,10 @@ or the flow run that covers it. The fixes are part of the specification
      - Minor
      - A separate ECO script (flow/eco1.tcl) with its own make rule, whose
        inputs are the released final database and that script.
-     - the frozen check, which keeps ports, pins, pin order, outline, clock
-       tree and placement
+     - the frozen check, which kept ports, pins, pin order, outline, clock
+       tree and placement of the ECO layout in runs 16 and 17; the script left
+       main with the ECO, and the check now keeps release 1.1's ports, pins,
+       pin order and outline in ``mre_fast``
    * - F4
      - The 1.0 bench's group builder never puts one port in both lanes of a
        node, so a node {(P, V1), (P, V2)} with source port P, in which both
@@ -249,3 +256,60 @@ or the flow run that covers it. The fixes are part of the specification
      - The specification (Resets) and the integration notes require both
        resets to be low before the first clock edge at power-up.
      - the mutant proofs, run by ``make signoff`` on both releases
+   * - G1
+     - A registered event input on the counters, the likeliest fix for their
+       paths at 800 ps, makes a PKT_IN read taken in cycle 3 miss the packet.
+       The drain run then finds the core's take cycle one cycle early and
+       fails. One more latency stage moves the workload's window, which opens
+       12 cycles after the free list first empties, and a copy is lost from
+       the 1,600 that the pass mark needs.
+     - Serious
+     - Release 2.0 is cycle-exact with release 1.1 at every port and in every
+       register read, and the specification states the measured cycles
+       (Clocks and parameters). A fix that would move one of them needs a
+       bench change first, so such a path is listed as pending and raised.
+     - ``latency``, ``workload`` and ``drain``, with the other bench runs,
+       at both grades
+   * - G2
+     - At 800 ps the free-running ``hclk`` (4.000 ns) is exactly five ``clk``
+       periods, so each bench run keeps one phase between the clocks, where
+       at 889 ps the phase drifts through the run. The bench is locked, and
+       its ``hclk`` period is a constant.
+     - Minor (raised as serious)
+     - None in the bench. The same bench runs at 889 ps on the same RTL and
+       exercises the drifting phase there. The fixed phase at 800 ps is
+       listed as a limit of the bench.
+     - ``control``, ``reset_fabric`` and ``reset_both``, at both grades
+   * - G3
+     - The draft limits scaled the port budgets with the period (360, 437 and
+       320 ps), below the specification's 400, 485 and 355 ps, so sign-off
+       would accept what the chip cannot give, because the floorplan and the
+       wires across the pipe are unchanged. With the specification's figures
+       the ``ing_last`` path into the first ingress clock gate starts at
+       -27 ps, not +13 ps.
+     - Serious
+     - The 1.25 GHz limits keep 400, 485 and 355 ps and 1.6 ns, and the
+       ingress clock-gate enables lead the closure list (plan, Closing at
+       800 ps).
+     - sign-off's port budgets and setup slack, at both grades
+   * - G4
+     - The project holds its clock trees to 5% skew and 40% insertion of the
+       ``clk`` period, which is 40 and 320 ps at 800 ps. Release 1.1's tree
+       measures 42.6 and 323.7 ps at SS, and the clock report's limits were
+       fixed at 44 and 355 ps in the flow settings, so it would pass that
+       tree at 800 ps.
+     - Serious
+     - The clock report reads the ``clk`` period from each grade's
+       constraints and holds the trees to 5% and 40% of it. The 2.0 tree is
+       rebuilt for 800 ps, and hold at FF is checked again.
+     - the clock report at both grades, with sign-off's clock and hold
+       checks
+   * - G5
+     - The bench's locked pending list holds the single row ``*``, which
+       could be read as opening nothing or everything.
+     - Minor
+     - None. The row opens both grades on purpose, because both are judged
+       on the same changing layout, and the release run allows nothing open.
+       The lock check accepts project rows under ``mre_fast`` and ``mre``
+       beneath it, and refuses them without it.
+     - the lock check, in CI and in the release run

@@ -9,6 +9,20 @@ specification (doc/interface.rst), and the implementation in the plan
 (doc/plan.rst). These notes give what you need to place the block in the chip
 and to connect it.
 
+Speed grades
+------------
+
+Release 2.0 is one layout sold in two speed grades, with ``clk`` at 800 ps
+(1.25 GHz) or at 889 ps (1.125 GHz), both at SS, 0.63 V and 100 C with 5% OCV.
+Parts that miss 1.25 GHz at test are sold at 1.125 GHz, so the layout is
+signed off at both periods.
+
+Release 2.0 drops in where release 1.1 sits, with no change to the chip's
+floorplan. The die is 280.368 x 177.120 um, every pin is at the same place, on
+the same layer and in the same order, and the M7 reservation and the bump
+landings are the same. Function, ports, registers and the cycles at the ports
+are those of release 1.1 at both grades.
+
 Pins by edge
 ------------
 
@@ -66,15 +80,19 @@ them. The IR budget of the block
 assumes that the chip's bump landings on M9 for VDD and for VSS are each on a
 50 um grid over the block, or closer. The block's own limit is 3% of the
 supply on each rail, and because the drops of the levels add, the chip's grid
-above the landings must keep within its own share.
+above the landings must keep within its own share. The 1.25 GHz grade sets
+this budget. Its power is estimated at about 82 mW on the sustained workload
+at TT, 11% above release 1.1's 73.8 mW at 1.125 GHz (run 17), with the
+sign-off charging 2.23 mW for each SRAM macro on top of the power of its
+views.
 
 Clocks
 ------
 
-``clk`` (889 ps) and ``hclk`` (4 ns) are asynchronous to each other, and the
-block has no path between them outside its own crossings. In scan shift mode
-both run at 10 ns with ``scan_en`` high. Hold ``scan_en`` low in functional
-mode.
+``clk`` (800 ps or 889 ps, by grade) and ``hclk`` (4 ns) are asynchronous to
+each other, and the block has no path between them outside its own crossings.
+In scan shift mode both run at 10 ns with ``scan_en`` high. Hold ``scan_en``
+low in functional mode.
 
 Port budgets
 ------------
@@ -98,12 +116,33 @@ AHB-Lite ports and ``hresetn``  ``hclk``    1.6 ns, in and out
 Scan ports in shift mode        either      20% of the period
 ==============================  ==========  ========================================
 
-Every output is driven from a register, and every data input goes to a
-register of the block's first stage. These registers are not held at the
-edge: in the signed-off layout the ingress port registers sit from 2 um to
-146 um in from the west edge (86 um on average), and the ingress inputs meet
-the 400 ps budget with 62 ps to spare at SS (the worst is ``ing_last`` to a
-clock gate's enable). The bus plan gives the figures of each segment.
+The budgets are the same at both grades, because the wires across the pipe and
+the neighbours' timing do not shrink with the period. Every output is
+driven from a register, and every data input goes to a register of the block's
+first stage. These registers are not held at the edge. In release 1.1's layout
+the ingress port registers sit from 2 um to 146 um in from the west edge
+(86 um on average), and the ingress inputs meet the 400 ps budget at 889 ps
+with 62 ps to spare at SS (the worst is ``ing_last`` to a clock gate's enable).
+The bus plan gives the figures of each segment.
+
+Credits
+-------
+
+The block starts with 16 credits (``EG_CREDITS``) after a core reset and sends
+a copy only while it holds one. The egress queue returns one credit on
+``eg_credit`` for each copy that it takes. The chip's part of the credit loop
+runs from the cycle in which a copy is on ``eg_valid`` to the cycle in which
+its credit is on ``eg_credit``, through the wires across the pipe and the
+queue. It must be at most ten ``clk`` cycles at either grade, which at
+1.25 GHz is 8.0 ns (8.9 ns at 1.125 GHz). A register stage that the queue or
+the wires across the pipe add to reach 1.25 GHz must still fit within the ten
+cycles.
+
+The block itself adds five cycles (three from spending a credit to
+``eg_valid``, two from ``eg_credit`` to a credit that can be spent), so with a
+ten-cycle loop a credit is spent again within 15 cycles, and the 16 credits let
+a copy leave in each cycle. The minimum length of ``rst_n`` also rests on the
+ten cycles (Resets).
 
 Routed groups
 -------------
@@ -131,7 +170,7 @@ the chip.
   the queue holds or returns for copies sent before the reset would otherwise
   be counted twice. The queue must also return no credit for a copy that it
   received before its own reset. The minimum length of ``rst_n`` assumes that
-  the credit loop between the block and the queue is at most ten cycles.
+  the credit loop is at most ten cycles (Credits).
 * ``hresetn`` must be synchronous to ``hclk`` in both its assertion and its
   release. The AMBA protocol allows an asynchronous assertion, which this block
   does not accept, because the slave uses ``hresetn`` without a synchronizer.

@@ -13,12 +13,27 @@ Clocks and parameters
 ======================  ==========  ==============================================
 Name                    Value       Meaning
 ======================  ==========  ==============================================
-``clk``                 889 ps      core clock, every port but the AHB-Lite slave
+``clk``                 800 ps      core clock of the 1.25 GHz or the 1.125 GHz
+                        or 889 ps   grade, every port but the AHB-Lite slave
 ``hclk``                4 ns        fabric clock, asynchronous to ``clk``
 ``SLOTS``               64          header and descriptor slots
 ``EG_CREDITS``          16          egress credits after a core reset
 ``COPY_FIFO_DEPTH``     32          copy FIFO entries (8 to 32, set at synthesis)
 ======================  ==========  ==============================================
+
+Release 2.0 comes in two speed grades of one layout, with ``clk`` at 800 ps
+(1.25 GHz) or at 889 ps (1.125 GHz). Every rule and figure in this
+specification holds at both grades, which behave as release 1.1 does,
+cycle for cycle, at every port and in every register read. Release 1.1's tests
+therefore apply at either period unchanged. These are the cycles that
+verification measures:
+
+* A copy of a packet that meets no other traffic leaves 12 cycles after the
+  cycle in which its beat 0 is accepted (Latency and throughput).
+* With beat 0 accepted in cycle 0, a PKT_IN read that the core takes in cycle
+  3 is the first to count the packet (Control registers).
+* DRAIN waits for a walk whose group read is issued in the cycle in which the
+  core takes the DRAIN write, and for no later walk (Control registers).
 
 Ports
 -----
@@ -176,7 +191,8 @@ A copy that meets several conditions counts under the first. A bridged copy to
 the packet's source port is dropped. A routed copy to the source port goes on
 to the port state rule, so it is sent with the MAC and TTL edits or dropped in
 DROP_STATE. Release 1.0 dropped every copy to the source port in DROP_SRC,
-routed or not; release 1.1 applies condition 3 to bridged groups only.
+routed or not. Release 1.1 applies condition 3 to bridged groups only, and
+release 2.0 keeps that rule.
 
 The block cannot tell the VLAN that a packet came in on, so the control plane
 must keep a routed group's list free of every port and VLAN on which that

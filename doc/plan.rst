@@ -7,7 +7,9 @@ the ingress pipeline as a 64-bit descriptor and a 128-byte header, walks the
 packet's replication list, drops the copies that must not leave, and sends one
 edited header and copy descriptor per surviving copy to the egress queue. It is
 one flat ASAP7 block of about 24,000 standard cells at synthesis and 22 SRAM
-macros, closed at 889 ps (1.125 GHz) at the SS corner (0.63 V, 100 C, 5% OCV).
+macros. Release 2.0 is built for 800 ps (1.25 GHz) at the SS corner (0.63 V,
+100 C, 5% OCV), and the same layout is signed off at 889 ps (1.125 GHz) as the
+slower speed grade.
 
 What you see at the ports and registers, and every format, is specified in
 the interface specification (doc/interface.rst). The signals between the units
@@ -99,12 +101,19 @@ Ingress port                       2 beats              2
 =================================  ===================  =======================
 
 The header macros bind, at five cycles per packet, so four-copy groups sustain
-0.8 copies a cycle, or 0.9 G copies/s. One packet can start a node read every
-second cycle (read at one edge, captured at the next, started again from the
-captured pointer), so two packets in flight fill every access slot and the
-walker never limits the editor. The credit loop, with the egress queue across
-the pipe, is about ten cycles, and at most one copy leaves a cycle, so
-``EG_CREDITS`` = 16 covers the loop with six credits to spare.
+0.8 copies a cycle, which is 1.0 G copies/s at 1.25 GHz and 0.9 G copies/s at
+1.125 GHz. One packet can start a node read every second cycle (read at one
+edge, captured at the next, started again from the captured pointer), so two
+packets in flight fill every access slot and the walker never limits the
+editor.
+
+A credit is spent when the editor issues a copy. The copy is on ``eg_valid``
+three cycles later, and a credit on ``eg_credit`` can be spent two cycles after
+it arrives. With the egress queue across the pipe, the loop outside the block
+is at most ten cycles at either grade (integration notes, Credits), so a credit
+is spent again at most 15 cycles after it was spent. ``EG_CREDITS`` = 16
+therefore lets one copy leave in each cycle, with one credit to spare, and four
+at the sustained 0.8 copies a cycle.
 
 Units
 -----
@@ -174,14 +183,15 @@ constraints, and every figure below that rests on them is an estimate.
 Clocks
 ------
 
-=========  ===========  ==============================================================
-Clock      Period       Use
-=========  ===========  ==============================================================
-``clk``    889 ps       every unit but the AHB-Lite slave, and the port-state reads
-``hclk``   4 ns         AHB-Lite slave and the port-state writes; asynchronous to
-                        ``clk``
-shift      10 ns        both clocks in scan shift mode (``shift``)
-=========  ===========  ==============================================================
+=========  ===============  ==========================================================
+Clock      Period           Use
+=========  ===============  ==========================================================
+``clk``    800 or 889 ps    every unit but the AHB-Lite slave, and the port-state
+                            reads
+``hclk``   4 ns             AHB-Lite slave and the port-state writes; asynchronous
+                            to ``clk``
+shift      10 ns            both clocks in scan shift mode (``shift``)
+=========  ===============  ==========================================================
 
 Setup uncertainty is 27 ps and hold uncertainty 8 ps on both clocks, in both
 modes. Each wide pipeline register is gated on its stage valid through
@@ -200,6 +210,49 @@ builder reads the limit from the SDC and aims its leaves at about 46 ps. ``make
 clock-slew`` reads the slew at every pin of both trees (buffers, clock gates,
 and the clock pins of registers and macros) in both modes at SS, TT and FF, and
 fails on any pin over the limit.
+
+Speed grades
+~~~~~~~~~~~~
+
+One layout serves two speed grades. The flow builds it once, constrained at
+800 ps by constraints/mre_fast_func.sdc, and sign-off judges it twice: as
+``mre_fast`` (signoff/mre_fast.toml) at 800 ps and as ``mre``
+(signoff/mre.toml) at 889 ps. Parts that miss 1.25 GHz at test are sold at
+1.125 GHz. ``make write-grade-sdc`` writes the 889 ps grade's
+constraints/mre_func.sdc from the flow's file with only the ``clk`` period
+changed, and ``make sdc-grades`` fails when that file is stale. The shift mode
+bounds its crossings by one 800 ps period, which covers both grades.
+
+Everything else is the same at both grades: the port budgets in picoseconds,
+``hclk``, the shift clock, the uncertainty, the outline, the pins, the bump
+landings, and the cycles of the interface specification. The port budgets do
+not shrink with the period, because the chip keeps its floorplan and the wires
+across the pipe.
+
+====================================  =========================  ====================
+Item                                  1.25 GHz (``mre_fast``)    1.125 GHz (``mre``)
+====================================  =========================  ====================
+``clk`` period                        800 ps                     889 ps
+Clock skew, 5% of the period          40 ps                      44 ps
+Insertion delay, 40% of the period    320 ps                     355 ps
+Power added per macro for IR drop     2.23 mW                    2 mW
+Four-copy groups                      1.0 G copies/s             0.9 G copies/s
+====================================  =========================  ====================
+
+``make clock-report`` reads the ``clk`` period from each grade's constraints
+and holds both trees to the skew and insertion delay above at every corner,
+measured at the flops. Release 1.1's tree measured 42.6 ps of skew and 323.7 ps
+of insertion at SS (run 17), within the 889 ps grade's figures and over the
+800 ps grade's, so the tree is rebuilt for 800 ps. The flow builds it from SLVT
+buffers, which count towards the SLVT share.
+
+The bench runs at the ``clk`` period of the design file that sign-off reads:
+design.json gives 889 ps, and ``make design-files`` writes
+build/design/mre_fast.json with 800 ps. The bench's ``hclk`` runs free at
+4.000 ns, which is exactly five ``clk`` periods at 800 ps, so each run at that
+period keeps the one phase between the clocks that its start offset gives. At
+889 ps the phase drifts through each run, so the runs at that period exercise
+the crossings at all phases on the same RTL.
 
 Resets
 ------
@@ -228,8 +281,9 @@ Minimum reset lengths
 
 The specification states each reset's minimum length. The derivation below
 counts the edges of the RTL as built, takes one extra edge at every
-synchronizer for a metastable first flop, and uses the periods of 0.889 ns and
-4 ns.
+synchronizer for a metastable first flop, and uses the periods of 0.8 ns and
+4 ns. At 889 ps each ``clk`` term grows by a ninth, and the result at that
+period is given at the end of each derivation.
 
 **rst_n.** Four things must be cleared while the core is held.
 
@@ -246,15 +300,15 @@ synchronizer for a metastable first flop, and uses the periods of 0.889 ns and
    low at least once.
 2. Handshake round trip. A request must not survive into the core after the
    ``hclk`` side has answered it with ERROR. The control unit's ``reset`` is
-   up at most 5 ``clk`` cycles (4.4 ns) after ``rst_n`` falls. Its status
+   up at most 5 ``clk`` cycles (4.0 ns) after ``rst_n`` falls. Its status
    crosses into ``hclk`` in 2 or 3 edges, and the slave drops ``req`` at the
    next edge, within 4 ``hclk`` cycles (16 ns). The ``clk`` synchronizer sees
-   ``req`` low within 3 more ``clk`` cycles (2.7 ns), 23.1 ns after the fall.
+   ``req`` low within 3 more ``clk`` cycles (2.4 ns), 22.4 ns after the fall.
    The sequencer leaves reset on the fourth ``clk`` edge after ``rst_n``
-   rises, which can come 2.7 ns after the rise, so ``rst_n`` must stay low
-   for at least 23.1 - 2.7 = 20.4 ns, or 5.1 ``hclk`` cycles. The
-   specification's 6 ``hclk`` cycles (24 ns) cover this with 3.6 ns to
-   spare.
+   rises, which can come 2.4 ns after the rise, so ``rst_n`` must stay low
+   for at least 22.4 - 2.4 = 20.0 ns, or 5.0 ``hclk`` cycles. At 889 ps the
+   same count gives 20.4 ns. The specification's 6 ``hclk`` cycles (24 ns)
+   cover both.
 3. Reset pipeline of the egress side. The editor stops sending at most 6
    ``clk`` cycles after the fall and ignores ``eg_credit`` until 4 cycles
    after the rise.
@@ -265,29 +319,31 @@ synchronizer for a metastable first flop, and uses the periods of 0.889 ns and
    sent just before its own reset reaches the queue up to 16 cycles after the
    fall. Both must arrive while the receiving side is still in reset, which
    leaves at least 4 cycles after the rise, so ``rst_n`` must stay low for at
-   least 12 and 13 ``clk`` cycles. The specification's 32 ``clk`` cycles
-   (28.4 ns) give more than twice that, because the egress queue's own reset
-   path is not seen from this block.
+   least 12 and 13 ``clk`` cycles at either grade. The specification's 32
+   ``clk`` cycles (25.6 ns at 800 ps, 28.4 ns at 889 ps) give more than twice
+   that, because the egress queue's own reset path is not seen from this
+   block.
 
-Both of the specification's figures for ``rst_n`` hold, and at the planned
-clocks the 32 ``clk`` cycles are the longer. ``ing_ready`` rises 5 or 6 edges
+Both of the specification's figures for ``rst_n`` hold at both grades, and the
+32 ``clk`` cycles are the longer at both. ``ing_ready`` rises 5 or 6 edges
 after ``rst_n`` rises (the candidate slot is loaded in the first cycle out of
 reset), within the specification's 8.
 
 **hresetn.** The slave is reset in one edge and needs ``hresetn`` low for one
 ``hclk`` cycle. The round trip of the handshake sets the length. If
 ``hresetn`` falls just after a request has been raised, the core has taken the
-request 3.6 ns later at most (2 or 3 synchronizer edges and the sequencer's
+request 3.2 ns later at most (2 or 3 synchronizer edges and the sequencer's
 edge) and cannot be stopped. The longest request, a VLAN entry write, is a
 read and a write in two access slots through the prune pipeline and raises
-``ack`` 10 ``clk`` cycles (8.9 ns) after it is taken. With ``req`` already low,
-``ack`` then falls one cycle later, 13.3 ns after the request rose. After
+``ack`` 10 ``clk`` cycles (8.0 ns) after it is taken. With ``req`` already low,
+``ack`` then falls one cycle later, 12.0 ns after the request rose. After
 ``hresetn`` rises, the slave raises a new request at the earliest at its
 second edge, and only while its synchronized ``ack`` is low, and the core sees
-that request 1.8 ns later at the earliest. The new request must not reach the
+that request 1.6 ns later at the earliest. The new request must not reach the
 core before the old one is finished, so ``hresetn`` must stay low for at least
-2 ``hclk`` cycles (4 x (2 + 2) + 1.8 > 13.3 ns). The specification's 8
-``hclk`` cycles hold with a margin of 6 cycles.
+2 ``hclk`` cycles (4 x (2 + 2) + 1.6 > 12.0 ns). At 889 ps the old request
+ends 13.3 ns after it rose, and the same 2 cycles hold (17.8 > 13.3 ns). The
+specification's 8 ``hclk`` cycles hold with a margin of 6 cycles.
 
 Crossings
 ---------
@@ -378,34 +434,40 @@ alternate columns 25 um apart, so that no cell lies more than about 37 um from
 a landing of each net. Each landing is one feed point on the nearest M9 strap
 of its net. The limit is 3% of the supply on each rail.
 
-The clock trees are held to 44 ps of skew (5% of the ``clk`` period) and
-355 ps of insertion delay (40% of it) at every corner, measured at the flops
-by ``make clock-report``.
+Power is Liberty's, plus a fixed power that the sign-off adds for each macro.
+It is 2 mW at 889 ps, scaled with the clock to 2.23 mW at 800 ps. The
+macro views charge 1.345 pJ on each rising and each falling clock edge and
+leak 0.129 mW. At 800 ps a macro clocked every cycle therefore counts
+3.36 + 0.13 + 2.23 = 5.72 mW, and a gated macro 2.36 mW plus 3.36 mW times its
+access rate. At 889 ps the same figures are 3.03 + 0.13 + 2 = 5.16 mW, and
+2.13 mW plus 3.03 mW times the rate. The estimate below takes the access rates
+of the sustained four-copy workload (one packet every five cycles, node reads
+spread evenly over the banks), which are the same at both grades.
 
-Power is Liberty's, plus 2 mW for each macro, as the sign-off adds. The macro
-views charge 1.345 pJ on each rising and each falling clock edge and leak
-0.129 mW, so a macro clocked every cycle counts 3.03 + 0.13 + 2 = 5.16 mW, and
-a gated macro 2.13 mW plus 3.03 mW times its access rate. The estimate below
-takes the access rates of the sustained four-copy workload (one packet every
-five cycles, node reads spread evenly over the banks).
+==================  =====  ===================  ==========  ==========  ==========  ==========
+Macros              Count  Accesses per cycle   mW each,    mW each,    mW total,   mW total,
+                                                800 ps      889 ps      800 ps      889 ps
+==================  =====  ===================  ==========  ==========  ==========  ==========
+Header buffer       4      1.0                  5.72        5.16        22.9        20.6
+Descriptor buffer   1      0.8 read, 0.2 write  5.72        5.16        5.7         5.2
+Profile table       1      0.8                  5.05        4.55        5.0         4.6
+Group table         4      0.05                 2.53        2.28        10.1        9.1
+Node banks          8      0.05                 2.53        2.28        20.2        18.2
+VLAN map            2      0.4                  3.70        3.34        7.4         6.7
+Port state          2      0.4                  3.70        3.34        7.4         6.7
+All                 22                                                  79          71
+==================  =====  ===================  ==========  ==========  ==========  ==========
 
-==================  =====  =====================  ===============  ==============
-Macros              Count  Accesses per cycle     mW each          mW total
-==================  =====  =====================  ===============  ==============
-Header buffer       4      1.0                    5.16             20.6
-Descriptor buffer   1      0.8 read, 0.2 write    5.16             5.2
-Profile table       1      0.8                    4.55             4.6
-Group table         4      0.05                   2.28             9.1
-Node banks          8      0.05                   2.28             18.2
-VLAN map            2      0.4                    3.34             6.7
-Port state          2      0.4                    3.34             6.7
-All                 22                                             71
-==================  =====  =====================  ===============  ==============
+These are estimates from the typical-only macro views. The power that the
+sign-off adds is 49 of the 79 mW at 800 ps (44 of 71 mW at 889 ps) and is not
+touched by gating. Without the gates the macros would count 126 mW at 800 ps.
 
-These are estimates from the typical-only macro views. The 2 mW that the
-sign-off adds is 44 of the 71 mW and is not touched by gating. Without the
-gates the macros would count 113 mW. The first IR run on the routed layout
-decides whether the straps are enough.
+Release 1.1's sign-off at 889 ps measured 73.8 mW on the workload at TT and a
+static IR drop of 2.17% on VDD and 1.93% on VSS (run 17). Power scales with
+the clock, so the 800 ps grade is estimated at about 82 mW at TT, 11% more,
+with the drop rising from 2.17% towards 2.4%, within the 3% limit. The 800 ps
+grade sets the IR budget, because the 889 ps grade draws less on the same
+grid.
 
 Sizes and margins
 -----------------
@@ -445,72 +507,97 @@ the editor channel to the output registers in the east strip. Over the pair's
 gap adds 416 M4 tracks, so the bus takes at most 61% of M6, which carries no
 straps there.
 
-The timing budgets at SS follow from the period, the uncertainty, the derate
+The timing budgets at SS follow from the period T, the uncertainty, the derate
 and the kit's views. A DFFHQNx1 flop at SS has a clock-to-Q delay of about
 80 ps and a setup time of about 20 ps at the slews and loads of a pipeline
 register. The macros' read is 218 ps, derated by 10% to 240 ps, and their
-inputs have a setup and a hold time of 50 ps.
+inputs have a setup and a hold time of 50 ps. Each budget below is what is
+left for logic and wire.
 
-================================  ===============================================  ============
-Path                              Derivation                                       Budget
-================================  ===============================================  ============
-Flop to flop                      (889 - 27 - 20) / 1.05 - 80                      about 720 ps
-Macro read to flop                (889 - 27 - 240 - 20) / 1.05                     about 570 ps
-Flop to macro input               (889 - 27 - 50) / 1.05 - 80                      about 690 ps
-Pin to flop, west ingress         (889 - 400 - 27 - 20) / 1.05                     about 420 ps
-Pin to flop, drop vector          (889 - 355 - 27 - 20) / 1.05                     about 460 ps
-Flop to pin, east egress          (889 - 485 - 27) / 1.05 - 80                     about 280 ps
-Pin to flop, AHB-Lite on hclk     (4000 - 1600 - 27 - 20) / 1.05                   about 2.2 ns
-================================  ===============================================  ============
+================================  =====================================  ============  ============
+Path                              Derivation                             800 ps        889 ps
+================================  =====================================  ============  ============
+Flop to flop                      (T - 27 - 20) / 1.05 - 80              about 640 ps  about 720 ps
+Macro read to flop                (T - 27 - 240 - 20) / 1.05             about 490 ps  about 570 ps
+Flop to macro input               (T - 27 - 50) / 1.05 - 80              about 610 ps  about 690 ps
+Pin to flop, west ingress         (T - 400 - 27 - 20) / 1.05             about 340 ps  about 420 ps
+Pin to flop, drop vector          (T - 355 - 27 - 20) / 1.05             about 380 ps  about 460 ps
+Flop to pin, east egress          (T - 485 - 27) / 1.05 - 80             about 190 ps  about 280 ps
+Pin to flop, AHB-Lite on hclk     (4000 - 1600 - 27 - 20) / 1.05         about 2.2 ns  about 2.2 ns
+================================  =====================================  ============  ============
 
-The second and third rows rest on the typical-only macro views and are
-estimates. The port budgets leave room for a few tens of micrometres of wire
-at the slow corner's worst, and more where the path is fast. The ingress port
-registers are not held next to the west edge, because a placement region
-there made both timing and routing worse (run 05). In the signed-off layout they
-sit up to 146 um in, and the ingress inputs still meet the budget with 62 ps
-to spare. A hop over one macro column is
-at most 34 um, and the longest planned wire between stations is the beat bus,
-about 230 um. Hold must be met at both SS and FF, including the 50 ps hold
-time of every macro input.
+Before the clock-to-Q delay is taken off, a flop-to-flop path has about
+715 ps at 800 ps. Counted from the clock edge with only the uncertainty taken
+off, the west inputs have about 370 ps, the east outputs about 290 ps and the
+drop vector about 420 ps. The port budgets stay in picoseconds, so each port
+budget loses the whole 89 ps. The second and third rows rest on the typical-only
+macro views and are estimates.
+
+The port budgets leave room for a few tens of micrometres of wire at the slow
+corner's worst, and more where the path is fast. The ingress port registers
+are not held next to the west edge, because a placement region there made both
+timing and routing worse (run 05). In the layout of releases 1.0 and 1.1 they
+sit up to 146 um in, and the ingress inputs meet the 889 ps budget with 62 ps
+to spare. A hop over one macro column is at most 34 um, and the longest
+planned wire between stations is the beat bus, about 230 um. Hold must be met
+at both SS and FF, including the 50 ps hold time of every macro input.
 
 SLVT cells are at most 25% of the cells, and LVT is used freely. The copy FIFO
 depth (``COPY_FIFO_DEPTH``) was the sizing parameter for the first synthesis.
 It is set to 32, the top of its range, and the design still measures about
 24,000 cells, which is the corrected planned size.
 
-ECO 1 (release 1.1)
--------------------
+Closing at 800 ps
+~~~~~~~~~~~~~~~~~
 
-Release 1.1 applies the source-port rule to bridged groups only (interface
-specification, Copies). It is made as an ECO on the routed 1.0 database, so
-the 1.0 RTL, bench, constraints and flow scripts stay as they are and still
-rebuild the released DEF byte for byte.
+Release 1.1's routed paths at SS (run 17), each with 89 ps taken off its
+slack, give the starting point at 800 ps. These are estimates from the 889 ps
+sign-off, not a run at 800 ps. Twelve endpoints would fail, and about 220 would
+keep less than 60 ps. The east outputs would keep about +36 ps and the SRAM
+inputs about +48 ps.
 
-In the prune stage the source compare of each lane is gated by the group's
-routed bit, which is a register output (``nd_routed``). The patched RTL reads
-``to_source[l] = ~nd_routed & (port[l] == nd_src)``. In the 1.0 layout each
-lane's compare is one net, "port differs from source", which the candidate
-flop's D gate reads directly and the source flop's D gate reads through an
-inverter. One OR2 of that net with the routed bit (the inverter on
-``nd_routed``'s output) takes its place at both loads, so the ECO adds two
-cells and no flop, port, macro or clock sink.
+==============================================================  ====================
+Failing endpoints                                               Estimated slack
+==============================================================  ====================
+Three ingress clock-gate enables, from ``ing_last`` and         -27, -24 and -16 ps
+``ing_valid``
+Four of the 32-bit event counters                               -11 to -6 ps
+The walker's ``drain_busy`` and the sequencer's response data   -4 and -3 ps
+Three bits of the ingress free list, from ``ing_last``          about -2 ps
+==============================================================  ====================
 
-=====================  ================================================================
-Step                   Where
-=====================  ================================================================
-Patches                eco/: RTL, bench, reference model and its tests, design file
-Patched copy           ``make eco1-copy``: build/eco1, with its own design file
-Reference netlist      ``make eco1-synth``: the patched copy with the 1.0 settings
-ECO stage              ``make eco1-gds``: flow/eco1.tcl on build/flow/final/mre.odb
-Compare paths          ``make eco1-paths``: the four compare flops at SS and FF,
-                       before and after
-Sign-off               signoff/mre_eco1.toml, with a frozen table against the 1.0 DEF
-=====================  ================================================================
+The ingress clock gates lead the list because their clock pins sit near the
+root, about 200 ps before the mean register arrival from which the input
+budget counts. The closure uses these means, in order:
 
-The ECO stage finds the compare and the routed bit by query from the register
-names, takes out the fill under each new gate in the nearest free stretch of a
-row, places the gate there, reroutes the touched nets with an incremental
-global route and a detailed route, fills again and joins the new cells to the
-rails. The router also moves some neighbouring wires to clear its own shorts,
-which the run record counts.
+* synthesis at the 800 ps target
+* a clock tree rebuilt for 800 ps, within 40 ps of skew and 320 ps of
+  insertion at SS, with the ingress clock gates placed for their enable paths
+* SLVT cells only where a path needs them (release 1.1 uses none)
+* sizing and buffering after placement and after the tree
+* the 1.1 floorplan, macro placement and power grid, unless a report shows
+  that they limit a path
+
+The RTL changes only where placed timing shows a path that these cannot close,
+each change with its report, and each keeps the cycles that the
+interface specification fixes for both grades. The counters are the likeliest
+to need one, and a register read must still return the exact count. A fix
+that would move a cycle that the bench measures needs a bench change first, so
+such a path is listed as pending and raised instead. Hold at FF gets harder
+with SLVT cells and a faster tree, and the 50 ps hold at every macro input
+stays.
+
+History
+-------
+
+Release 1.0 (commit e9b70d2) dropped every copy whose port equals the packet's
+source port. Release 1.1 applies that rule to bridged groups only (interface
+specification, Copies). It was made as an ECO on the routed 1.0 database,
+which gained one OR2 gate on each prune lane's source compare, driven by the
+group's routed bit (``nd_routed``). The gates went into free sites of the 1.0
+layout, and no cell was moved (run 16). Releases 1.0 and 1.1 both rebuild from
+commit 9fc7df1 (doc/release.rst, run 17).
+
+Release 2.0 carries the 1.1 rule in the RTL (``mre_prune``), the bench and the
+reference model, and builds its layout afresh at 800 ps with the outline, pins
+and bump landings of 1.1.
