@@ -63,15 +63,15 @@ PLACE_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF* DFF* DHL* DLL* ICG
 SETUP_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF* DFF* DHL* DLL* ICG*
 
 # Clock tree: wires estimated on M5, the layer of the trunks. The clock report holds skew to 5% and
-# insertion to 40% of the clk period of each grade.
+# insertion to 40% of the clk period of each grade. The tree is built to 30 ps of skew, because
+# routing adds about 10 ps at SS to the 40 ps of the fast grade.
 CTS_ROOT_BUF    = BUFx16f_ASAP7_75t_SL
 CTS_BUF_LIST    = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 CTS_GATE_CELL   = ICGx1_ASAP7_75t_SL
 CTS_WIRE_LAYER  = M5
-CTS_MAX_SKEW    = 40
+CTS_MAX_SKEW    = 30
 CTS_CLUSTER_SIZE = 24
 CTS_CLUSTER_DIAMETER = 30
-CTS_OPTIONS     =
 CLOCK_SKEW_SHARE = 5
 CLOCK_INSERTION_SHARE = 40
 

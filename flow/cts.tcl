@@ -17,20 +17,21 @@ buffer_ports -inputs -outputs
 set_opt_config -keep_port_buffers 1
 detailed_placement
 
-# Give the clock gates that an input port enables the SLVT cell. The tree puts these gates near the
-# root, ahead of their large gated banks, so their enables have the least time of any input path.
-set port_gates {}
+# Give every clock gate the SLVT cell. The tree puts the gates that an input port enables near the
+# root, ahead of their large gated banks, so their enables have the least time of any input path,
+# and the gated branches are the latest in the tree, so a faster gate narrows its skew.
 foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only] {
   if {[get_property $pin lib_pin_name] eq "ENA"} {
-    lappend port_gates [get_cells -of_objects $pin]
+    puts "cts: [get_full_name [get_cells -of_objects $pin]] is enabled from a port"
   }
 }
+set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 unset_dont_use [get_lib_cells */$::env(CTS_GATE_CELL)]
-foreach gate [lsort -unique $port_gates] {
-  puts "cts: [get_full_name $gate] is enabled from a port, [get_property $gate ref_name] -> $::env(CTS_GATE_CELL)"
+foreach gate $gates {
   replace_cell $gate $::env(CTS_GATE_CELL)
 }
 set_dont_use $::env(PLACE_DONT_USE)
+puts "cts: [llength $gates] clock gates take $::env(CTS_GATE_CELL)"
 
 # Estimate clock wires on M5, because the trunks from the north pins run there and M5 has a
 # third of the platform's mean clock resistance
@@ -44,7 +45,7 @@ unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $::env(SETUP_DONT_USE)
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIST) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -max_skew $::env(CTS_MAX_SKEW) -apply_ndr root_only {*}$::env(CTS_OPTIONS)
+  -max_skew $::env(CTS_MAX_SKEW) -apply_ndr root_only
 set_dont_use $::env(PLACE_DONT_USE)
 report_clock_skew
 report_cts
