@@ -79,6 +79,10 @@ CLOCK_INSERTION_SHARE = 40
 SETUP_MARGIN    = 10
 HOLD_MARGIN     = 5
 
+# Hold repair on the routed design. This extraction reads hold at FF about 3 ps better than
+# sign-off's, and a flat read of the chip can lose 4 to 6 ps inside the block.
+ECO_HOLD_MARGIN = 10
+
 # Routing and fill
 FILL_CELLS      = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
                   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

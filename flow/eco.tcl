@@ -21,13 +21,14 @@ report_worst_slack -min
 
 # Repair slews and hold where the extracted wires miss, and route what changed. scan_en's tree is
 # repaired with its case analysis lifted, and every slew keeps a tenth of its limit in hand for the
-# difference between this extraction and sign-off's.
+# difference between this extraction and sign-off's. Hold is repaired to ECO_HOLD_MARGIN, which
+# leaves the few ps that a flat read of the chip can lose inside the block.
 remove_fillers
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -hold -hold_margin 0
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build/final/drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
