@@ -2,26 +2,32 @@ Spodumene-MRE hand-off
 ======================
 
 Spodumene-MRE is handed to chip integration as one flat hard block of
-280.368 x 177.120 um. Every view is written from the final routed database of
-release 1.1 (``build/eco1/final/mre.odb``), and each view reads on its own in
-your tools, without this repository. Release 1.1 is an ECO on the routed
-database of release 1.0. It adds one gate to each prune lane, placed in free
-sites, and keeps the ports, pins, outline, placement and clock tree of 1.0.
-How the block is placed and connected in the chip is in the integration notes.
+280.368 x 177.120 um. Release 2.0 is one layout sold in two speed grades, with
+``clk`` at 800 ps (1.25 GHz) or at 889 ps (1.125 GHz), and the layout is
+signed off at both periods: as ``mre_fast`` at 800 ps and as ``mre`` at 889 ps.
+The grades differ only in their constraints. The GDS, the netlists, the
+parasitics, the timing views and the abstract are written once, from the
+flow's final routed database (``build/flow/final/mre.odb``), and each grade
+has its own functional SDC. Each view reads on its own in your tools, without
+this repository. How the block is placed and connected in the chip is in the
+integration notes.
 
 Views
 -----
 
-``make handoff`` writes the views into ``build/eco1/handoff/`` and then checks
-them against the block's own sign-off. The timing views and the constraints
-rest on the sign-off's extraction of the final layout, so sign off release 1.1
-first (``signoff run signoff/mre_eco1.toml --out build/signoff/eco1``): the
-hand-off fails if the sign-off under ``build/signoff/eco1`` was made on another
-layout. ``make bus-plan`` writes the bus plan into the same folder. Both
-targets first build the ECO's database if it is missing or older than its
-inputs. To check another layout or sign-off run, set ``HANDOFF_LAYOUT`` (the
-folder of the final database), ``HANDOFF_SIGNOFF`` (the sign-off run folder)
-and ``HANDOFF`` (the output folder) on the make command line.
+``make handoff`` writes the views into ``build/flow/handoff/`` and then checks
+them against the block's own sign-off at 800 ps. The timing views and the
+constraints rest on the sign-off's extraction of the final layout, so sign off
+the 1.25 GHz grade first (``signoff run signoff/mre_fast.toml --out
+build/signoff/fast``): the hand-off fails if the sign-off under
+``build/signoff/fast`` was made on another layout. ``make bus-plan`` writes
+the bus plan into the same folder. Both targets first bring the flow's final
+database up to date, and ``make handoff`` its GDS too. To check another layout
+or sign-off run, set ``HANDOFF_LAYOUT`` (the folder of the final database,
+which must hold ``mre.odb``, ``mre.def``, ``mre.v`` and ``mre.gds``),
+``HANDOFF_SIGNOFF`` (the sign-off run folder) and ``HANDOFF`` (the output
+folder) on the make command line. Under another ``HANDOFF_LAYOUT``, nothing of
+the flow is rebuilt.
 
 =========================  ======================================  ==========================================
 File                       View                                    Source
@@ -36,10 +42,13 @@ File                       View                                    Source
 ``mre.pg.v``               scan-inserted netlist with supplies     every cell, taps and fill included
 ``mre_slow.spef``          parasitics                              the sign-off's SS extraction
 ``mre_fast.spef``          parasitics                              the sign-off's FF extraction
-``mre_func.sdc``           constraints, functional mode            ``constraints/mre_func.sdc``, standalone
-``mre_shift.sdc``          constraints, scan shift mode            ``constraints/mre_shift.sdc``, standalone
-``timing_view.sdc``        constraints of the timing views         ``mre_func.sdc`` without driving cells
-``bus_plan.rst``           bus plan                                ``make bus-plan``, SS
+``mre_fast_func.sdc``      constraints, functional, 1.25 GHz       ``constraints/mre_fast_func.sdc``,
+                                                                   standalone
+``mre_func.sdc``           constraints, functional, 1.125 GHz      ``constraints/mre_func.sdc``, standalone
+``mre_shift.sdc``          constraints, scan shift, both grades    ``constraints/mre_shift.sdc``, standalone
+``timing_view.sdc``        constraints of the timing views         ``mre_fast_func.sdc`` without driving
+                                                                   cells
+``bus_plan.rst``           bus plan                                ``make bus-plan``, SS, 800 ps
 =========================  ======================================  ==========================================
 
 Use ``mre.v`` for simulation, static timing and equivalence, and ``mre.pg.v``
@@ -51,52 +60,69 @@ must supply them.
 
 Each view has a check that ``make handoff`` runs after writing them all, and
 the hand-off fails if any check fails. ``make handoff-bad`` runs each check on
-a bad input, which must fail.
+bad inputs, which must fail.
 
 =====================  =============================================  =========================================
 Check                  Holds                                          Bad input
 =====================  =============================================  =========================================
 ``handoff-sdc-check``  each SDC reads alone, matches every name,      egress budget 10 ps longer; a port that
                        leaves no endpoint unconstrained, times every  does not exist; a ``clk`` reference pin
-                       port as the project's SDC does on the same     17 ps from the mean arrival
-                       reference pins, and each pin lies near the
-                       mean clock arrival
+                       port as the project's SDC of its grade and     at the first ingress clock gate, far
+                       mode does on the same reference pins, and      from the mean arrival; the 1.125 GHz
+                       each pin lies near the mean clock arrival      file in place of the 1.25 GHz one
 ``abstract-check``     pins, size, layers, obstructions and the       one pin moved by a track; one M7
                        chip's M7 tracks, against the DEF              obstruction widened over a reserved track
 ``handoff-top-check``  the block as its timing view in a top gives    ``mre_fast.lib`` with the ``ing_ready``
-                       each port group's slack of flat timing         arcs scaled to 80%
+                       each port group's slack of flat timing at      arcs scaled to 80%
+                       800 ps
 =====================  =============================================  =========================================
+
+The figures below that depend on the layout were measured on the 800 ps
+baseline layout of run 18 (commit 1e5675b, DEF SHA-256 beginning
+``f42df370f637ce56``), which misses setup by 81 ps at one ingress clock gate.
+Every check above passed on it, and each bad input failed. The release run's
+hand-off writes the same figures for the released layout into the logs and
+reports named beside each, and those replace the figures here.
 
 Constraints
 -----------
 
-The two SDCs are in ps and fF, and each reads in any SDC reader: it sources no
-file and calls no procedure. The project's own SDCs take each port budget from
-the mean clock arrival at the registers through the sign-off's helper
-(``at_mean_arrival``). The generator (``flow/handoff_sdc.tcl``) reads each one
-in a session of the final database with the SS, TT and FF cells loaded and
-writes a copy in which the helper's lines are replaced by their result: the
-clocks propagated, and for each clock a ``-reference_pin`` at the register
-clock pin nearest the mean arrival at all three corners. Every other line is
-kept, the written reasons of the exceptions among them. One file for each mode
-therefore serves every corner. The first line of each file names the
-generator, the project SDC, the database with its date, the start of the SHA-256
-of its DEF, and the commit. The budgets themselves are listed in the integration
-notes.
+The three SDCs are in ps and fF, and each reads in any SDC reader: it sources
+no file and calls no procedure. Use ``mre_fast_func.sdc`` for a part of the
+1.25 GHz grade and ``mre_func.sdc`` for one of the 1.125 GHz grade. The two
+differ in the ``clk`` period alone, which also sets the bounds on the clock
+crossings and the budgets of the scan ports in functional mode.
+``mre_shift.sdc`` serves both grades, because scan shift runs both clocks at
+10 ns.
+
+The project's own SDCs take each port budget from the mean clock arrival at
+the registers through the sign-off's helper (``at_mean_arrival``). The
+generator (``flow/handoff_sdc.tcl``) reads each one in a session of the final
+database with the SS, TT and FF cells loaded and writes a copy in which the
+helper's lines are replaced by their result: the clocks propagated, and for
+each clock a ``-reference_pin`` at the register clock pin nearest the mean
+arrival at all three corners. Every other line is kept, the written reasons of
+the exceptions among them. One file for each grade and mode therefore serves
+every corner. The mean arrival does not depend on the period, so both grades
+count from the same pins. The first line of each file names the generator, the
+project SDC, the database with its date, the start of the SHA-256 of its DEF,
+and the commit. The budgets themselves are listed in the integration notes.
 
 =======  ===================================================  ================================
 Clock    Reference pin                                        Mean arrival at SS, TT, FF (ps)
 =======  ===================================================  ================================
-clk      ``u_editor.cap_hdr[271]$_DFF_P_/CLK``                275.9, 203.7, 163.3
-hclk     ``u_control.u_slave.req_wdata[23]$_DFFE_PP_/CLK``    125.3, 92.4, 73.6
+clk      ``u_ingress.g_queue[32].entry_q[22]$_DFF_P_/CLK``    310.5, 230.9, 186.1
+hclk     ``u_control.u_slave.req_wdata[19]$_DFFE_PP_/CLK``    129.2, 95.4, 76.2
 =======  ===================================================  ================================
 
-The pins change with the layout, so a new layout needs new files. In shift
-mode, note that the kit's clock gates (``ICGx*``) carry a condition on their
-falling clock arc, ``(ENA) + (!ENA * SE)``. With ``scan_en`` held at 1,
-OpenSTA drops that arc and leaves every register behind a clock gate untimed.
-The sign-off reads the gates without that condition, and so does the check
-below; do the same in your timing tool.
+The pins and arrivals are those of the baseline layout above (the generator's
+logs, ``handoff_sdc/handoff_sdc_fast_func.log`` beside the hand-off folder).
+They change with the layout, so a new layout needs new files. In shift mode,
+note that the kit's clock gates (``ICGx*``) carry a condition on their falling
+clock arc, ``(ENA) + (!ENA * SE)``. With ``scan_en`` held at 1, OpenSTA drops
+that arc and leaves every register behind a clock gate untimed. The sign-off
+reads the gates without that condition, and so does the check below. Do the
+same in your timing tool.
 
 ``make handoff-sdc-check`` reads each file back in OpenSTA on the final netlist
 and the sign-off's extraction, one corner a session (SS with the slow cells, FF
@@ -104,8 +130,10 @@ with the fast ones). A file fails if it reaches outside itself, if reading it
 gives any warning, or if ``check_setup`` reports anything (a port without a
 delay, a clock pin with no clock or several, an unconstrained endpoint, a
 loop). ``timing_view.sdc`` is read back under the same rules and compared line
-by line with the functional file without its driving cells. Each mode's file
-is then held to the project's SDC in the same kind of session, in two parts:
+by line with ``mre_fast_func.sdc`` without its driving cells. Each file is
+then held to the project's SDC of its grade and mode
+(``constraints/mre_fast_func.sdc``, ``constraints/mre_func.sdc`` or
+``constraints/mre_shift.sdc``) in the same kind of session, in two parts:
 
 * The project's SDC is read with the file's reference pins in place of the
   helper's calls, and every other line as it stands. Every port's worst setup
@@ -115,17 +143,21 @@ is then held to the project's SDC in the same kind of session, in two parts:
   and late, must lie within 0.5 ps of the helper's mean arrival in that
   session.
 
+The first part tells the grades apart. Read against the 1.25 GHz project SDC,
+the 1.125 GHz file gives the ``clk`` ports up to 89 ps more setup slack and
+fails at 1,767 ports (``make handoff-sdc-check-bad``).
+
 The reference pins are judged by their arrival and not by their names, because
 the project's SDC asks for a register clock pin at the mean arrival, and many
 registers qualify. The helper's pick among them changes with the corners and
-the tool of the session, while their early and late arrivals differ by a few
-ps, because the derates spread them differently. On this layout the helper
-picks ``u_prune.drop_q[50]$_DFF_P_/CLK`` in the check's SS session, 0.16 ps
-nearer the mean than the file's pin, yet its late arrival is 2.7 ps earlier
-and its early arrival 2.4 ps later, which moves the setup and hold slack of
-every ``clk`` port by as much. The log of each run names both pins, and the
-resolved project SDC is kept beside the run's tables in
-``build/eco1/handoff_sdc/check/``.
+the tool of the session, while their early and late arrivals differ, because
+the derates spread them differently. On the baseline layout the helper picks
+``u_ingress.g_queue[41].entry_q[11]$_DFF_P_/CLK`` in the check's SS session,
+0.08 ps nearer the mean than the file's pin. Its late arrival is 0.36 ps
+earlier and its early arrival 0.20 ps later, which would move the setup and
+hold slack of every ``clk`` port by as much. The log of each run names both
+pins, and the resolved project SDC is kept beside the run's tables in
+``handoff_sdc/check/`` beside the hand-off folder.
 
 Timing views
 ------------
@@ -139,6 +171,10 @@ corner's cells and SPEF, propagates the routed clock tree and reads
 into every arc. The views leave out the exceptions with a ``-to`` list, which
 are the clock-domain crossings inside the block and reach no port. The SRAM
 macros have typical views only, so the timing through them is an estimate.
+
+The arcs of a view (clock to output, setup and hold at the inputs) do not
+depend on the clock period, so the same two views serve both grades. Your top
+sets the period of the grade that it times.
 
 Using the views
 ~~~~~~~~~~~~~~~
@@ -158,13 +194,15 @@ output, ``-max``    budget − *L* early
 output, ``-min``    −*L* late
 ==================  ===========================
 
+On the baseline layout the latency files hold these values:
+
 =======  =========  ==============  =============
 Corner   Clock      *L* early (ps)  *L* late (ps)
 =======  =========  ==============  =============
-SS       ``clk``    245.61          289.98
-SS       ``hclk``   96.99           113.68
-FF       ``clk``    146.97          171.18
-FF       ``hclk``   61.00           70.99
+SS       ``clk``    275.63          325.77
+SS       ``hclk``   100.87          118.37
+FF       ``clk``    167.53          195.23
+FF       ``hclk``   63.96           74.24
 =======  =========  ==============  =============
 
 Propagate your clocks to the block's pins. With an ideal clock, OpenSTA takes
@@ -175,11 +213,14 @@ setup and hold arcs carry the block's own.
 A view cannot carry two effects that the sign-off counts for each path. The
 sign-off credits the clock path that an output's launching register shares
 with the reference register (clock reconvergence pessimism removal), so your
-top reads each output lower than the sign-off does, by up to 33 ps at SS and
-18 ps at FF on this layout. The view also lumps the wire behind each input pin
-into the pin's capacitance, so your driver is slower than on the routed wire,
-and inputs with long wires read setup lower and hold higher, by up to about
-6 ps.
+top reads each output lower than the sign-off does. On the baseline layout the
+credit is up to 28.7 ps at SS and 17.0 ps at FF, both at ``ing_ready``. The
+top-level check below measures it on every output and prints the largest at
+each corner in its report (``top_check/top_check.txt``, the lines ``largest
+reconvergence credit``), which gives the figure for the layout that you
+receive. The view also lumps the wire behind each input pin into the pin's
+capacitance, so your driver is slower than on the routed wire, and inputs with
+long wires read setup lower and hold higher, by up to about 6 ps.
 
 Top-level check
 ~~~~~~~~~~~~~~~
@@ -190,7 +231,7 @@ name, under the budgets at the block's pins as above, the 27 ps setup and 8 ps
 hold uncertainty, the 5% derates, ``BUFx2`` drivers and 4 fF loads
 (``flow/handoff_top.sdc``). Setup is timed at SS on ``mre_slow.lib`` and hold
 at FF on ``mre_fast.lib``. The same figures come from a flat session on the
-final netlist with the sign-off's SPEF and ``constraints/mre_func.sdc``
+final netlist with the sign-off's SPEF and ``constraints/mre_fast_func.sdc``
 (``flow/handoff_flat.tcl``), read with the reference pins of
 ``timing_view.sdc`` in place of the helper's calls, so that the flat figures
 count from the registers that the views and their latency files count from. A
@@ -202,8 +243,20 @@ port group, the check compares the top's worst slack with the flat worst slack
 without the reconvergence credit, and fails where they differ by more than the
 tolerance or where a group has no timed port on either side.
 
-The tolerances are the sum of four terms, measured on this layout or bounded
-from the tables:
+The top takes its ``clk`` period from the SDC that the flat sessions read
+(``VIEWS_SDC``), by default the flow's own, so ``make handoff`` runs the check
+at 800 ps against the 1.25 GHz sign-off. To check the 1.125 GHz grade, run it
+against that grade's sign-off in a folder of its own::
+
+    make handoff-top-check VIEWS_SDC=constraints/mre_func.sdc HANDOFF_SIGNOFF=build/signoff/full \
+      VIEWS_CHECK=build/flow/handoff/top_check_889
+
+The period moves the top and the flat setup slacks alike. On the baseline
+layout this run passed, and every group's difference between the top and flat
+timing was the one at 800 ps to 0.01 ps.
+
+The tolerances are the sum of four terms, derived on the release 1.1 layout,
+measured there or bounded from the tables:
 
 ======================  ================  ================  ==========================================
 Term                    SS setup          FF hold           Cause
@@ -219,17 +272,20 @@ Sum                     −3.4 to +3.2 ps   +0.5 to +7.9 ps
 ======================  ================  ================  ==========================================
 
 The setup tolerance of 5 ps and the hold tolerance of 9 ps cover these sums
-with at least 1 ps to spare. Hold at SS
-and setup at FF are not compared, and ``rst_n``, whose only constraint is a
-bound that ignores the clock latency, is left out of the top. The release
-run's figures are in the release notes (doc/release.rst).
+with at least 1 ps to spare. On the baseline layout the top read between
+−1.8 ps (``scan_in[0]``) and +2.5 ps from the flat timing at SS, and between
++0.9 ps and +2.7 ps at FF, within the sums. Hold at SS and setup at FF are not
+compared, and ``rst_n``, whose only constraint is a bound that ignores the
+clock latency, is left out of the top. The release run's figures are in the
+release notes (doc/release.rst).
 
 Parasitics
 ----------
 
 ``mre_slow.spef`` and ``mre_fast.spef`` are the sign-off's own extraction of
 the final layout, on which the sign-off timed the block
-(``build/signoff/eco1/parasitics/SS.spef`` and ``FF.spef``). ``make
+(``build/signoff/fast/parasitics/SS.spef`` and ``FF.spef``). The extraction
+does not depend on the period, so they serve both grades. ``make
 handoff-parasitics`` first compares the sign-off's copy of the layout with the
 final DEF byte for byte, and fails if they differ. The two files are
 byte-identical, because the platform's rules file has one model, so the wires
@@ -241,7 +297,8 @@ Abstract
 
 ``mre.lef`` is one ``CLASS BLOCK`` macro with ``FOREIGN mre 0 0``, ``ORIGIN 0
 0`` and the size of the die. ``make abstract`` writes it from the final DEF and
-the technology LEF with ``flow/abstract.py``. It is 0.88 MB.
+the technology LEF with ``flow/abstract.py``. It is 0.90 MB on the baseline
+layout.
 
 =========  ================================================================
 Layer      Contents
@@ -275,8 +332,9 @@ Every third M7 track is the chip's, at x = 0.016 + 0.192k um from the block's
 origin (1,461 tracks). Your wire there is 0.032 um wide and needs 0.032 um from
 block metal of minimum width, so the block keeps all its M7 on the two free
 tracks of each period and in the column halfway between them, where the supply
-vias land. The obstructions are that metal merged within each column, 12,227
-rectangles each exactly 0.032 um wide, so that none counts as wide metal.
+vias land. The obstructions are that metal merged within each column (12,565
+rectangles on the baseline layout), each exactly 0.032 um wide, so that none
+counts as wide metal.
 
 The abstract gives no ``SYMMETRY``, so the block is placed at R0 only. Mirrored
 in x the reserved tracks would fall at x = 0.032 + 0.192k um, because the die
@@ -291,12 +349,14 @@ rule of your minimum-width wire on any of them), and M1 to M6 obstructed over
 the whole block but for the pull-back regions, with every obstruction spaced as
 minimum-width metal.
 
-Outside the make targets, the abstract was placed in a trial top in OpenROAD.
-Its detailed router reached pins on all three edges and pin layers with no
-violation, and passed full-height M7 wires on 16 reserved tracks, while it
-found shorts on 26 of 32 such wires on free tracks. OpenROAD's global router
-reported congestion over the block on M7 and sent no net across on a reserved
-track, so guide those nets yourself if you route over the block with it.
+Outside the make targets, the abstract of release 1.1, whose pins, supply
+straps and M7 rules are those of release 2.0, was placed in a trial top in
+OpenROAD. Its detailed router reached pins on all three edges and pin layers
+with no violation, and passed full-height M7 wires on 16 reserved tracks,
+while it found shorts on 26 of 32 such wires on free tracks. OpenROAD's global
+router reported congestion over the block on M7 and sent no net across on a
+reserved track, so guide those nets yourself if you route over the block with
+it. The 2.0 abstract was not placed in a trial top.
 
 Bus plan
 --------
@@ -307,8 +367,9 @@ instance), and each segment is every net on a path from one stage to the next,
 traced through logic in the routed netlist. For each bus the plan gives its
 registers and pipeline stations, the share of its wire on each layer, its
 routed length and longest net, and the worst setup slack of each segment at
-SS in functional mode, on the sign-off's SS extraction when the sign-off was
-run on this layout.
+SS in functional mode at 800 ps (``constraints/mre_fast_func.sdc``), on the
+sign-off's SS extraction when the sign-off was run on this layout. The
+1.125 GHz grade has 89 ps more slack on every segment.
 
 =====================  ===========  ===================================================================
 Bus                    Bits         Stages
@@ -338,7 +399,10 @@ Known limits
   through them is an estimate at either corner, and the GDS holds them as
   empty cells.
 * The input paths to the ingress registers meet hold at SS with the budget's
-  ``BUFx2`` driver. A session whose inputs have no driver read −5 ps of hold
-  at SS on one of them, so a much faster driver in the chip needs a look.
+  ``BUFx2`` driver. On release 1.1 a session whose inputs had no driver read
+  −5 ps of hold at SS on one of them, so a much faster driver in the chip
+  needs a look.
 * The views give the functional mode only. Time scan shift flat, with
   ``mre_shift.sdc``.
+* ``make handoff`` runs the top-level check at 800 ps only. The 1.125 GHz
+  grade's is run by hand, as above.

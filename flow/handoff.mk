@@ -1,13 +1,13 @@
 # Hand-off views and bus plan
 
-# Release 1.1: the ECO's final layout and its sign-off run. BUILD stays at the 1.0 flow, because
-# its stage rules would rebuild the whole release 1.0 chain under any other folder.
-HANDOFF_LAYOUT = build/eco1/final
-HANDOFF_SIGNOFF = build/signoff/eco1
-HANDOFF = build/eco1/handoff
+# Release 2.0: the flow's final layout and its sign-off at 800 ps (mre_fast). The layout is the
+# same for both grades, and only the constraints differ.
+HANDOFF_LAYOUT = $(BUILD)/final
+HANDOFF_SIGNOFF = build/signoff/fast
+HANDOFF = $(BUILD)/handoff
 HANDOFF_VIEWS = $(DESIGN).gds $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN)_slow_latency.tsv \
   $(DESIGN)_fast_latency.tsv $(DESIGN).v $(DESIGN).pg.v $(DESIGN)_slow.spef $(DESIGN)_fast.spef \
-  $(DESIGN)_func.sdc $(DESIGN)_shift.sdc timing_view.sdc
+  $(DESIGN)_fast_func.sdc $(DESIGN)_func.sdc $(DESIGN)_shift.sdc timing_view.sdc
 
 include flow/handoff_sdc.mk
 include flow/views.mk
@@ -16,7 +16,7 @@ include flow/abstract.mk
 .PHONY: handoff handoff-netlists handoff-bad bus-plan bus-plan-bad
 
 # Inner makes take the layout as the outer one left it. Make hands no -o down, and without it each
-# inner make would bring the release 1.0 chain up to date again.
+# inner make would check the whole flow chain again and rebuild it after any change to its inputs.
 HANDOFF_INNER = --no-print-directory -o $(HANDOFF_LAYOUT)/$(DESIGN).odb -o $(HANDOFF_LAYOUT)/$(DESIGN).gds
 
 # Every view of the final layout, each checked against the block's own sign-off. The views rest on
@@ -59,7 +59,7 @@ bus-plan: $(HANDOFF_LAYOUT)/$(DESIGN).odb
 	  echo "bus-plan: no sign-off parasitics of this layout, so the wires are extracted here"; \
 	fi; \
 	BUS_PLAN_INPUT=$(HANDOFF_LAYOUT)/$(DESIGN).odb BUS_PLAN_SPEF=$$spef BUS_PLAN_OUT=$(HANDOFF)/bus_plan.rst \
-	  BUS_PLAN_RUN="commit $$(git rev-parse --short HEAD)$$(git status --porcelain -- rtl flow constraints eco | grep -q . && echo ' with local changes'), $(HANDOFF_LAYOUT)/$(DESIGN).odb of $$(date -u -r $(HANDOFF_LAYOUT)/$(DESIGN).odb '+%Y-%m-%d %H:%M UTC')" \
+	  BUS_PLAN_RUN="commit $$(git rev-parse --short HEAD)$$(git status --porcelain -- rtl flow constraints | grep -q . && echo ' with local changes'), $(HANDOFF_LAYOUT)/$(DESIGN).odb of $$(date -u -r $(HANDOFF_LAYOUT)/$(DESIGN).odb '+%Y-%m-%d %H:%M UTC')" \
 	  $(LAYOUT) flow/bus_plan.tcl 2>&1 | tee $(HANDOFF)/bus_plan.log
 	@test -s $(HANDOFF)/bus_plan.rst || { echo "bus-plan: FAIL no plan written"; exit 1; }
 	@echo "bus-plan: wrote $(HANDOFF)/bus_plan.rst"

@@ -52,16 +52,19 @@ def main():
         lines.append(text)
 
     # Report the groups of each corner
-    header = f"{'corner':6} {'check':5} {'group':13} {'sign-off':>9} {'no CRPR':>9} {'top':>9} {'top-flat':>9} {'CRPR':>6}  worst port (flat / top)"
+    header = (f"{'corner':6} {'check':5} {'group':13} {'sign-off':>9} {'no CRPR':>9} {'top':>9} {'top-flat':>9} {'CRPR':>6} "
+              f"{'max CRPR':>8}  worst port (flat / top)")
     tolerances = {"setup": args.setup_tolerance, "hold": args.hold_tolerance}
     say(f"top check: top minus flat without the CRPR credit within {args.setup_tolerance:.1f} ps for setup "
         f"and {args.hold_tolerance:.1f} ps for hold")
     say(header)
     say("-" * len(header))
+    credits = []
     for corner, flat_path, top_path in args.corner:
         if corner not in CHECKS:
             raise SystemExit(f"top check: FAIL no corner {corner}")
-        flat = read_rows(flat_path, ["group", "port", "slack_ps", "plain_port", "plain_slack_ps", "timed", "ports"])
+        flat = read_rows(flat_path, ["group", "port", "slack_ps", "plain_port", "plain_slack_ps", "credit_ps", "credit_port",
+                                     "timed", "ports"])
         top = read_rows(top_path, ["group", "port", "slack_ps", "timed", "ports"])
         for group in list(flat) + [name for name in top if name not in flat]:
             if group not in flat or group not in top:
@@ -76,12 +79,21 @@ def main():
                 misses.append(f"MISS {corner} {group}: no timed port on the {side} side")
                 continue
             difference = view - plain
+            credit = slack(flat[group]["credit_ps"], flat_path)
+            if credit is None:
+                raise SystemExit(f"top check: FAIL no reconvergence credit of {group} in {flat_path}")
             ports = f"{flat[group]['plain_port']} / {top[group]['port']}"
-            say(f"{corner:6} {CHECKS[corner]:5} {group:13} {signoff:9.2f} {plain:9.2f} {view:9.2f} {difference:+9.2f} {signoff - plain:6.2f}  {ports}")
+            say(f"{corner:6} {CHECKS[corner]:5} {group:13} {signoff:9.2f} {plain:9.2f} {view:9.2f} {difference:+9.2f} "
+                f"{signoff - plain:6.2f} {credit:8.2f}  {ports}")
             tolerance = tolerances[CHECKS[corner]]
             if abs(difference) > tolerance:
                 misses.append(f"MISS {corner} {group}: the top reads {view:.2f} ps against {plain:.2f} ps flat, "
                               f"{difference:+.2f} ps, over the tolerance of {tolerance:.1f} ps")
+        worst = max(flat.values(), key=lambda row: float(row["credit_ps"]))
+        credits.append(f"top check: largest reconvergence credit at {corner} ({CHECKS[corner]}): "
+                       f"{float(worst['credit_ps']):.2f} ps at {worst['credit_port']}")
+    for line in credits:
+        say(line)
 
     # Hold the flat session to the sign-off's own report where port paths appear in it
     for corner, cross_path in args.cross:

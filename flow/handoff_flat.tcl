@@ -130,19 +130,39 @@ if {$report_file ne ""} {
 if {$out_file ne ""} {
   source $::env(PORT_GROUPS)
   set signoff_rows [port_group_slacks $side]
+  set signoff_slacks [port_slacks $side]
   set ::sta_crpr_enabled 0
   set plain_rows [port_group_slacks $side]
+  set plain_slacks [port_slacks $side]
   set ::sta_crpr_enabled 1
+
+  # Find the largest credit at any port of each group
+  set credits {}
+  foreach {group direction patterns} $port_groups {
+    set credit 0.0
+    set credit_port -
+    foreach port [get_ports -quiet $patterns] {
+      set name [get_full_name $port]
+      if {![dict exists $signoff_slacks $name] || ![dict exists $plain_slacks $name]} continue
+      set difference [expr {[dict get $signoff_slacks $name] - [dict get $plain_slacks $name]}]
+      if {$difference > $credit} {
+        set credit $difference
+        set credit_port $name
+      }
+    }
+    dict set credits $group [list [format %.2f $credit] $credit_port]
+  }
 
   # Write the groups
   set out [open $out_file w]
-  puts $out "group\tport\tslack_ps\tplain_port\tplain_slack_ps\ttimed\tports"
+  puts $out "group\tport\tslack_ps\tplain_port\tplain_slack_ps\tcredit_ps\tcredit_port\ttimed\tports"
   foreach signoff $signoff_rows plain $plain_rows {
     lassign $signoff group port slack timed ports
     lassign $plain - plain_port plain_slack
-    puts $out [join [list $group $port $slack $plain_port $plain_slack $timed $ports] "\t"]
-    puts [format "flat ports: %-13s %8s ps at %-16s (%8s ps without the pessimism credit), %d of %d ports timed" \
-      $group $slack $port $plain_slack $timed $ports]
+    lassign [dict get $credits $group] credit credit_port
+    puts $out [join [list $group $port $slack $plain_port $plain_slack $credit $credit_port $timed $ports] "\t"]
+    puts [format "flat ports: %-13s %8s ps at %-16s (%8s ps without the pessimism credit, largest credit %s ps at %s), %d of %d ports timed" \
+      $group $slack $port $plain_slack $credit $credit_port $timed $ports]
   }
   close $out
   puts "flat ports: $corner groups written to $out_file"

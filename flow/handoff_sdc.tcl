@@ -1,16 +1,14 @@
-# Hand-off constraints of one mode
+# Hand-off constraints of one grade or mode
 
 set_thread_count $::env(THREADS)
-set mode $::env(HANDOFF_SDC_MODE)
-set design $::env(DESIGN)
+set sdc $::env(HANDOFF_SDC_PROJECT)
+set copy_name $::env(HANDOFF_SDC_FILE)
 set out $::env(HANDOFF_SDC_OUT)
 set work $::env(HANDOFF_SDC_WORK)
-switch $mode {
-  func {set sdc $::env(FUNC_SDC)}
-  shift {set sdc $::env(SHIFT_SDC)}
-  default {error "handoff sdc: no mode $mode"}
+if {![file readable $sdc]} {
+  error "handoff sdc: can't read $sdc"
 }
-puts "handoff sdc: $mode mode from $sdc"
+puts "handoff sdc: $copy_name from $sdc"
 
 # Read the kit at every sign-off corner, so that the reference pins suit all of them
 read_lef $::env(TECH_LEF)
@@ -124,7 +122,7 @@ dict for {number call} $calls {
     set mean [mean_clock_arrival $clock $corner]
     lappend offsets [format "%s %.2f ps (mean %.2f ps)" $corner [expr {$arrival - $mean}] $mean]
   }
-  puts "handoff sdc: $mode $clock reference pin $name, off the mean by [join $offsets {, }]"
+  puts "handoff sdc: [file tail $sdc] $clock reference pin $name, off the mean by [join $offsets {, }]"
 }
 
 # Write the hand-off copy: the helper's line becomes the propagated clocks, and each call its result
@@ -145,22 +143,22 @@ foreach line $lines {
     lappend written $line
   }
 }
-set file $out/${design}_$mode.sdc
+set file $out/$copy_name
 set sdc_out [open $file.new w]
 puts $sdc_out [join $written \n]
 close $sdc_out
 file rename -force $file.new $file
 puts "handoff sdc: wrote $file"
 
-# Write the timing view's SDC from the functional copy without its driving cells, because
+# Write the timing view's SDC from this copy without its driving cells, because
 # write_timing_model would count the clock port's driver into every arc
-if {$mode eq "func"} {
+if {$::env(HANDOFF_SDC_VIEW) ne ""} {
   set removed [lsearch -all -regexp $written {^\s*set_driving_cell\s}]
   if {![llength $removed]} {
     error "handoff sdc: $sdc has no set_driving_cell to take out"
   }
   set view [lsearch -all -inline -not -regexp [lrange $written 1 end] {^\s*set_driving_cell\s}]
-  set file $out/timing_view.sdc
+  set file $out/$::env(HANDOFF_SDC_VIEW)
   set view_out [open $file.new w]
   puts $view_out [join [linsert $view 0 "# Written by flow/handoff_sdc.tcl from $sdc without its driving cells for $::env(HANDOFF_SDC_LAYOUT)"] \n]
   close $view_out

@@ -1,6 +1,7 @@
 # Spodumene-MRE as one cell in a top
 
-set clk_period 889
+# The session sets the clk period of the grade under check
+set clk_period $::top_clk_period
 set hclk_period 4000
 set core_pin [get_pins u_mre/clk]
 set fabric_pin [get_pins u_mre/hclk]

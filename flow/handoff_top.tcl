@@ -75,7 +75,12 @@ while {[gets $in line] >= 0} {
 }
 close $in
 
-# Time the top under the budgets at the block's pins
+# Time the top under the budgets at the block's pins, at the period of the grade under check
+set ::top_clk_period $::env(TOP_CLK_PERIOD)
+if {[llength $::top_clk_period] != 1 || ![string is double -strict $::top_clk_period] || $::top_clk_period <= 0} {
+  error "top check: no clk period in '$::top_clk_period'"
+}
+puts "top check: clk at $::top_clk_period ps"
 read_sdc $::env(TOP_SDC)
 
 # Report each group's worst slack

@@ -41,3 +41,15 @@ proc port_group_slacks {side} {
   }
   return $rows
 }
+
+# Slack of every timed port on one side, by name
+proc port_slacks {side} {
+  set slacks {}
+  foreach port [get_ports *] {
+    set slack [get_property $port slack_$side]
+    if {[string is double -strict $slack] && ![string match -nocase "*inf*" $slack] && abs($slack) <= 1e20} {
+      dict set slacks [get_full_name $port] $slack
+    }
+  }
+  return $slacks
+}

@@ -1,6 +1,12 @@
 # Hand-off parasitics, timing views and their top-level check
 
 VIEWS_CHECK = $(HANDOFF)/top_check
+
+# Grade of the top-level check: the project's functional SDC that its flat sessions read and whose
+# clk period its top takes, by default the flow's own. For the 1.125 GHz grade, set VIEWS_SDC to
+# that grade's SDC, HANDOFF_SIGNOFF to that grade's sign-off and VIEWS_CHECK to a folder of its own.
+VIEWS_SDC = $(FUNC_SDC)
+
 VIEWS_BAD = $(VIEWS_CHECK)/bad
 VIEWS_LAYOUT = $(HANDOFF_LAYOUT)/$(DESIGN)
 STA = sta -no_init -no_splash -threads $(THREADS) -exit
@@ -58,9 +64,9 @@ handoff-views: handoff-parasitics
 # Flat timing of the ports on the final netlist with the sign-off's extraction, under the
 # project's SDC with the reference pins of the timing views' SDC, so that the flat figures count
 # from the registers that the views and their latency files count from
-FLAT_RUN = CORNER=$(if $(filter SS,$*),slow,fast) FLAT_DB=$(VIEWS_LAYOUT).odb FLAT_SPEF=$(HANDOFF_SIGNOFF)/parasitics/$*.spef \
+FLAT_RUN = CORNER=$(if $(filter SS,$*),slow,fast) FUNC_SDC=$(VIEWS_SDC) FLAT_DB=$(VIEWS_LAYOUT).odb FLAT_SPEF=$(HANDOFF_SIGNOFF)/parasitics/$*.spef \
   PORT_GROUPS=flow/port_groups.tcl $(LAYOUT) flow/handoff_flat.tcl
-$(VIEWS_CHECK)/flat_%.tsv: $(HANDOFF_SIGNOFF)/parasitics/%.spef $(HANDOFF)/timing_view.sdc $(FUNC_SDC) flow/handoff_flat.tcl flow/port_groups.tcl
+$(VIEWS_CHECK)/flat_%.tsv: $(HANDOFF_SIGNOFF)/parasitics/%.spef $(HANDOFF)/timing_view.sdc $(VIEWS_SDC) flow/handoff_flat.tcl flow/port_groups.tcl
 	$(views_same_layout)
 	@mkdir -p $(@D)
 	FLAT_PINS=$(HANDOFF)/timing_view.sdc FLAT_SDC=$(@D)/flat_$*.sdc FLAT_REPORT= FLAT_CROSS= FLAT_OUT=$@.new \
@@ -69,7 +75,7 @@ $(VIEWS_CHECK)/flat_%.tsv: $(HANDOFF_SIGNOFF)/parasitics/%.spef $(HANDOFF)/timin
 
 # The port paths of the sign-off's own report at that corner timed again flat, under the project's
 # SDC with the sign-off's own reference pins at that corner, taken from its effective SDC
-$(VIEWS_CHECK)/cross_%.tsv: $(HANDOFF_SIGNOFF)/parasitics/%.spef $(HANDOFF_SIGNOFF)/timing/func/%/effective.sdc $(FUNC_SDC) \
+$(VIEWS_CHECK)/cross_%.tsv: $(HANDOFF_SIGNOFF)/parasitics/%.spef $(HANDOFF_SIGNOFF)/timing/func/%/effective.sdc $(VIEWS_SDC) \
   flow/handoff_flat.tcl
 	$(views_same_layout)
 	@mkdir -p $(@D)
@@ -80,7 +86,9 @@ $(VIEWS_CHECK)/cross_%.tsv: $(HANDOFF_SIGNOFF)/parasitics/%.spef $(HANDOFF_SIGNO
 
 # The block as its timing view in a top, under the port budgets at its pins: setup at SS on the
 # slow view and hold at FF on the fast one, against the flat figures of the same groups
-TOP_RUN = TOP_SDC=flow/handoff_top.sdc TOP_PORTS=$(VIEWS_LAYOUT).v PORT_GROUPS=flow/port_groups.tcl $(STA) flow/handoff_top.tcl
+TOP_CLK_PERIOD = $(shell sed -n 's/^set clk_period \([0-9.]*\)$$/\1/p' $(VIEWS_SDC))
+TOP_RUN = TOP_SDC=flow/handoff_top.sdc TOP_CLK_PERIOD='$(TOP_CLK_PERIOD)' TOP_PORTS=$(VIEWS_LAYOUT).v PORT_GROUPS=flow/port_groups.tcl \
+  $(STA) flow/handoff_top.tcl
 handoff-top-check: $(VIEWS_CHECK)/flat_SS.tsv $(VIEWS_CHECK)/flat_FF.tsv $(VIEWS_CHECK)/cross_SS.tsv $(VIEWS_CHECK)/cross_FF.tsv
 	@for file in $(foreach corner,slow fast,$(DESIGN)_$(corner).lib $(DESIGN)_$(corner)_latency.tsv); do \
 	  test -s $(HANDOFF)/$$file || { echo "$@: FAIL $(HANDOFF)/$$file is missing: make handoff-views writes it"; exit 1; }; \
