@@ -1,6 +1,104 @@
 Spodumene-MRE releases
 ======================
 
+Release 2.0
+-----------
+
+Release 2.0 is the 1.25 GHz grade of release 1.1. It has the same function,
+ports, outline, pins, port budgets and bump landings, and it behaves as 1.1
+does, cycle for cycle, at every port and in every register read (interface
+specification). One layout serves two grades:
+
+==============  =======  ======================================  ==================================
+Grade           ``clk``  Sign-off configuration                  Limits
+==============  =======  ======================================  ==================================
+1.25 GHz        800 ps   ``mre_fast`` (signoff/mre_fast.toml)    signoff/mre_fast.limits.toml
+1.125 GHz       889 ps   ``mre`` (signoff/mre.toml)              signoff/mre.limits.toml
+==============  =======  ======================================  ==================================
+
+Parts that miss 1.25 GHz at test are sold at 1.125 GHz. Both grades keep the
+port budgets in picoseconds (400, 485 and 355 ps, and 1.6 ns), because the
+chip's floorplan and wires do not change. The fast grade's macro power for IR
+drop is 2.23 mW, the 2 mW of the 1.125 GHz grade scaled with the clock.
+
+Release 1.1's source-port rule is part of the RTL, the reference model and the
+bench. The flow builds the layout once with the 800 ps constraints
+(constraints/mre_fast_func.sdc); constraints/mre_func.sdc, the 889 ps grade's,
+is written from it. No RTL, floorplan, macro, power grid or bump change was
+needed: the clock gates, the tree buffers and setup repair's cells in SLVT
+closed 800 ps (runs 18 and 19). ``mre_fast``'s frozen check holds the layout's
+ports, pins, pin order and outline to release 1.1's floorplan, which ``make
+release11-floorplan`` rebuilds from commit 9fc7df1.
+
+The figures below come from run 20 (runs/20_fast_signoff.rst), in which
+``make signoff`` gave ``SIGNOFF PASS`` for both configurations and every
+project check passed.
+
+=========================  ==================================  ==================================
+Figure                     1.25 GHz (``mre_fast``)             1.125 GHz (``mre``)
+=========================  ==================================  ==================================
+Setup, ``clk`` at SS       +47.5 ps, both modes                +136.5 ps, both modes
+Hold, worst corner         +10.5 ps at FF                      +10.5 ps (FF), +31.3 ps (SS)
+Clock tree at SS           247.0 to 280.6 ps, 33.6 ps skew     the same tree
+Static IR drop             2.41% VDD, 2.13% VSS                           2.21% VDD, 1.95% VSS
+Power, workload at TT      81.1 mW (estimate)                  74.1 mW, of which macros 60.8 mW
+SLVT share                 4.67% of cells                      the same layout
+Latency, throughput        12 cycles, 0.800 copies a cycle     12 cycles, 0.800 copies a cycle
+Die area                   49,659 um²                          49,659 um²
+=========================  ==================================  ==================================
+
+The hand-off views and the bus plan are written from the 2.0 database into
+``build/flow/handoff/`` by ``make handoff`` and ``make bus-plan``.
+doc/handoff.rst describes each one and how to use it.
+
+=========================================  ==========================================  =====================================
+View                                       Files                                       Check that holds it
+=========================================  ==========================================  =====================================
+Layout                                     ``mre.gds``                                 sign-off of both grades: DRC, LVS,
+                                                                                       routing; frozen (``mre_fast``)
+Scan-inserted netlist                      ``mre.v``, ``mre.pg.v``                     sign-off: equivalence, gatesim;
+                                                                                       ``make scan-sim``
+Constraints, 1.25 GHz grade                ``mre_fast_func.sdc``, ``mre_shift.sdc``    ``make handoff-sdc-check`` against
+                                                                                       constraints/mre_fast_func.sdc
+Constraints, 1.125 GHz grade               ``mre_func.sdc``, ``mre_shift.sdc``         ``make handoff-sdc-check`` against
+                                                                                       constraints/mre_func.sdc
+Timing views                               ``mre_slow.lib``, ``mre_fast.lib``,         ``make handoff-top-check``, at
+                                           ``mre_*_latency.tsv``                       800 ps
+Parasitics                                 ``mre_slow.spef``, ``mre_fast.spef``        the sign-off's own extraction of
+                                                                                       this layout, compared by its DEF
+Abstract                                   ``mre.lef``                                 ``make abstract-check``
+Bus plan, at 800 ps                        ``bus_plan.rst``, doc/bus_plan.rst          ``make bus-plan``
+=========================================  ==========================================  =====================================
+
+The timing views' ``mre_fast.lib`` is the fast corner's view, not the fast
+grade's; both grades use the same views. Each check was seen to fail on a bad
+input (``make handoff-bad``, ``make bus-plan-bad``), the constraint check also
+on the 889 ps SDC checked in place of the 800 ps one.
+
+Releases 1.0 and 1.1 rebuild from their release commit, 9fc7df1: from a clean
+clone of that commit with an empty build folder, run ``make signoff
+SIGNOFF_ARGS=--release``, then ``make handoff`` and ``make bus-plan`` (run 17).
+
+Known limits of release 2.0, beyond those of 1.1 below:
+
+* At 800 ps the bench's ``hclk`` is exactly five ``clk`` periods, so each run
+  at that grade keeps one phase between the clocks. The 889 ps runs of the
+  same bench on the same RTL drift through every phase (review row G2).
+* Five mutants survive sign-off's mutant check at 800 ps (26 of 30 and 19 of
+  20 caught, above the bars of 26 and 14) and four at 889 ps (27 of 30 and 19
+  of 20). Mutants 14, 22, 29 and 96 show at no port, and proofs over a stated
+  cut decide them (runs/14_mutant_proofs.rst, tests/mutants/README.rst). The
+  proofs assume that ``rst_n`` and ``hresetn`` are asserted together at power-up,
+  which the interface specification (Resets) requires, and at least three
+  ``clk`` edges in each ``hclk`` period. Mutant 27 (bit 4 of the header's TTL byte
+  stuck at 0 in the editor's zero-TTL test) does show at a port, on a routed
+  IPv4 copy with a TTL of 16. The bench at 889 ps catches it in its
+  ``reset_both`` run, and the bench at 800 ps, which cannot change in this
+  release, draws no such copy. It is listed as a weakness of the 800 ps runs,
+  not proved.
+* The top-level check of the views runs at 800 ps in ``make handoff``; the
+  889 ps check is run by hand (doc/handoff.rst).
+
 Release 1.1
 -----------
 

@@ -20,12 +20,12 @@ so it shows only which registers change: the four prune flops
 candidate flop's AND gate reads directly and the source flop's AND gate reads
 through an inverter. The ECO stage found these by query:
 
-======  ============================  ====================================  ==================
-Lane    Compare net (OR5 output)      Loads moved to the new gate's output  New gate
-======  ============================  ====================================  ==================
-0       ``_18693_``                   ``_37688_`` (INV), ``_34037_`` (AND3)  ``eco1_source_gate_0``
-1       ``_18752_``                   ``_37690_`` (INV), ``_34096_`` (AND4)  ``eco1_source_gate_1``
-======  ============================  ====================================  ==================
+======  ============================  ======================================  ========================
+Lane    Compare net (OR5 output)      Loads moved to the new gate's output    New gate
+======  ============================  ======================================  ========================
+0       ``_18693_``                   ``_37688_`` (INV), ``_34037_`` (AND3)   ``eco1_source_gate_0``
+1       ``_18752_``                   ``_37690_`` (INV), ``_34096_`` (AND4)   ``eco1_source_gate_1``
+======  ============================  ======================================  ========================
 
 Each new gate is an OR2x2 of the compare net with the routed bit ``_25424_``,
 the inverter on ``u_walker.nd_routed``'s QN, so a routed group's copy never

@@ -27,6 +27,9 @@ Run  Stage reached              Tool              WNS (ps)      TNS (ps)  Hold (
 15   release 1.0, clean clone   layout, sign-off  +61.7         0         +7.3       0          0    24,821         15_release.rst
 16   ECO 1 on release 1.0       layout, sign-off  +65.3         0         +7.3       0          0    24,821         16_eco1.rst
 17   release 1.1, clean clone   layout, sign-off  +65.3         0         +7.3       0          0    24,821         17_release_1_1.rst
+18   2.0 baseline at 800 ps     layout, sign-off  -80.6         -80.6     +6.5       0          0    25,142         18_fast_baseline.rst
+19   closure at 800 ps, try 7   layout, sign-off  +46.1         0         +3.3       0          0    24,939         19_fast_closure.rst
+20   2.0 sign-off, both grades  layout, sign-off  +47.5         0         +10.5      0          0    25,104         20_fast_signoff.rst
 ===  =========================  ================  ============  ========  =========  =========  ===  =============  ===========================
 
 Run 08's slack figures are sign-off's, on its own extraction of the routed
@@ -47,3 +50,12 @@ nearest um2), and ``layout_1_1.png`` is its layout, drawn by ``make
 eco1-picture`` at the same scale. The figures that the record check compares
 are in ``signoff.csv``, written by ``signoff run --record``: the rows of
 ``mre`` in run 13, those of ``mre_eco1`` in run 16.
+
+From run 18 on, the RTL is release 1.1's, folded into the sources, and the
+flow runs at 800 ps. WNS and TNS of runs 18 to 20 are those of the 800 ps
+grade (``mre_fast``); run 20 gives the 889 ps grade's figures in its record.
+Run 19's figures are those of its last try, whose layout run 20 rebuilt with
+the routed hold repair aiming at 10 ps. The rows of ``mre_fast`` and ``mre``
+in ``signoff.csv`` come from run 20, and the rows of ``mre_eco1`` left with
+that configuration. ``layout_2_0.png`` is run 20's layout, drawn by ``make
+picture-final`` at the same scale.
