@@ -587,6 +587,19 @@ such a path is listed as pending and raised instead. Hold at FF gets harder
 with SLVT cells and a faster tree, and the 50 ps hold at every macro input
 stays.
 
+The first layout at 800 ps (run 18) failed at one endpoint only, the beat
+gate's enable from ``ing_last``, by 80.6 ps: the tree put that gate's clock
+pin 270 ps ahead of the mean arrival, because its 513 registers need a deep
+tree of their own. The flow closed it without RTL, floorplan or grid changes
+(run 19). Every clock gate takes the SLVT cell, whose setup is 36 to 41 ps
+against the RVT gate's 57 to 68 ps and whose faster branch narrows the tree's
+skew. The tree is built of SLVT buffers to 30 ps of skew, and setup repair
+after the tree and after global routing may take SLVT cells, while
+placement, design repair and hold repair stay LVT. The routed hold repair
+aims at 10 ps, which leaves room at FF for a flat read of the chip. Run 20
+gave +47.5 ps of setup at 800 ps, +10.5 ps of hold at FF, a tree of 247.0 to
+280.6 ps with 33.6 ps of skew at SS, and 4.67% of the cells in SLVT.
+
 History
 -------
 
