@@ -77,12 +77,10 @@ Check                  Holds                                          Bad input
                        800 ps
 =====================  =============================================  =========================================
 
-The figures below that depend on the layout were measured on the 800 ps
-baseline layout of run 18 (commit 1e5675b, DEF SHA-256 beginning
-``f42df370f637ce56``), which misses setup by 81 ps at one ingress clock gate.
-Every check above passed on it, and each bad input failed. The release run's
-hand-off writes the same figures for the released layout into the logs and
-reports named beside each, and those replace the figures here.
+The figures below that depend on the layout come from the hand-off of the
+release run of 2.0 (run 21, commit 1b9cdfe, DEF SHA-256 beginning
+``0419219e09d8b7a9``). Every check above passed on it. A new layout writes its
+own figures into the logs and reports named beside each.
 
 Constraints
 -----------
@@ -111,11 +109,11 @@ and the commit. The budgets themselves are listed in the integration notes.
 =======  ===================================================  ================================
 Clock    Reference pin                                        Mean arrival at SS, TT, FF (ps)
 =======  ===================================================  ================================
-clk      ``u_ingress.g_queue[32].entry_q[22]$_DFF_P_/CLK``    310.5, 230.9, 186.1
-hclk     ``u_control.u_slave.req_wdata[19]$_DFFE_PP_/CLK``    129.2, 95.4, 76.2
+clk      ``u_editor.hold_data[61]$_DFF_P_/CLK``               241.8, 187.5, 158.6
+hclk     ``u_control.u_ack_sync.meta$_DFF_P_/CLK``            106.1, 80.7, 66.9
 =======  ===================================================  ================================
 
-The pins and arrivals are those of the baseline layout above (the generator's
+The pins and arrivals are those of the release layout above (the generator's
 logs, ``handoff_sdc/handoff_sdc_fast_func.log`` beside the hand-off folder).
 They change with the layout, so a new layout needs new files. In shift mode,
 note that the kit's clock gates (``ICGx*``) carry a condition on their falling
@@ -151,11 +149,10 @@ The reference pins are judged by their arrival and not by their names, because
 the project's SDC asks for a register clock pin at the mean arrival, and many
 registers qualify. The helper's pick among them changes with the corners and
 the tool of the session, while their early and late arrivals differ, because
-the derates spread them differently. On the baseline layout the helper picks
-``u_ingress.g_queue[41].entry_q[11]$_DFF_P_/CLK`` in the check's SS session,
-0.08 ps nearer the mean than the file's pin. Its late arrival is 0.36 ps
-earlier and its early arrival 0.20 ps later, which would move the setup and
-hold slack of every ``clk`` port by as much. The log of each run names both
+the derates spread them differently. On the release layout the helper picks
+``u_editor.g_station[0].u_station.out_data[423]$_DFF_P_/CLK`` in the check's
+SS session, 0.17 ps nearer the mean than the file's pin. The log of each run
+names both
 pins, and the resolved project SDC is kept beside the run's tables in
 ``handoff_sdc/check/`` beside the hand-off folder.
 
@@ -194,15 +191,15 @@ output, ``-max``    budget − *L* early
 output, ``-min``    −*L* late
 ==================  ===========================
 
-On the baseline layout the latency files hold these values:
+On the release layout the latency files hold these values:
 
 =======  =========  ==============  =============
 Corner   Clock      *L* early (ps)  *L* late (ps)
 =======  =========  ==============  =============
-SS       ``clk``    275.63          325.77
-SS       ``hclk``   100.87          118.37
-FF       ``clk``    167.53          195.23
-FF       ``hclk``   63.96           74.24
+SS       ``clk``    215.91          252.49
+SS       ``hclk``   81.17           95.45
+FF       ``clk``    143.16          165.73
+FF       ``hclk``   55.50           64.46
 =======  =========  ==============  =============
 
 Propagate your clocks to the block's pins. With an ideal clock, OpenSTA takes
@@ -213,8 +210,9 @@ setup and hold arcs carry the block's own.
 A view cannot carry two effects that the sign-off counts for each path. The
 sign-off credits the clock path that an output's launching register shares
 with the reference register (clock reconvergence pessimism removal), so your
-top reads each output lower than the sign-off does. On the baseline layout the
-credit is up to 28.7 ps at SS and 17.0 ps at FF, both at ``ing_ready``. The
+top reads each output lower than the sign-off does. On the release layout the
+credit is up to 16.1 ps at SS (``hrdata[4]``) and 9.5 ps at FF
+(``hrdata[6]``). The
 top-level check below measures it on every output and prints the largest at
 each corner in its report (``top_check/top_check.txt``, the lines ``largest
 reconvergence credit``), which gives the figure for the layout that you
@@ -251,9 +249,10 @@ against that grade's sign-off in a folder of its own::
     make handoff-top-check VIEWS_SDC=constraints/mre_func.sdc HANDOFF_SIGNOFF=build/signoff/full \
       VIEWS_CHECK=build/flow/handoff/top_check_889
 
-The period moves the top and the flat setup slacks alike. On the baseline
-layout this run passed, and every group's difference between the top and flat
-timing was the one at 800 ps to 0.01 ps.
+The period moves the top and the flat setup slacks alike. On the release
+layout this check at 889 ps, run by hand after the release run's hand-off,
+passed, and every group's difference between the top and flat timing was the
+one at 800 ps to 0.01 ps.
 
 The tolerances are the sum of four terms, derived on the release 1.1 layout,
 measured there or bounded from the tables:
@@ -272,9 +271,11 @@ Sum                     −3.4 to +3.2 ps   +0.5 to +7.9 ps
 ======================  ================  ================  ==========================================
 
 The setup tolerance of 5 ps and the hold tolerance of 9 ps cover these sums
-with at least 1 ps to spare. On the baseline layout the top read between
-−1.8 ps (``scan_in[0]``) and +2.5 ps from the flat timing at SS, and between
-+0.9 ps and +2.7 ps at FF, within the sums. Hold at SS and setup at FF are not
+with at least 1 ps to spare on that layout. On the release layout the top
+read between −4.8 ps (``scan_in[0]``) and +2.1 ps from the flat timing at SS,
+and between +0.9 ps and +3.2 ps at FF. The ``scan_in[0]`` figure lies outside
+the sum derived on 1.1 and 0.2 ps inside the 5 ps tolerance; the terms were
+not derived again on the 2.0 layout. Hold at SS and setup at FF are not
 compared, and ``rst_n``, whose only constraint is a bound that ignores the
 clock latency, is left out of the top. The release run's figures are in the
 release notes (doc/release.rst).
@@ -297,7 +298,7 @@ Abstract
 
 ``mre.lef`` is one ``CLASS BLOCK`` macro with ``FOREIGN mre 0 0``, ``ORIGIN 0
 0`` and the size of the die. ``make abstract`` writes it from the final DEF and
-the technology LEF with ``flow/abstract.py``. It is 0.90 MB on the baseline
+the technology LEF with ``flow/abstract.py``. It is 0.95 MB on the release
 layout.
 
 =========  ================================================================
@@ -332,8 +333,8 @@ Every third M7 track is the chip's, at x = 0.016 + 0.192k um from the block's
 origin (1,461 tracks). Your wire there is 0.032 um wide and needs 0.032 um from
 block metal of minimum width, so the block keeps all its M7 on the two free
 tracks of each period and in the column halfway between them, where the supply
-vias land. The obstructions are that metal merged within each column (12,565
-rectangles on the baseline layout), each exactly 0.032 um wide, so that none
+vias land. The obstructions are that metal merged within each column (13,897
+rectangles on the release layout), each exactly 0.032 um wide, so that none
 counts as wide metal.
 
 The abstract gives no ``SYMMETRY``, so the block is placed at R0 only. Mirrored

@@ -30,9 +30,13 @@ closed 800 ps (runs 18 and 19). ``mre_fast``'s frozen check holds the layout's
 ports, pins, pin order and outline to release 1.1's floorplan, which ``make
 release11-floorplan`` rebuilds from commit 9fc7df1.
 
-The figures below come from run 20 (runs/20_fast_signoff.rst), in which
-``make signoff`` gave ``SIGNOFF PASS`` for both configurations and every
-project check passed.
+Release 2.0 of Spodumene-MRE is commit 1b9cdfe. Every figure and view below
+comes from one run (run 21, runs/21_release_2_0.rst) on a clean clone of that
+commit with an empty build folder: ``make signoff SIGNOFF_ARGS=--release``,
+then ``make handoff`` and ``make bus-plan``. Both configurations gave
+``SIGNOFF PASS`` with the release bars and nothing open, every project check
+passed, and the pending list holds only the locked row. The layout is the one
+of run 20, byte for byte.
 
 =========================  ==================================  ==================================
 Figure                     1.25 GHz (``mre_fast``)             1.125 GHz (``mre``)

@@ -30,6 +30,7 @@ Run  Stage reached              Tool              WNS (ps)      TNS (ps)  Hold (
 18   2.0 baseline at 800 ps     layout, sign-off  -80.6         -80.6     +6.5       0          0    25,142         18_fast_baseline.rst
 19   closure at 800 ps, try 7   layout, sign-off  +46.1         0         +3.3       0          0    24,939         19_fast_closure.rst
 20   2.0 sign-off, both grades  layout, sign-off  +47.5         0         +10.5      0          0    25,104         20_fast_signoff.rst
+21   release 2.0, clean clone   layout, sign-off  +47.5         0         +10.5      0          0    25,104         21_release_2_0.rst
 ===  =========================  ================  ============  ========  =========  =========  ===  =============  ===========================
 
 Run 08's slack figures are sign-off's, on its own extraction of the routed
@@ -58,4 +59,5 @@ Run 19's figures are those of its last try, whose layout run 20 rebuilt with
 the routed hold repair aiming at 10 ps. The rows of ``mre_fast`` and ``mre``
 in ``signoff.csv`` come from run 20, and the rows of ``mre_eco1`` left with
 that configuration. ``layout_2_0.png`` is run 20's layout, drawn by ``make
-picture-final`` at the same scale.
+picture-final`` at the same scale. Run 21, the release of 2.0, rebuilt that
+layout from a clean clone of commit 1b9cdfe to the same DEF.

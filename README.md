@@ -22,10 +22,13 @@ twice: as `mre_fast` at 800 ps against signoff/mre_fast.limits.toml, and as
 `mre` at 889 ps against signoff/mre.limits.toml, because parts that miss
 1.25 GHz at test are sold at 1.125 GHz. `mre_fast`'s frozen check holds the
 layout's outline, pins and pin order to release 1.1's floorplan, which make
-rebuilds from commit 9fc7df1. The figures below come from run 20
-(runs/20_fast_signoff.rst) on commit 15dbf8a, in which `make signoff` gave
-`SIGNOFF PASS` for both and every project check passed. The release notes are
-in [doc/release.rst](doc/release.rst).
+rebuilds from commit 9fc7df1. Release 2.0 is commit 1b9cdfe: from a clean
+clone of it with an empty build folder, `make signoff SIGNOFF_ARGS=--release`
+gave `SIGNOFF PASS` for both configurations with nothing open and every project
+check passing, and `make handoff` and `make bus-plan` passed every hand-off
+check (run 21, runs/21_release_2_0.rst). That run rebuilt the layout of run 20
+(runs/20_fast_signoff.rst) byte for byte, and the figures below are the same in
+both. The release notes are in [doc/release.rst](doc/release.rst).
 
 Releases 1.0 and 1.1 rebuild from their release commit, 9fc7df1: from a clean
 clone of it with an empty build folder, `make signoff SIGNOFF_ARGS=--release`
@@ -33,7 +36,7 @@ rebuilds and signs off both, and `make handoff` writes the 1.1 views (run 17).
 
 ## Targets and results
 
-| Target | Specification | 2.0 at 800 ps (`mre_fast`, run 20) | 2.0 at 889 ps (`mre`, run 20) | Release 1.1 (run 17, commit 9fc7df1) |
+| Target | Specification | 2.0 at 800 ps (`mre_fast`, run 21, commit 1b9cdfe) | 2.0 at 889 ps (`mre`, run 21, commit 1b9cdfe) | Release 1.1 (run 17, commit 9fc7df1) |
 |---|---|---|---|---|
 | Core clock at SS, 5% OCV | 800 ps or 889 ps, setup slack >= 0 | +47.5 ps, routed and extracted, both modes | +136.5 ps, both modes | +65.3 ps at 889 ps |
 | Hold at SS and FF | slack >= 0 | +10.5 ps (FF), +31.3 ps (SS) | +10.5 ps (FF), +31.3 ps (SS) | +7.3 ps (FF) |
@@ -60,7 +63,8 @@ reach a size.
 
 ### Closed and open
 
-Every target above is met at both grades, and nothing is on the pending list.
+Every target above is met at both grades, and the pending list holds only the
+locked row of tb/pending, under which nothing fails.
 Closed with 2.0: the 800 ps grade, its clock tree within 40 and 320 ps, and
 the review rows G1 to G5 of doc/design_review.rst. The 800 ps layout needed no
 RTL, floorplan, macro, power grid or bump change: SLVT clock gates and tree
@@ -100,26 +104,29 @@ each step, and their versions, are listed in [tools/README.rst](tools/README.rst
 
 ## Sign-off
 
-In run 20, `signoff run signoff/mre_fast.toml` on the 2.0 layout ended:
+In the release run (run 21), `signoff run signoff/mre_fast.toml --release` on
+the 2.0 layout ended:
 
 ```
 PASS  lock         3 of 3 items passed, 0 s
-PASS  bench        16 of 16 items passed, 146 s
-PASS  coverage     3 of 3 items passed, 193 s
-PASS  equiv        6 of 6 items passed, 248 s
-PASS  mutants      7 of 7 items passed, 342 s
-PASS  frozen       4 of 4 items passed, 354 s
-PASS  gatesim      24 of 24 items passed, 485 s
-PASS  slack        36 of 36 items passed, 587 s
-PASS  ir           2 of 2 items passed, 1297 s
-PASS  drc          3 of 3 items passed, 1424 s
-PASS  clocks       16 of 16 items passed, 1503 s
+PASS  bench        16 of 16 items passed, 133 s
+PASS  coverage     3 of 3 items passed, 176 s
+PASS  equiv        6 of 6 items passed, 236 s
+PASS  mutants      7 of 7 items passed, 284 s
+PASS  frozen       4 of 4 items passed, 309 s
+PASS  slack        36 of 36 items passed, 358 s
+PASS  gatesim      24 of 24 items passed, 438 s
+PASS  ir           2 of 2 items passed, 1056 s
+PASS  clocks       16 of 16 items passed, 1079 s
+PASS  drc          3 of 3 items passed, 1145 s
 PASS  goals        4 of 4 items passed, 0 s
-PASS  faults       2 of 2 items passed, 189 s
-SIGNOFF PASS mre_fast: 30 passed; not applicable: antenna, rebuilt, levels, record
+PASS  faults       2 of 2 items passed, 88 s
+PASS  record       17 of 17 items passed, 0 s
+SIGNOFF PASS mre_fast: 31 passed; not applicable: antenna, rebuilt, levels
 ```
 
-and `signoff run signoff/mre.toml` on the same layout ended `SIGNOFF PASS mre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record`.
+and `signoff run signoff/mre.toml --release` on the same layout ended
+`SIGNOFF PASS mre: 30 passed; not applicable: frozen, antenna, rebuilt, levels`.
 Each configuration's faults take the source-port rule back out of the RTL,
 which fails the bench's `routed_source` run, and make DRAIN miss a walk that
 starts in the cycle of the write, which fails its `drain` run. The project's
