@@ -18,7 +18,7 @@ export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED
 export FAST_LIB TYPICAL_LIB CTS_ROOT_BUF CTS_BUF_LIST CTS_WIRE_LAYER CTS_MAX_SKEW CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_GATE_CELL
 export CLOCK_SKEW_SHARE CLOCK_INSERTION_SHARE SETUP_MARGIN HOLD_MARGIN ECO_HOLD_MARGIN FILL_CELLS
 
-.PHONY: synth floorplan pdn scan global place cts route eco gds clock-report clock-report-bad clock-slew clock-slew-bad picture-final signoff ci-flow check-floorplan check-floorplan-bad check-vt check-vt-bad check-review check-review-bad equiv early picture FORCE
+.PHONY: synth floorplan pdn scan global place cts route eco gds clock-report clock-report-bad clock-slew clock-slew-bad picture-final picture-spares signoff ci-flow check-floorplan check-floorplan-bad check-vt check-vt-bad check-review check-review-bad equiv early picture FORCE
 
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
@@ -133,12 +133,14 @@ $(BUILD)/global/$(DESIGN).odb: $(BUILD)/global/inputs.sha
 
 # Detailed placement
 $(BUILD)/place/inputs.sha: $(BUILD)/global/$(DESIGN).odb FORCE
-	$(call record_inputs,$< $(FUNC_SDC) flow/place.tcl $(LAYOUT_VIEWS),$(PLACE_DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+	$(call record_inputs,$< $(FUNC_SDC) flow/place.tcl flow/spares.tcl flow/spare_plan.py $(LAYOUT_VIEWS),$(PLACE_DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SPARE_PLAN_ARGS))
 
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha
+	python3 flow/spare_plan.py $(BUILD)/global/$(DESIGN).def $(BUILD)/floorplan/plan.json $(@D)/spare_plan.tcl \
+	  $(SPARE_PLAN_ARGS) 2>&1 | tee $(@D)/spare_plan.log
 	$(LAYOUT) flow/place.tcl 2>&1 | tee $(@D)/place.log
 
-LAYOUT_CORNERS = flow/setup_corners.tcl $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) $(SLOW_LIB) $(FAST_LIB) $(MACRO_LIB)
+LAYOUT_CORNERS = flow/setup_corners.tcl $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) $(SLOW_LIB) $(FAST_LIB) $(MACRO_LIB) flow/constraints.tcl
 
 # Clock trees, then setup and hold repair at both corners
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/$(DESIGN).odb FORCE
@@ -213,7 +215,7 @@ clock-slew-bad: $(BUILD)/cts/$(DESIGN).odb
 	grep -m 3 'MISS clock' $(BUILD)/clock_slew_bad/run.log
 	@echo "clock-slew-bad: the weakened tree fails as it should"
 
-# Sign-off of release 2.0: the one layout at 800 ps as mre_fast and at 889 ps as mre, then the
+# Sign-off of release 2.1: the one layout at 800 ps as mre_fast and at 889 ps as mre, then the
 # project's own checks, the clock ones at both grades. Everything runs before any verdict is taken.
 # Scan shift runs once, because both grades shift at the 10 ns shift clock. SIGNOFF_ARGS=--record
 # renews runs/signoff.csv.
@@ -231,6 +233,8 @@ signoff: gds design-files sdc-grades release11-floorplan
 	$(submake) check-floorplan || verdict=1; \
 	$(submake) check-vt || verdict=1; \
 	$(submake) scan-sim || verdict=1; \
+	$(submake) spare-report-place || verdict=1; \
+	$(submake) spare-report SPARE_POWER_REPORTS="$(SIGNOFF_LOGS)/fast/report.json $(SIGNOFF_LOGS)/full/report.json" || verdict=1; \
 	$(submake) xcheck || verdict=1; \
 	$(submake) mutant-proofs || verdict=1; \
 	$(submake) check-review || verdict=1; \
@@ -301,13 +305,19 @@ picture: $(BUILD)/floorplan/$(DESIGN).odb $(BUILD)/place/$(DESIGN).odb
 	    openroad -no_init -no_splash -exit flow/picture.tcl || exit 1; \
 	done
 
+# Picture of the spare clusters on the routed design
+picture-spares: $(BUILD)/final/$(DESIGN).odb
+	$(PYTHON_EXE) flow/picture_spares.py --def $(BUILD)/final/$(DESIGN).def --lef $(CELL_LEF) $(MACRO_LEF) \
+	  --out $(BUILD)/final/spares.png
+
 # Picture of the routed design
 picture-final: $(BUILD)/final/$(DESIGN).odb
 	PICTURE_DEF=$(BUILD)/final/$(DESIGN).def PICTURE=$(BUILD)/final/$(DESIGN).png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/picture.tcl
 
 # The flow through placement and its checks
-ci-flow: sdc-grades check-floorplan-bad place check-floorplan equiv early
+ci-flow: sdc-grades check-floorplan-bad check-floorplan-bad-spare scan-chains-bad-spare place check-floorplan \
+  spare-report-place spare-report-bad equiv early
 
 # Equivalence of the flow's last netlist with the RTL
 EQUIV_NETLIST ?= $(BUILD)/place/$(DESIGN).v

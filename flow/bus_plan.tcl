@@ -233,7 +233,8 @@ if {$misses} {
 
 # Time the routed tree on the sign-off parasitics, or on an extraction of the final wires
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
+source flow/constraints.tcl
+read_constraints $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 set period [get_property [get_clocks clk] period]
 if {![string is double -strict $period]} {

@@ -33,7 +33,7 @@ with open(args.plan) as source:
     plan = json.load(source)
 
 # Read the LEF sizes, pin sides of the macros and the layers
-sizes, pin_x, layer_width, masters_class = {}, {}, {}, {}
+sizes, pin_x, layer_width, masters_class, directions = {}, {}, {}, {}, {}
 for path in args.lef:
     with open(path) as lef:
         macro = layer = pin = None
@@ -54,6 +54,8 @@ for path in args.lef:
                 masters_class[macro] = " ".join(words[1:]).rstrip(" ;")
             elif macro and words[0] == "PIN":
                 pin = words[1]
+            elif macro and pin and words[0] == "DIRECTION":
+                directions.setdefault(macro, {})[pin] = words[1]
             elif macro and words[0] == "OBS":
                 pin = None
             elif macro and pin and pin not in ("VDD", "VSS") and words[0] == "RECT" and len(words) >= 5:
@@ -74,11 +76,13 @@ def section(name):
 
 
 components = {}
+status = {}
 for item in section("COMPONENTS"):
-    found = re.match(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", item, re.S)
+    found = re.match(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", item, re.S)
     if found:
-        name, master, x, y, orientation = found.groups()
+        name, master, placement, x, y, orientation = found.groups()
         components[name.replace("\\", "")] = (master, int(x) / dbu, int(y) / dbu, orientation)
+        status[name.replace("\\", "")] = placement
     else:
         found = re.match(r"-\s+(\S+)\s+(\S+)", item)
         components[found.group(1).replace("\\", "")] = (found.group(2), None, None, None)
@@ -213,9 +217,13 @@ ys = [pins[name][2] for name in egress if pins[name][2] is not None]
 if ys:
     check(abs((min(ys) + max(ys)) / 2 - gap_centre) < 1.0, f"egress bus centred on the east header gap at y {gap_centre:.1f}")
 
-# Scan: every register is a scan flop, and the chains run from scan_in[k] to scan_out[k]
-plain = [name for name, value in components.items() if re.match(r"(DFF|DHL|DLL|SDFL)", value[0])]
-scan = {name for name, value in components.items() if value[0].startswith("SDFH")}
+# Scan: every register is a scan flop, and the chains run from scan_in[k] to scan_out[k]. Spare
+# cells are known by their prefix and held to their own rules below.
+REGISTER = re.compile(r"(DFF|DHL|DLL|SDF)")
+spares = {name for name in components if name.startswith("spare_")}
+spare_flops = {name for name in spares if REGISTER.match(components[name][0])}
+plain = [name for name, value in components.items() if re.match(r"(DFF|DHL|DLL|SDFL)", value[0]) and name not in spares]
+scan = {name for name, value in components.items() if value[0].startswith("SDFH") and name not in spares}
 check(not plain and scan, f"every flop is a scan flop ({len(scan)} SDFH, {len(plain)} others, such as {plain[:3]})")
 
 connections = {}
@@ -223,7 +231,9 @@ driver_of = {}
 for item in section("NETS"):
     found = re.match(r"-\s+(\S+)(.*)", item, re.S)
     net = found.group(1).replace("\\", "")
-    members = [(component.replace("\\", ""), pin) for component, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", found.group(2))]
+    # Take the connections only, since a routed net's wires follow its first '+'
+    listed = re.split(r"\s\+\s", found.group(2), maxsplit=1)[0]
+    members = [(component.replace("\\", ""), pin) for component, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", listed)]
     connections[net] = members
     for component, pin in members:
         driver_of[(component, pin)] = net
@@ -236,7 +246,7 @@ def next_scan(net, seen):
         if component == "PIN":
             if not pin.startswith("scan_in"):
                 ports.append(pin)
-        elif component in scan and pin == "SI":
+        elif (component in scan or component in spare_flops) and pin == "SI":
             found.append(component)
         elif component in components and re.match(r"(BUF|HB)", components[component][0]) and pin == "A" and component not in seen:
             seen.add(component)
@@ -250,7 +260,7 @@ on_chain = set()
 chains_ok = True
 for index in range(16):
     length, net, ended = 0, driver_of.get(("PIN", f"scan_in[{index}]")), False
-    while net is not None and length <= len(scan):
+    while net is not None and length <= len(scan) + len(spare_flops):
         flops, ports = next_scan(net, set())
         if ports == [f"scan_out[{index}]"] and not flops:
             ended = True
@@ -265,7 +275,69 @@ for index in range(16):
         net = driver_of.get((flop, "QN"))
     chains_ok &= ended and length > 0
     print(f"check:       chain {index}: {length} flops, {'ends at scan_out' if ended else 'broken'}")
-check(chains_ok and on_chain == scan, f"16 chains from scan_in to scan_out hold every scan flop once ({len(on_chain)} of {len(scan)})")
+functional = on_chain - spare_flops
+check(chains_ok and functional == scan, f"16 chains from scan_in to scan_out hold every scan flop once ({len(functional)} of {len(scan)})")
+
+# Spares: gates and flops with every input tied and every output open, the flops off every clock
+# branch and chain, and all of them FIXED
+ties = {name for name in components if masters_class.get(components[name][0], "").startswith("CORE TIE")}
+spare_ties = spares & ties
+spare_gates = spares - spare_flops - spare_ties
+
+
+def pins_of(name, direction):
+    return [pin for pin, way in directions.get(components[name][0], {}).items() if way == direction]
+
+
+def tied(name, pin):
+    """The pin's net is driven by one tie cell and by nothing else."""
+    members = connections.get(driver_of.get((name, pin)), [])
+    drivers = [(component, port) for component, port in members if component == "PIN"
+               or (component in components and port in pins_of(component, "OUTPUT"))]
+    return len(drivers) == 1 and drivers[0][0] in ties
+
+
+def open_output(name, pin):
+    return all(member == (name, pin) for member in connections.get(driver_of.get((name, pin)), []))
+
+
+# Trace both clocks through buffers, inverters and clock gates
+clock_nets = set()
+stack = [driver_of.get(("PIN", port)) for port in ("clk", "hclk")]
+while stack:
+    net = stack.pop()
+    if net is None or net in clock_nets:
+        continue
+    clock_nets.add(net)
+    for component, pin in connections.get(net, []):
+        master = components.get(component, ("",))[0]
+        if master.startswith(("BUF", "HB", "INV", "CKINV")) and pin == "A":
+            stack.append(driver_of.get((component, "Y")))
+        elif master.startswith("ICG") and pin == "CLK":
+            stack.append(driver_of.get((component, "GCLK")))
+
+clusters = {re.match(r"spare_([^_]+)", name).group(1) for name in spares if re.match(r"spare_([^_]+)", name)}
+print(f"check: {len(spares)} spare cells ({len(spare_gates)} gates, {len(spare_flops)} flops, {len(spare_ties)} ties)"
+      f" in {len(clusters)} clusters")
+
+wrong_flop = sorted(name for name in spare_flops if not components[name][0].startswith("SDFHx1_"))
+check(not wrong_flop, f"every spare flop is an SDFHx1 ({len(wrong_flop)} not, such as {wrong_flop[:3]})")
+untied_flop = sorted(f"{name}/{pin}" for name in spare_flops for pin in ("CLK", "D", "SE", "SI") if not tied(name, pin))
+check(not untied_flop, f"spare flops have CLK, D, SE and SI tied ({len(untied_flop)} pins not, such as {untied_flop[:3]})")
+clocked = sorted(name for name in spare_flops if driver_of.get((name, "CLK")) in clock_nets)
+check(not clocked, f"no spare flop on a clock branch ({len(clocked)} are, such as {clocked[:3]})")
+chained = sorted(on_chain & spare_flops)
+check(not chained, f"no spare flop on a scan chain ({len(chained)} are, such as {chained[:3]})")
+untied_gate = sorted(f"{name}/{pin}" for name in spare_gates for pin in pins_of(name, "INPUT") if not tied(name, pin))
+check(not untied_gate, f"spare gates have every input tied ({len(untied_gate)} pins not, such as {untied_gate[:3]})")
+driving = sorted(f"{name}/{pin}" for name in spare_gates | spare_flops for pin in pins_of(name, "OUTPUT")
+                 if not open_output(name, pin))
+check(not driving, f"spare outputs are left open ({len(driving)} connected, such as {driving[:3]})")
+feeding = sorted(f"{name}->{component}" for name in spare_ties for pin in pins_of(name, "OUTPUT")
+                 for component, _ in connections.get(driver_of.get((name, pin)), []) if component not in spares)
+check(not feeding, f"spare ties feed spares alone ({len(feeding)} other loads, such as {feeding[:3]})")
+loose = sorted(name for name in spares if status.get(name) != "FIXED")
+check(not loose, f"every spare and spare tie is FIXED ({len(loose)} not, such as {loose[:3]})")
 
 # Routing layers: the flow's settings and the wires so far
 layer_order = [f"M{index}" for index in range(1, 10)]

@@ -22,7 +22,8 @@ set block [ord::get_db_block]
 
 # Time the clocks through the tree, on extracted wires once the design is routed
 set ::clock_tree_built 1
-read_sdc $::env(CLOCK_SDC)
+source flow/constraints.tcl
+read_constraints $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
 source $::env(RC_TCL)
 

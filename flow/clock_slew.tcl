@@ -36,7 +36,8 @@ set block [ord::get_db_block]
 
 # Time the tree on extracted wires once the design is routed
 set ::clock_tree_built 1
-read_sdc $sdc
+source flow/constraints.tcl
+read_constraints $sdc
 set_propagated_clock [all_clocks]
 source $::env(RC_TCL)
 set routed 0

@@ -62,6 +62,13 @@ PLACE_SEED      = 1
 PLACE_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF* DFF* DHL* DLL* ICG* *_ASAP7_75t_SL
 SETUP_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF* DFF* DHL* DLL* ICG*
 
+# Spare cells: 50 clusters of 17 cells, about 2% of the placed cells, planned on the global
+# placement. Each channel gets one cluster per 40 um of height at least and as many as bring every
+# register within 26 um of a cluster point, and the rest by its cells. The 4 um left to the 30 um
+# reach covers the cluster's own width and the registers' moves after global placement.
+SPARE_CLUSTERS  = 50
+SPARE_PLAN_ARGS = --clusters $(SPARE_CLUSTERS) --channel-step 40 --reach 26 --footprint 5 3
+
 # Clock tree: wires estimated on M5, the layer of the trunks. The clock report holds skew to 5% and
 # insertion to 40% of the clk period of each grade. The tree is built to 30 ps of skew, because
 # routing adds about 10 ps at SS to the 40 ps of the fast grade.

@@ -5,7 +5,8 @@ read_db $build/place/$design.odb
 
 # End the run on an illegal placement or an untimed end
 source $::env(STAGE_HOOKS)/cts.tcl
-read_sdc $::env(FUNC_SDC)
+source flow/constraints.tcl
+read_constraints $::env(FUNC_SDC)
 source $::env(RC_TCL)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(PLACE_DONT_USE)
@@ -57,7 +58,7 @@ check_placement -verbose
 # Read the constraints again now that the tree exists, so that the port budgets count from the
 # registers' mean clock arrival at each corner
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
+read_constraints $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

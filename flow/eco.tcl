@@ -7,7 +7,8 @@ read_db $build/route/$design.odb
 # the M5 pad density rules passes, because this block has no pads.
 source $::env(STAGE_HOOKS)/eco.tcl
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
+source flow/constraints.tcl
+read_constraints $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 source $::env(RC_TCL)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

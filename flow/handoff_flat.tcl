@@ -64,7 +64,8 @@ close $out
 
 # Time the routed tree with that SDC
 set ::clock_tree_built 1
-read_sdc $sdc_file
+source flow/constraints.tcl
+read_constraints $sdc_file
 set_propagated_clock [all_clocks]
 report_worst_slack -$side
 

@@ -28,7 +28,8 @@ read_spef $handoff/${design}_$corner.spef
 # Time the routed tree. The SDC has no driving cells, because the view would count the clock
 # port's driver into every arc.
 set ::clock_tree_built 1
-read_sdc $::env(HANDOFF_SDC)
+source flow/constraints.tcl
+read_constraints $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min

@@ -10,11 +10,25 @@ source $::env(RC_TCL)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(PLACE_DONT_USE)
 
+# Create the spare clusters at their planned points
+source flow/spares.tcl
+
 # Repair slews, loads and fanouts on the placed wires, then legalize
 estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement -verbose
+
+# Fix the spares and their ties where they were legalized, because every later legalization would
+# move them, and dont_touch stops only the repairs
+set spares 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    incr spares
+  }
+}
+puts "place: $spares spare cells fixed"
 global_connect
 foreach net {VDD VSS} {
   check_power_grid -net $net

@@ -7,7 +7,8 @@ read_db $build/cts/$design.odb
 # The router's note that no step holds the M5 pad density rules passes, because this block has no pads.
 source $::env(STAGE_HOOKS)/route.tcl
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
+source flow/constraints.tcl
+read_constraints $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 source $::env(RC_TCL)
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)

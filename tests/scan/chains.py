@@ -8,6 +8,7 @@ import sys
 STATEMENT = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
 PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
 CHAINS = 16
+TIES = ("TIELO", "TIEHI")
 
 
 def read_netlist(path):
@@ -25,7 +26,7 @@ def read_netlist(path):
             unparsed.append(" ".join(words)[:80])
             continue
         cell, name, pins = match.groups()
-        connections = {pin: net.strip() for pin, net in PIN.findall(pins)}
+        connections = {pin: net.strip() for pin, net in PIN.findall(pins) if net.strip()}
         cells[name] = (cell, connections)
         for pin, net in connections.items():
             sinks.setdefault(net, []).append((name, pin))
@@ -53,6 +54,10 @@ def next_steps(net, cells, sinks):
             elif cell.startswith("INV") and pin == "A":
                 stack.append((connections.get("Y"), parity ^ 1))
     return found
+
+
+def is_spare(name):
+    return name.lstrip("\\").startswith("spare_")
 
 
 def trace(k, cells, sinks):
@@ -109,11 +114,12 @@ def main():
         print(f"scan: FAIL unparsed statement: {statement}")
     drivers = {}
     for name, (cell, connections) in cells.items():
-        for pin in ("Y", "GCLK", "QN"):
+        for pin in ("Y", "GCLK", "QN", "L", "H"):
             if pin in connections:
                 drivers[connections[pin]] = name
-    scan_flops = sum(1 for cell, _ in cells.values() if cell.startswith("SDFH"))
-    print(f"scan: {len(cells)} cells, {scan_flops} scan flops", flush=True)
+    scan_flops = sum(1 for name, (cell, _) in cells.items() if cell.startswith("SDFH") and not is_spare(name))
+    spare_flops = sorted(name for name, (cell, _) in cells.items() if cell.startswith("SDFH") and is_spare(name))
+    print(f"scan: {len(cells)} cells, {scan_flops} scan flops, {len(spare_flops)} spare flops", flush=True)
 
     lengths, inverts, domains = [], [], []
     failed = bool(unparsed)
@@ -130,6 +136,10 @@ def main():
             middles.append(None)
             continue
         flops, parity, clocks = result
+        spares = [name for name in flops if is_spare(name)]
+        if spares:
+            print(f"scan: chain {k} FAIL spare flops on the chain: {', '.join(spares[:3])}")
+            failed = True
         roots = {clock_root(net, cells, drivers) for net in clocks}
         if len(roots) != 1 or None in roots:
             print(f"scan: chain {k} FAIL clocks {sorted(map(str, roots))}")
@@ -139,12 +149,25 @@ def main():
         inverts.append(parity)
         domains.append(1 if root == "hclk" else 0)
         middles.append(flops[len(flops) // 2])
-        chained += len(flops)
+        chained += len(flops) - len(spares)
         print(f"scan: chain {k} length {len(flops)} clock {root} inverting {parity}", flush=True)
 
     if chained != scan_flops:
         print(f"scan: FAIL {scan_flops - chained} scan flops on no chain")
         failed = True
+
+    # Check that each spare flop has its clock, data and scan pins tied and reaches no clock
+    for name in spare_flops:
+        connections = cells[name][1]
+        untied = [pin for pin in ("CLK", "D", "SE", "SI")
+                  if not cells.get(drivers.get(connections.get(pin)), ("",))[0].startswith(TIES)]
+        root = clock_root(connections.get("CLK"), cells, drivers)
+        if root or untied:
+            print(f"scan: FAIL spare flop {name}: {'clocked by ' + root if root else 'not clocked'},"
+                  f" {'untied ' + ' '.join(untied) if untied else 'tied'}")
+            failed = True
+    if spare_flops:
+        print(f"scan: {len(spare_flops)} spare flops checked for ties and clocks", flush=True)
 
     with open(args.include, "w") as include:
         include.write(f"localparam int LENGTH [{CHAINS}] = '{{{', '.join(map(str, lengths))}}};\n")
