@@ -93,6 +93,7 @@ def judge_check(check, named):
     """A named configuration must pass the check; otherwise one must judge it and none may fail it."""
     seen = []
     chosen = named or list(configs)
+    seen += [f"check {check}: not in the report of {config}" for config in chosen if check not in configs[config]["checks"]]
     judged = [(config, configs[config]["checks"][check].get("status")) for config in chosen
               if configs[config]["checks"].get(check, {}).get("status", "n/a") != "n/a"]
     if named:
@@ -134,7 +135,16 @@ def judge_own(name):
     return seen
 
 
+def lock_not_compared():
+    """The lock check is N/A in every report, as in a clone with no lock beside it: return its reason."""
+    states = [config["checks"].get("lock") for config in configs.values()]
+    if not all(state and state.get("status") == "n/a" for state in states):
+        return None
+    return f"the lock check had nothing to compare: no lock beside this clone (N/A in {' and '.join(configs)})"
+
+
 misses = 0
+unjudged = 0
 for row, case, severity, fix, covered in rows:
     # Gather what the row names: configurations, flow runs, own checks, bench runs and sign-off checks
     named = [word for word in re.findall(r"``(\w+)``", covered) if word in configs]
@@ -149,14 +159,17 @@ for row, case, severity, fix, covered in rows:
     if re.search(r"\b(every|all|the other) bench runs?\b", covered):
         words += sorted({test for config in named or configs for test in configs[config]["bench_runs"]})
 
-    # Judge each of them
+    # Judge each of them. A lock check that compared nothing leaves its part of the row not judged.
     seen = []
+    reasons = []
     for check in flow_checks:
         seen += judge_check(check, named)
     if own_check:
         seen += judge_own(own_check)
     for word in dict.fromkeys(words):
-        if any(word in configs[config]["bench_runs"] for config in named or configs):
+        if word == "lock" and lock_not_compared():
+            reasons.append(lock_not_compared())
+        elif any(word in configs[config]["bench_runs"] for config in named or configs):
             seen += judge_bench(word, named)
         elif word in check_names:
             seen += judge_check(word, named)
@@ -164,13 +177,20 @@ for row, case, severity, fix, covered in rows:
             seen.append(f"{word}: not a bench run or a sign-off check")
     if not (flow_checks or own_check or words):
         seen.append(f"'{covered}' names no bench run, sign-off check or known flow run")
+    judged_parts = len(flow_checks) + bool(own_check) + len(dict.fromkeys(words)) - len(reasons)
     if seen:
         misses += 1
         print(f"review: MISS {row} ({severity}): " + "; ".join(seen))
+    elif reasons and not judged_parts:
+        unjudged += 1
+        print(f"review: not judged {row} ({severity}): " + "; ".join(reasons))
     else:
-        print(f"review: pass {row} ({severity}): {covered}")
+        print(f"review: pass {row} ({severity}): {covered}" + "".join(f"; not judged: {reason}" for reason in reasons))
 
 if misses:
     print(f"review: FAIL {misses} of {len(rows)} rows not covered by a passing run")
     sys.exit(1)
-print(f"review: every one of the {len(rows)} rows is covered by a passing run")
+if unjudged:
+    print(f"review: {len(rows) - unjudged} of the {len(rows)} rows are covered by a passing run, {unjudged} not judged")
+else:
+    print(f"review: every one of the {len(rows)} rows is covered by a passing run")
