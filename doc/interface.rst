@@ -382,6 +382,30 @@ DRAIN write against new walks          A walk whose group read is issued in the 
 Two AHB requests                       Served in order, one at a time.
 =====================================  ===============================================
 
+Routed bit written during traffic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed bit of a packet is taken once, with its group read, and every copy
+of the packet carries it to the source-port rule, the MAC and TTL edits and
+the counters. The group read can be issued many cycles after beat 0 is
+accepted while earlier walks hold the walker, so a write of a group's routed
+bit meets that group's packets in a window. The OKAY of the write is the
+``hclk`` rising edge at which its data phase ends with ``hreadyout`` high and
+``hresp`` low.
+
+* A packet whose beat 0 is accepted at a ``clk`` edge after the OKAY takes the
+  new bit.
+* A packet accepted at or before the OKAY takes the old bit or the new one.
+* Every copy and every count of one packet follow the same bit. Under the
+  routed bit its copy to the source port goes on to the port state rule, and
+  every copy is edited as a routed group's (see Editing). Under the bridged
+  bit that copy is dropped in DROP_SRC, and no copy gets the routed edits.
+* The outcome is monotone in acceptance order: once a packet of the group
+  has taken the new bit, every packet of the group accepted after it takes
+  the new bit too.
+
+A later write of the bit opens the same window again.
+
 Resets
 ------
 

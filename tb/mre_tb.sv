@@ -7,7 +7,11 @@ module mre_tb;
   localparam int RST_MIN_HCLK  = 6;
   localparam int HRST_MIN_HCLK = 8;
   localparam int READY_BOUND   = 8;
-  localparam real HCLK_NS      = 4.0;
+  localparam int HCLK_PS       = 4000;
+
+  // hclk runs this many ps off HCLK_PS, drawn per run, so that its phase walks against clk
+  localparam int HCLK_STEP_MIN = 3;
+  localparam int HCLK_STEP_MAX = 8;
 
   // Delay of each hclk edge after a clk edge while hclk is locked to clk
   localparam real HCLK_LOCK_NS  = 0.2;
@@ -134,6 +138,9 @@ module mre_tb;
   real      period_ns;
   real      clk_high_ns;
   real      clk_low_ns;
+  real      hclk_ns;
+  real      hclk_high_ns;
+  real      hclk_low_ns;
   longint   cyc = 0;
   longint   hcyc = 0;
   bit       hclk_locked = 1'b0;
@@ -142,6 +149,27 @@ module mre_tb;
 
   always @(posedge clk) cyc <= cyc + 1;
   always @(posedge hclk) hcyc <= hcyc + 1;
+
+  // Times of the last clk rising edges, so that an hclk event can be placed among the clk cycles
+  longint   clk_rises = 0;
+  realtime  rise_time [16];
+
+  always @(posedge clk) begin
+    rise_time[int'(clk_rises % 16)] = $realtime;
+    clk_rises++;
+  end
+
+  // Phase of each free-running hclk rising edge after the last clk rising edge, in ps
+  int       clk_ps;
+  bit       phase_seen [4096];
+  int       phase_edges = 0;
+
+  always @(posedge hclk) begin
+    if (!hclk_locked && clk_rises > 0) begin
+      phase_seen[int'($rtoi(($realtime - rise_time[int'((clk_rises - 1) % 16)]) * 1000.0 + 0.5)) % clk_ps] = 1'b1;
+      phase_edges++;
+    end
+  end
 
   function automatic logic [31:0] rand32();
     rng = rng ^ (rng << 13);
@@ -187,6 +215,40 @@ module mre_tb;
 
   `include "mre_tb_agents.svh"
 
+  // Accept cycle of the last clk edge at or before time `t`: a beat 0 accepted in a later cycle came after `t`
+  function automatic longint cycle_at(input realtime t);
+    for (longint n = clk_rises; n > 0 && n > clk_rises - 16; n--) begin
+      if (rise_time[int'((n - 1) % 16)] <= t)
+        return n - 1;
+    end
+    fail("bench asked for a clk cycle too far back");
+    return 0;
+  endfunction
+
+  // Largest arc of the clk period that no hclk edge fell in
+  function automatic int phase_gap();
+    int first;
+    int last;
+    int gap;
+    first = -1;
+    last = -1;
+    gap = 0;
+    for (int k = 0; k < clk_ps; k++) begin
+      if (phase_seen[k]) begin
+        if (first < 0)
+          first = k;
+        else if (k - last > gap)
+          gap = k - last;
+        last = k;
+      end
+    end
+    if (first < 0)
+      return clk_ps;
+    if (first + clk_ps - last > gap)
+      gap = first + clk_ps - last;
+    return gap;
+  endfunction
+
   // Watchdog on simulated time; the longest run takes about 30 us
   initial begin
     #(200_000.0);
@@ -220,11 +282,30 @@ module mre_tb;
     void'(rand32());
     clk_high_ns = $floor(period_ns * 500.0) / 1000.0;
     clk_low_ns = period_ns - clk_high_ns;
+    clk_ps = int'($rtoi(period_ns * 1000.0 + 0.5));
+
+    // Draw the hclk period from the run's seed and test without taking values from the run's own stream.
+    // A fixed offset of hclk against clk gives the same cycles whatever its value, so the period is moved
+    // instead, and the phase walks through the whole clk period within the shortest run.
+    begin
+      logic [63:0] draw;
+      int hclk_ps;
+      draw = rng ^ 64'hC2B2_AE3D_27D4_EB4F;
+      draw = draw ^ (draw >> 29);
+      hclk_ps = HCLK_PS + (draw[0] ? 1 : -1) * (HCLK_STEP_MIN + int'(draw[15:8] % (HCLK_STEP_MAX - HCLK_STEP_MIN + 1)));
+      if ($value$plusargs("hclk_ps=%d", hclk_ps))
+        $display("[0] hclk period set to %0d ps by plusarg", hclk_ps);
+      hclk_ns = hclk_ps / 1000.0;
+      hclk_high_ns = (hclk_ps / 2) / 1000.0;
+      hclk_low_ns = hclk_ns - hclk_high_ns;
+    end
 
     // Initial state
+    foreach (phase_seen[k])
+      phase_seen[k] = 1'b0;
     bench::sb_init();
     bench::env_init();
-    $display("[0] test %s, seed %0d, clk %0.3f ns, hclk %0.1f ns", test_name, seed, period_ns, HCLK_NS);
+    $display("[0] test %s, seed %0d, clk %0.3f ns, hclk %0.3f ns", test_name, seed, period_ns, hclk_ns);
 
     // Clocks, with a random phase between them
     fork
@@ -250,9 +331,9 @@ module mre_tb;
             repeat (2) @(posedge clk);
           end else begin
             hclk = 1'b1;
-            #(HCLK_NS / 2.0);
+            #(hclk_high_ns);
             hclk = 1'b0;
-            #(HCLK_NS / 2.0);
+            #(hclk_low_ns);
           end
         end
       end
@@ -274,6 +355,16 @@ module mre_tb;
       "routed_source": bench::test_routed_source();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
+
+    // The free-running hclk edges must have met every part of the clk period
+    begin
+      int gap;
+      gap = phase_gap();
+      note($sformatf("hclk %0.3f ns against clk %0.3f ns: %0d free-running edges walked over %0d of %0d ps, largest gap %0d ps",
+                     hclk_ns, period_ns, phase_edges, clk_ps - gap, clk_ps, gap));
+      if (gap * 50 > clk_ps)
+        fail($sformatf("hclk phase against clk left a gap of %0d ps, over 2%% of the clk period", gap));
+    end
 
     if (errors == 0) begin
       note($sformatf("%s done: %0d packets, %0d copies, %0d AHB transfers", test_name, accept_seq, copies_seen,

@@ -109,6 +109,10 @@
           copy_cycles.push_back(cyc);
           copy_descs.push_back(eg_desc);
         end
+        if (hdr_log_on) begin
+          log_hdrs.push_back(eg_hdr);
+          log_descs.push_back(eg_desc);
+        end
         if (!core_in_reset) begin
           outstanding++;
           if (outstanding > EG_CREDITS)

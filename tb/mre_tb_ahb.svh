@@ -199,7 +199,8 @@
     e = E_GROUP + g;
     sh_begin(e, {48'd0, entry}, strict);
     reg_write(A_GROUP + 4 * g, {16'h0000, entry});
-    sh_end(e);
+    group_okay_cycle = cycle_at(ahb_done_time);
+    sh_end_at(e, group_okay_cycle);
   endtask
 
   static task write_node(input int n, input logic [63:0] node, input bit strict);

@@ -171,8 +171,8 @@
   static task core_reset_for(input int clk_cycles);
     real length /* verilator public */;
     length = clk_cycles * period_ns;
-    if (length < RST_MIN_HCLK * HCLK_NS)
-      length = RST_MIN_HCLK * HCLK_NS;
+    if (length < RST_MIN_HCLK * hclk_ns)
+      length = RST_MIN_HCLK * hclk_ns;
     rst_n = 1'b0;
     #(length);
     rst_n = 1'b1;

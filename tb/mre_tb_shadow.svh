@@ -41,6 +41,10 @@
   // Open a new version; strict means no packet accepted before its write ends may see it
   static function void sh_begin(input int e, input logic [63:0] value, input bit strict);
     if (sh_count[e] == HIST) begin
+      foreach (pending[j]) begin
+        if (e == E_GROUP + int'(p_desc[pending[j]][11:0]) && p_accept[pending[j]] <= sh_done[e][1])
+          fail($sformatf("bench drops a version of %s that packet %0d may still follow", entry_name(e), pending[j]));
+      end
       for (int k = 0; k < HIST - 1; k++) begin
         sh_val[e][k] = sh_val[e][k+1];
         sh_done[e][k] = sh_done[e][k+1];
@@ -57,6 +61,11 @@
 
   static function void sh_end(input int e);
     sh_done[e][sh_count[e]-1] = cyc + 1;
+  endfunction
+
+  // Close the newest version at the cycle of its write's OKAY, so that only packets accepted later must see it
+  static function void sh_end_at(input int e, input longint done);
+    sh_done[e][sh_count[e]-1] = done;
   endfunction
 
   // Drop the newest version after a write that was not done

@@ -125,6 +125,9 @@
   int            b2_group;
   int            same_port_share;
 
+  // Routed bit writes in the routed source-port run
+  localparam int FLIPS = 8;
+
   // Ingress driver
   localparam int D_IDLE  = 0;
   localparam int D_GAP0  = 1;
@@ -169,6 +172,9 @@
   longint        copy_cycles [$];
   logic [63:0]   copy_descs [$];
   bit            copy_log_on = 1'b0;
+  logic [1023:0] log_hdrs [$];
+  logic [63:0]   log_descs [$];
+  bit            hdr_log_on = 1'b0;
   bit            ready_check_pending = 1'b0;
   int            ready_wait;
   int            last_ready_wait;
@@ -183,6 +189,7 @@
   int            ahb_transfers;
   bit            ahb_now = 1'b0;
   realtime       ahb_done_time;
+  longint        group_okay_cycle;
   logic [31:0]   seq_addr   [64];
   bit            seq_write  [64];
   logic [31:0]   seq_wdata  [64];

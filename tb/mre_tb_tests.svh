@@ -1314,43 +1314,230 @@
       int n /* verilator public */;
       n = 100 + k;
       take_node(n);
+      prof_used[k] = 1'b1;
+      group_used[base_group + k] = 1'b1;
       write_prof(k, v_prof[k]);
       write_node(n, {11'd0, 26'(rand32()), 1'b0, 8'(k), v_copy[k][17:6], v_copy[k][5:0]}, 1'b0);
       write_group(base_group + k, {3'b000, v_copy[k][18], 1'b1, 11'(n)}, 1'b0);
     end
 
-    // One packet at a time, compared with the vector's expected words
-    note("edits: 64 vectors through the block");
-    mismatches = 0;
-    sent = 0;
+    // One packet at a time, compared with the vector's expected words. The second pass sends each vector
+    // from its own egress port, where a bridged copy must be dropped and a routed one sent with its edits.
     vector_mode = 1'b1;
-    for (int k = 0; k < VECTORS; k++) begin
-      int id /* verilator public */;
-      longint start /* verilator public */;
-      if (v_desc_in[k][17:12] == v_copy[k][5:0]) begin
-        note($sformatf("edits: vector %0d has its source port as egress port, skipped", k));
-        continue;
+    for (int pass = 0; pass < 2; pass++) begin
+      int routed_sent /* verilator public */;
+      int bridged_dropped /* verilator public */;
+      note(choose(pass == 0, "edits: 64 vectors through the block",
+                  "edits: the 64 vectors again, each from its egress port as source port"));
+      mismatches = 0;
+      sent = 0;
+      routed_sent = 0;
+      bridged_dropped = 0;
+      for (int k = 0; k < VECTORS; k++) begin
+        int id /* verilator public */;
+        int source /* verilator public */;
+        bit dropped /* verilator public */;
+        longint start /* verilator public */;
+        source = (pass == 0) ? int'(v_desc_in[k][17:12]) : int'(v_copy[k][5:0]);
+        dropped = source == int'(v_copy[k][5:0]) && !v_copy[k][18];
+        id = new_packet(base_group + k, source);
+        p_hdr[id] = v_hdr_in[k];
+        p_desc[id] = {v_desc_in[k][63:18], 6'(source), 12'(base_group + k)};
+        vector_seen = 0;
+        send(id);
+        start = cyc;
+        if (dropped) begin
+          wait_packet(id, 200);
+          wait_clk(40);
+        end else begin
+          while (vector_seen == 0 && cyc - start < 200)
+            @(posedge clk);
+          wait_clk(20);
+        end
+        sent++;
+        exp_copy_out += vector_seen;
+        if (dropped) begin
+          exp_drop[DROP_SRC]++;
+          if (vector_seen != 0)
+            fail($sformatf("edits: vector %0d of a bridged group from its egress port %0d gave %0d copies, expected none",
+                           k, source, vector_seen));
+          else
+            bridged_dropped++;
+        end else if (vector_seen != 1) begin
+          fail($sformatf("edits: vector %0d gave %0d copies", k, vector_seen));
+        end else if (vector_desc != v_desc_out[k] || vector_hdr != v_hdr_out[k]) begin
+          mismatches++;
+          fail($sformatf("edits: vector %0d%s: eg_desc %h, expected %h%s", k,
+                         choose(source == int'(v_copy[k][5:0]), " from its egress port", ""), vector_desc,
+                         v_desc_out[k], choose(vector_hdr != v_hdr_out[k], ", eg_hdr differs", "")));
+        end else if (source == int'(v_copy[k][5:0])) begin
+          routed_sent++;
+        end
       end
-      id = new_packet(base_group + k, 0);
-      p_hdr[id] = v_hdr_in[k];
-      p_desc[id] = {v_desc_in[k][63:12], 12'(base_group + k)};
-      vector_seen = 0;
-      send(id);
-      start = cyc;
-      while (vector_seen == 0 && cyc - start < 200)
-        @(posedge clk);
-      wait_clk(20);
-      sent++;
-      if (vector_seen != 1) begin
-        fail($sformatf("edits: vector %0d gave %0d copies", k, vector_seen));
-      end else if (vector_desc != v_desc_out[k] || vector_hdr != v_hdr_out[k]) begin
-        mismatches++;
-        fail($sformatf("edits: vector %0d: eg_desc %h, expected %h%s", k, vector_desc, v_desc_out[k],
-                       choose(vector_hdr != v_hdr_out[k], ", eg_hdr differs", "")));
-      end
+      if (pass == 0)
+        note($sformatf("edits: %0d of %0d vectors match", sent - mismatches, sent));
+      else
+        note($sformatf("edits: from the egress port, %0d routed vectors sent with their edits, %0d bridged dropped",
+                       routed_sent, bridged_dropped));
     end
     vector_mode = 1'b0;
-    note($sformatf("edits: %0d of %0d vectors match", sent - mismatches, sent));
+    wait_quiet(2000, "edits");
+    check_counters("edits after the vectors");
+
+    ttl_draws();
+  endtask
+
+  // Fill in a valid IPv4 header checksum for the IP header at byte `ip`
+  static function logic [1023:0] ip_checksum(input logic [1023:0] h, input int ip);
+    logic [19:0] sum;
+    h[8*(ip+10) +: 16] = 16'h0000;
+    sum = '0;
+    for (int k = 0; k < 20; k += 2)
+      sum += {h[8*(ip+k) +: 8], h[8*(ip+k+1) +: 8]};
+    sum = {4'd0, sum[15:0]} + {16'd0, sum[19:16]};
+    sum = {4'd0, sum[15:0]} + {16'd0, sum[19:16]};
+    h[8*(ip+10) +: 8] = ~sum[15:8];
+    h[8*(ip+11) +: 8] = ~sum[7:0];
+    return h;
+  endfunction
+
+  // True when the IP header at byte `ip` sums to all ones, checksum included
+  static function bit ip_valid(input logic [1023:0] h, input int ip);
+    logic [19:0] sum;
+    sum = '0;
+    for (int k = 0; k < 20; k += 2)
+      sum += {h[8*(ip+k) +: 8], h[8*(ip+k+1) +: 8]};
+    sum = {4'd0, sum[15:0]} + {16'd0, sum[19:16]};
+    sum = {4'd0, sum[15:0]} + {16'd0, sum[19:16]};
+    return sum[15:0] == 16'hFFFF;
+  endfunction
+
+  // Routed and bridged IPv4 copies at the directed TTLs, untagged and tagged, through every tag operation
+  static task ttl_draws();
+    int ttls [10] = '{0, 1, 2, 4, 8, 16, 32, 64, 128, 255};
+    logic [25:0] copies [$];
+    int sizes [$];
+    int ids [$];
+    int profs [4] /* verilator public */;
+    int group [2] /* verilator public */;
+    int head /* verilator public */;
+    int source /* verilator public */;
+    int vlan /* verilator public */;
+    int count [int];
+    int routed_copies [10] /* verilator public */;
+    int bridged_copies [10] /* verilator public */;
+    logic [63:0] ports /* verilator public */;
+    note("edits: routed and bridged IPv4 copies at TTLs 0, 1, 2, 4 to 128 and 255, untagged and tagged");
+    foreach (ttls[t]) begin
+      routed_copies[t] = 0;
+      bridged_copies[t] = 0;
+    end
+
+    // One copy for each tag operation, on its own port, in a VLAN of the forwarding instance
+    vlan = int'(v_copy[0][17:6]);
+    ports = '0;
+    for (int op = 0; op < 4; op++) begin
+      logic [63:0] prof /* verilator public */;
+      int port /* verilator public */;
+      do begin
+        profs[op] = rand_range(64, 255);
+      end while (prof_used[profs[op]]);
+      prof_used[profs[op]] = 1'b1;
+      prof = random_profile();
+      prof[49:48] = 2'(op);
+      write_prof(profs[op], prof);
+      port = int'(pick_port(ports, '1));
+      ports[port] = 1'b1;
+      copies.push_back({8'(profs[op]), 12'(vlan), 6'(port)});
+    end
+    source = int'(pick_port(ports, '1));
+    sizes = '{2, 2};
+    write_list(copies, sizes, head);
+    for (int r = 0; r < 2; r++) begin
+      group[r] = free_group();
+      grp_ports[group[r]] = ports;
+      write_group(group[r], {3'(rand32()), r == 0, 1'b1, 11'(head)}, 1'b0);
+    end
+
+    // Packets back to back, each header with a valid checksum
+    log_hdrs.delete();
+    log_descs.delete();
+    hdr_log_on = 1'b1;
+    for (int tag = 0; tag < 2; tag++) begin
+      foreach (ttls[t]) begin
+        for (int r = 0; r < 2; r++) begin
+          int id /* verilator public */;
+          int ip /* verilator public */;
+          logic [1023:0] h /* verilator public */;
+          ip = (tag == 1) ? 18 : 14;
+          h = make_header(2 * tag);
+          h[8*(ip+8) +: 8] = 8'(ttls[t]);
+          id = new_packet(group[r], source);
+          p_hdr[id] = ip_checksum(h, ip);
+          ids.push_back(id);
+          count[id] = 0;
+          send(id);
+        end
+      end
+    end
+    wait_quiet(5000, "edits");
+    hdr_log_on = 1'b0;
+
+    // TTL, checksum and TTL-edited bit of every copy, from the operation that its descriptor reports
+    foreach (log_descs[k]) begin
+      logic [63:0] desc /* verilator public */;
+      logic [1023:0] h /* verilator public */;
+      logic [7:0] ttl /* verilator public */;
+      bit routed /* verilator public */;
+      bit with_tag /* verilator public */;
+      bit edited /* verilator public */;
+      int id /* verilator public */;
+      int ip /* verilator public */;
+      int t /* verilator public */;
+      desc = log_descs[k];
+      h = log_hdrs[k];
+      id = ptr_to_id[desc[31:0]];
+      if (!count.exists(id)) begin
+        fail($sformatf("edits: copy to port %0d of a packet outside the TTL draws", desc[51:46]));
+        continue;
+      end
+      count[id]++;
+      routed = p_desc[id][11:0] == 12'(group[0]);
+      with_tag = p_hdr[id][8*12 +: 16] == 16'h0081;
+      ip = with_tag ? 18 : 14;
+      ttl = p_hdr[id][8*(ip+8) +: 8];
+      edited = routed && ttl != 8'd0;
+      if (desc[53:52] == OP_INSERT)
+        ip = ip + 4;
+      else if (desc[53:52] == OP_STRIP)
+        ip = ip - 4;
+      t = 0;
+      while (t < 9 && ttls[t] != int'(ttl))
+        t++;
+      if (routed)
+        routed_copies[t]++;
+      else
+        bridged_copies[t]++;
+      if (h[8*(ip+8) +: 8] != (edited ? ttl - 8'd1 : ttl))
+        fail($sformatf("edits: %s %s copy with TTL %0d, operation %0d, leaves with TTL %0d", choose(routed, "routed", "bridged"),
+                       choose(with_tag, "tagged", "untagged"), ttl, desc[53:52], h[8*(ip+8) +: 8]));
+      if (!ip_valid(h, ip))
+        fail($sformatf("edits: %s %s copy with TTL %0d, operation %0d, leaves with a bad checksum %h",
+                       choose(routed, "routed", "bridged"), choose(with_tag, "tagged", "untagged"), ttl, desc[53:52],
+                       h[8*(ip+10) +: 16]));
+      if (desc[54] != edited)
+        fail($sformatf("edits: %s %s copy with TTL %0d has TTL-edited bit %0d", choose(routed, "routed", "bridged"),
+                       choose(with_tag, "tagged", "untagged"), ttl, desc[54]));
+    end
+    foreach (ids[k]) begin
+      if (count[ids[k]] != 4)
+        fail($sformatf("edits: packet %0d at TTL %0d sent %0d copies, expected 4", ids[k],
+                       p_hdr[ids[k]][8*((p_hdr[ids[k]][8*12 +: 16] == 16'h0081) ? 26 : 22) +: 8], count[ids[k]]));
+    end
+    foreach (ttls[t])
+      note($sformatf("edits: TTL %0d: %0d routed copies at TTL %0d and %0d bridged copies at TTL %0d, checksums valid",
+                     ttls[t], routed_copies[t], (ttls[t] == 0) ? 0 : ttls[t] - 1, bridged_copies[t], ttls[t]));
+    check_counters("edits after the TTL draws");
   endtask
 
   static task test_back_to_back();
@@ -1502,6 +1689,7 @@
     int groups [$];
     int vlans [4] /* verilator public */;
     int group [10][2] /* verilator public */;
+    int heads [10] /* verilator public */;
     int total [4] /* verilator public */;
     int source /* verilator public */;
     int blocking /* verilator public */;
@@ -1568,6 +1756,7 @@
         end
       endcase
       write_list(copies[l], sizes, head);
+      heads[l] = head;
       for (int r = 0; r < 2; r++) begin
         group[l][r] = free_group();
         write_group(group[l][r], {3'(rand32()), r == 0, 1'b1, 11'(head)}, 1'b0);
@@ -1710,4 +1899,160 @@
     credit_hold = 1'b0;
     wait_quiet(20000, "routed_source");
     check_counters("routed_source");
+
+    // The first list starts with a copy to the source port in a forwarding VLAN
+    begin
+      int sent [2] /* verilator public */;
+      for (int r = 0; r < 2; r++) begin
+        sent[r] = 0;
+        foreach (copies[0][j])
+          sent[r] += int'(source_outcome(copies[0][j], r == 0, source) == SENT);
+      end
+      routed_flip(heads[0], long_group, source, sent[0], sent[1]);
+    end
+  endtask
+
+  // Flip the routed bit of a group by AHB-Lite while its packets have copies to their source port in flight.
+  // A packet accepted after a write's OKAY must take the new bit; one accepted before may take either; all
+  // copies and counts of a packet follow one bit; and the packets take each new bit in acceptance order.
+  static task routed_flip(input int head, input int long_group, input int source, input int routed_sent,
+                          input int bridged_sent);
+    int ids [$];
+    longint okay [$];
+    longint started [$];
+    bit value [$];
+    int in_flight [$];
+    bit bit_of [int];
+    int copies_of [int];
+    int flip_group /* verilator public */;
+    int version /* verilator public */;
+    int last_seq /* verilator public */;
+    bit flipping /* verilator public */;
+    bit heavy /* verilator public */;
+    logic [15:0] entry /* verilator public */;
+    int accepted [FLIPS+1] /* verilator public */;
+    int early [FLIPS+1] /* verilator public */;
+    longint earliest [FLIPS+1] /* verilator public */;
+    flip_group = free_group();
+    entry = {3'(rand32()), 1'b1, 1'b1, 11'(head)};
+    write_group(flip_group, entry, 1'b0);
+    okay.push_back(-1);
+    started.push_back(-1);
+    value.push_back(1'b1);
+    note($sformatf("routed_source: GROUP[%0d] routed bit flipped %0d times by AHB-Lite under its packets, with and without the 16-copy list, credit stalls",
+                   flip_group, FLIPS));
+
+    // Packets from the source port. Before every other flip a third of them are of the 16-copy list, which
+    // keeps the walker busy so that group reads come late. Before the others only the group's own packets
+    // run, and their group reads follow their acceptance closely.
+    flipping = 1'b1;
+    heavy = 1'b0;
+    stall_on = 1'b1;
+    fork
+      credit_stalls(150);
+    join_none
+    fork
+      while (flipping) begin
+        int g /* verilator public */;
+        int id /* verilator public */;
+        g = (heavy && rand_range(0, 2) == 0) ? long_group : flip_group;
+        id = new_packet(g, source);
+        if (g == flip_group)
+          ids.push_back(id);
+        send(id);
+        while (flipping && (drv_q.size() >= 2 || pending.size() >= 24))
+          @(posedge clk);
+      end
+      begin
+        for (int f = 1; f <= FLIPS; f++) begin
+          int busy /* verilator public */;
+          heavy = f % 2 == 1;
+          wait_clk(rand_range(150, 350));
+          busy = 0;
+          foreach (ids[k])
+            busy += int'(p_state[ids[k]] == PS_PENDING);
+          in_flight.push_back(busy);
+          entry[12] = ~entry[12];
+          started.push_back(cyc);
+          write_group(flip_group, entry, 1'b0);
+          okay.push_back(group_okay_cycle);
+          value.push_back(entry[12]);
+        end
+        wait_clk(200);
+        flipping = 1'b0;
+      end
+    join
+    stall_on = 1'b0;
+    credit_hold = 1'b0;
+    wait_quiet(20000, "routed_source");
+    check_counters("routed_source after the routed bit flips");
+
+    // The bit each packet took, from its copies
+    foreach (copy_descs[k]) begin
+      if (ptr_to_id.exists(copy_descs[k][31:0])) begin
+        int id /* verilator public */;
+        id = ptr_to_id[copy_descs[k][31:0]];
+        if (p_desc[id][11:0] == 12'(flip_group)) begin
+          if (!copies_of.exists(id)) begin
+            copies_of[id] = 0;
+            bit_of[id] = copy_descs[k][55];
+          end else if (bit_of[id] != copy_descs[k][55]) begin
+            fail($sformatf("routed_source: packet %0d of GROUP[%0d] has routed and bridged copies", id, flip_group));
+          end
+          copies_of[id]++;
+        end
+      end
+    end
+
+    // Give each packet, in acceptance order, the first version with its bit that is no older than the last
+    // version taken and no older than the last OKAY before its acceptance. No version may start its write
+    // after the packet's first copy has left.
+    for (int f = 0; f <= FLIPS; f++) begin
+      accepted[f] = 0;
+      early[f] = 0;
+      earliest[f] = 0;
+    end
+    version = 0;
+    last_seq = -1;
+    foreach (ids[k]) begin
+      int id /* verilator public */;
+      int after /* verilator public */;
+      id = ids[k];
+      if (!copies_of.exists(id)) begin
+        fail($sformatf("routed_source: packet %0d of GROUP[%0d] sent no copy", id, flip_group));
+        continue;
+      end
+      if (copies_of[id] != (bit_of[id] ? routed_sent : bridged_sent))
+        fail($sformatf("routed_source: %s packet %0d of GROUP[%0d] sent %0d copies, expected %0d",
+                       choose(bit_of[id], "routed", "bridged"), id, flip_group, copies_of[id],
+                       bit_of[id] ? routed_sent : bridged_sent));
+      if (p_seq[id] <= last_seq)
+        fail("routed_source: bench lost the acceptance order of the flipped group");
+      last_seq = p_seq[id];
+      after = 0;
+      for (int f = 1; f <= FLIPS; f++) begin
+        if (okay[f] < p_accept[id])
+          after = f;
+      end
+      accepted[after]++;
+      if (version < after)
+        version = after;
+      if (value[version] != bit_of[id])
+        version++;
+      if (version > FLIPS || started[version] >= first_copy_cycle[id]) begin
+        fail($sformatf("routed_source: packet %0d of GROUP[%0d], accepted in cycle %0d after %0d OKAYs, first copy in cycle %0d, takes routed bit %0d out of the window",
+                       id, flip_group, p_accept[id], after, first_copy_cycle[id], bit_of[id]));
+        version = after;
+      end else if (version > after) begin
+        early[after + 1]++;
+        if (okay[after + 1] - p_accept[id] > earliest[after + 1])
+          earliest[after + 1] = okay[after + 1] - p_accept[id];
+      end
+    end
+    for (int f = 1; f <= FLIPS; f++)
+      note($sformatf("routed_source: flip %0d to %s%s with %0d packets in flight, OKAY after cycle %0d: %0d packets accepted since the last OKAY, %0d took the new bit, up to %0d cycles before the OKAY",
+                     f, choose(value[f], "routed", "bridged"), choose(f % 2 == 1, " beside the 16-copy list", ""),
+                     in_flight[f-1], okay[f], accepted[f-1], early[f], earliest[f]));
+    note($sformatf("routed_source: %0d packets of GROUP[%0d] each on one routed bit, in acceptance order, %0d accepted after the last OKAY",
+                   ids.size(), flip_group, accepted[FLIPS]));
   endtask
