@@ -280,7 +280,10 @@ REVIEW_REPORT ?= build/signoff/full/report.json
 REVIEW_ARGS = --review $(1) --design build/design/mre_fast.json --report $(REVIEW_FAST_REPORT) \
   --design design.json --report $(REVIEW_REPORT) \
   $(foreach sdc,$(FUNC_SDC) $(GRADE_SDC),$(foreach corner,slow typical fast,\
-    --log 'the clock report=$(BUILD)/final/clock_$(basename $(notdir $(sdc)))_$(corner).log'))
+    --log 'the clock report=$(BUILD)/final/clock_$(basename $(notdir $(sdc)))_$(corner).log')) \
+  $(foreach stage,place final,--log 'the spare report=$(BUILD)/$(stage)/spare_report.log' \
+    --log 'the scan shift=$(CHECKS)/scan/$(stage)/scan.log') \
+  --log 'the floorplan check=$(BUILD)/check_floorplan.log'
 check-review: build/design/mre_fast.json
 	@mkdir -p $(BUILD)
 	python3 tests/review/check_review.py $(call REVIEW_ARGS,doc/design_review.rst) | tee $(BUILD)/check_review.log

@@ -11,7 +11,10 @@ more (F5). The ECO's design file and layout stage (F2, F3) left main when
 release 2.0 took the 1.1 rule into the RTL, and releases 1.0 and 1.1 rebuild
 from commit 9fc7df1. The 1.25 GHz grade of release 2.0 and its limits were
 read against the requirements and the released project (G), without a run,
-which gave three serious and two minor rows.
+which gave three serious and two minor rows. The spare cells and the bench
+changes of release 2.1 were read the same way against the sign-off tool's
+notes on spares and frozen checks (H), which gave three serious and two minor
+rows.
 
 Every row below was shown with a failing case, and each names the bench run
 (``+test=NAME``) or the flow run that covers it. From release 2.0 each row is
@@ -276,9 +279,9 @@ held to the sign-offs of both grades. The fixes are part of the specification
        at 889 ps the phase drifts through the run. The bench is locked, and
        its ``hclk`` period is a constant.
      - Minor (raised as serious)
-     - None in the bench. The same bench runs at 889 ps on the same RTL and
-       exercises the drifting phase there. The fixed phase at 800 ps is
-       listed as a limit of the bench.
+     - Release 2.0 listed the fixed phase as a limit of the bench. From
+       release 2.1 each run draws an ``hclk`` period 3 to 8 ps off 4 ns, and
+       fails when its phase leaves a gap over 2% of the ``clk`` period (H2).
      - ``control``, ``reset_fabric`` and ``reset_both``, at both grades
    * - G3
      - The draft limits scaled the port budgets with the period (360, 437 and
@@ -308,8 +311,59 @@ held to the sign-offs of both grades. The fixes are part of the specification
      - The bench's locked pending list holds the single row ``*``, which
        could be read as opening nothing or everything.
      - Minor
-     - None. The row opens both grades on purpose, because both are judged
-       on the same changing layout, and the release run allows nothing open.
-       The lock check accepts project rows under ``mre_fast`` and ``mre``
-       beneath it, and refuses them without it.
+     - The row opened both grades on purpose in release 2.0, because both
+       were judged on the same changing layout, and the release run allowed
+       nothing open. Release 2.1 takes the bench out of the lock and empties
+       the list. In a clone without the lock beside it the lock check is
+       N/A, and this row is reported as not judged, with that reason.
      - the lock check, in CI and in the release run
+   * - H1
+     - A spare DFFHQNx1 created after global placement is a plain flop in
+       the placed DEF, and the floorplan check requires every flop to be a
+       scan flop, so the flow's checks fail at the first landing. A spare
+       SDFHx1 fails the chain checks instead, as a scan flop on no chain.
+     - Serious
+     - The spare flop is SDFHx1 with clock, data, scan enable and scan input
+       tied. The floorplan check and the scan-chain check know spares by the
+       ``spare_`` prefix, require them unclocked and off every chain, and
+       each has a bad case with a clocked and a chained spare.
+     - the floorplan check on the placed layout and the scan shift on the
+       placed and final netlists, with their bad cases in CI
+   * - H2
+     - A draft gave each 800 ps run a random ``hclk`` start phase. The bench
+       already does that, and with ``hclk`` exactly five ``clk`` periods
+       every offset inside a ``clk`` period gives the same cycles in a
+       zero-delay simulation. Most runs also share the default seed.
+     - Serious
+     - Each run draws an ``hclk`` period 3 to 8 ps off 4 ns from its seed and
+       test, so that the phase walks through a whole ``clk`` period within
+       the run, prints the walk and fails on a gap over 2% of the period.
+     - ``control``, ``reset_fabric`` and ``reset_both`` at both grades, and
+       the mutants check at both grades
+   * - H3
+     - Mutant 27 (bit 4 of a tagged header's TTL byte stuck at 0 in the
+       zero-TTL test) shows only on a routed, tagged IPv4 copy with a TTL of
+       exactly 16. A TTL of 255 sets every bit and meets it, and a TTL of 16
+       on an untagged header leaves it alive.
+     - Serious
+     - The ``edits`` run sends routed and bridged IPv4 packets with TTLs 0,
+       1, 2, 4 to 128 and 255 in both tag states, and checks each copy's TTL,
+       checksum and TTL-edited bit.
+     - ``edits`` and the mutants check at both grades
+   * - H4
+     - The routed bit is taken with the group read, which can issue several
+       cycles after acceptance while the walker's contexts are busy, so a
+       bench that splits old and new bit by acceptance order would fail on a
+       packet accepted just before the write's OKAY.
+     - Minor
+     - The interface specification states a window (Routed bit written
+       during traffic), and the bench checks exactly that window.
+     - ``routed_source`` at both grades
+   * - H5
+     - dont_touch stops only the resizer, and six legalizations follow the
+       spares' creation, so the clusters would drift from their planned
+       points and the reach would be judged on the wrong layout.
+     - Minor
+     - The spares and their ties are set FIXED after the first
+       legalization, and the reach is measured on the final layout.
+     - the spare report on the placed and final layouts

@@ -36,6 +36,9 @@ SIGNOFF_TERMS = [
 # logs must hold
 OWN_CHECKS = {
     "the clock report": r"^clock report: \w+ passed$",
+    "the spare report": r"^spares: pass \d+ complete clusters",
+    "the floorplan check": r"^check: all passed$",
+    "the scan shift": r"^scan: PASS \d+ chains$",
 }
 
 # Read the rows: each starts with '* - ' and its fifth cell is the run that covers it
@@ -151,7 +154,7 @@ for row, case, severity, fix, covered in rows:
     if re.search(r"\b(at both grades|in both configurations)\b", covered):
         named = list(configs)
     flow_checks = next((names for start, names in FLOW_RUNS if covered.startswith(start)), [])
-    own_check = next((name for name in OWN_CHECKS if covered.startswith(name)), None)
+    own_checks = [name for name in OWN_CHECKS if re.search(rf"\b{re.escape(name)}\b", covered)]
     words = [] if flow_checks else [word for word in re.findall(r"``(?:\+test=)?(\w+)``", covered) if word not in configs]
     words += [word for word in re.findall(r"\bthe (\w+) checks?\b", covered) if word in check_names]
     for terms in re.findall(r"\bsign-off's ([^.;]+)", covered):
@@ -164,7 +167,7 @@ for row, case, severity, fix, covered in rows:
     reasons = []
     for check in flow_checks:
         seen += judge_check(check, named)
-    if own_check:
+    for own_check in own_checks:
         seen += judge_own(own_check)
     for word in dict.fromkeys(words):
         if word == "lock" and lock_not_compared():
@@ -175,9 +178,9 @@ for row, case, severity, fix, covered in rows:
             seen += judge_check(word, named)
         else:
             seen.append(f"{word}: not a bench run or a sign-off check")
-    if not (flow_checks or own_check or words):
+    if not (flow_checks or own_checks or words):
         seen.append(f"'{covered}' names no bench run, sign-off check or known flow run")
-    judged_parts = len(flow_checks) + bool(own_check) + len(dict.fromkeys(words)) - len(reasons)
+    judged_parts = len(flow_checks) + len(own_checks) + len(dict.fromkeys(words)) - len(reasons)
     if seen:
         misses += 1
         print(f"review: MISS {row} ({severity}): " + "; ".join(seen))
