@@ -82,6 +82,11 @@ release run of 2.0 (run 21, commit 1b9cdfe, DEF SHA-256 beginning
 ``0419219e09d8b7a9``). Every check above passed on it. A new layout writes its
 own figures into the logs and reports named beside each.
 
+The netlist, the GDS and the DEF hold the 850 spare cells of release 2.1,
+named ``spare_cNN_KIND`` in 50 clusters, with every input tied low and every
+output open (plan, Spare cells). The timing views and the SDCs need nothing
+for them, because the spare flops' tied clock pins reach no clock.
+
 Constraints
 -----------
 
@@ -216,9 +221,12 @@ credit is up to 16.1 ps at SS (``hrdata[4]``) and 9.5 ps at FF
 top-level check below measures it on every output and prints the largest at
 each corner in its report (``top_check/top_check.txt``, the lines ``largest
 reconvergence credit``), which gives the figure for the layout that you
-receive. The view also lumps the wire behind each input pin into the pin's
-capacitance, so your driver is slower than on the routed wire, and inputs with
-long wires read setup lower and hold higher, by up to about 6 ps.
+receive. The view also lumps the wire between each input pin and the first
+cell behind it into the pin's capacitance, so your driver sees that wire as one
+load. The flow places that cell within 10 um of its pin (``flow/cts.tcl``),
+where the effect stays inside the spread of the check below. A first cell far
+from its pin reads setup lower and hold higher in your top, by about 0.1 ps
+for each um of wire ahead of it.
 
 Top-level check
 ~~~~~~~~~~~~~~~
@@ -254,28 +262,32 @@ layout this check at 889 ps, run by hand after the release run's hand-off,
 passed, and every group's difference between the top and flat timing was the
 one at 800 ps to 0.01 ps.
 
-The tolerances are the sum of four terms, derived on the release 1.1 layout,
-measured there or bounded from the tables:
+The tolerances are the sum of three terms. The first was measured at every port
+of the 2.1 layout, together with the tables' interpolation, and the others are
+bounded by the flow:
 
 ======================  ================  ================  ==========================================
 Term                    SS setup          FF hold           Cause
 ======================  ================  ================  ==========================================
-Clock port              +2.7 ps           +1.0 ps           The sign-off drives each clock port with a
+Clock port              +1.8 to +2.3 ps   +0.8 to +1.1 ps   The sign-off drives each clock port with a
                                                             ``BUFx4``; the view has no clock driver
 Reference register      0                 0                 The flat session counts from the view's
                                                             own reference registers
-Input wires             0 to −5.6 ps      0 to +6.4 ps      The lumped pin capacitance above, at the
-                                                            longest input wire (``scan_in[0]``)
-Table interpolation     ±0.5 ps           ±0.5 ps           The tables' second differences
-Sum                     −3.4 to +3.2 ps   +0.5 to +7.9 ps
+Input wires             0                 0                 The lumped pin capacitance above, over at
+                                                            most 10 um of wire ahead of the first cell
+Sum                     +1.8 to +2.3 ps   +0.8 to +1.1 ps
 ======================  ================  ================  ==========================================
 
-The setup tolerance of 5 ps and the hold tolerance of 9 ps cover these sums
-with at least 1 ps to spare on that layout. On the release layout the top
-read between −4.8 ps (``scan_in[0]``) and +2.1 ps from the flat timing at SS,
-and between +0.9 ps and +3.2 ps at FF. The ``scan_in[0]`` figure lies outside
-the sum derived on 1.1 and 0.2 ps inside the 5 ps tolerance; the terms were
-not derived again on the 2.0 layout. Hold at SS and setup at FF are not
+The setup tolerance of 4 ps and the hold tolerance of 3 ps cover these sums
+with at least 1.7 ps to spare. They hold only while the first cell behind every
+input stands at its pin. The flow of release 2.0 left 168 inputs with their
+first cell more than 50 um from the pin, and on its layout the top read
+``scan_in[0]`` 4.8 ps below the flat timing at SS (75 um of wire) and
+``eg_credit`` 3.2 ps above it at FF (68 um), which both fail at these
+tolerances. Note that the check compares the worst port of each group, so a far
+first cell shows only at a port that is also its group's worst. On the 2.1
+layout every group read between +2.0 ps and +2.1 ps from the flat timing at SS
+and between +0.9 ps and +1.1 ps at FF. Hold at SS and setup at FF are not
 compared, and ``rst_n``, whose only constraint is a bound that ignores the
 clock latency, is left out of the top. The release run's figures are in the
 release notes (doc/release.rst).

@@ -51,7 +51,41 @@ set_dont_use $::env(PLACE_DONT_USE)
 report_clock_skew
 report_cts
 
-# Legalize the new clock cells
+# Move each lone buffer or inverter that stands far from the input it follows to that input's pin.
+# buffer_ports skips an input that already drives such a cell, and the placement repairs leave it
+# up to 100 um away, while the timing view lumps the wire ahead of it into the pin's capacitance.
+# The cells that buffer_ports adds stand within 5 um and stay. The move comes after the tree, so
+# that the tree is built before any cell moves.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set moved 0
+foreach port [all_inputs -no_clocks] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set inst [[lindex $loads 0] getInst]
+  set master [$inst getMaster]
+  set lib_cell [lindex [get_lib_cells */[$master getName]] 0]
+  if {![get_property $lib_cell is_buffer] && ![get_property $lib_cell is_inverter]} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  lassign [$inst getLocation] x y
+  if {abs($x - $pin_x) + abs($y - $pin_y) <= 10 * [$block getDefUnits]} {
+    continue
+  }
+  set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  incr moved
+}
+puts "cts: $moved cells behind inputs moved to their pins"
+
+# Legalize the new clock cells and the moved ones
 detailed_placement
 check_placement -verbose
 

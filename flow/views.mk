@@ -11,11 +11,11 @@ VIEWS_BAD = $(VIEWS_CHECK)/bad
 VIEWS_LAYOUT = $(HANDOFF_LAYOUT)/$(DESIGN)
 STA = sta -no_init -no_splash -threads $(THREADS) -exit
 
-# Allowed difference between the top and flat timing of a port group, in ps. The hold one is
-# wider because the view lumps each input's wire into its pin capacitance, which slows the top's
-# driver most at FF.
-TOP_SETUP_TOLERANCE = 5
-TOP_HOLD_TOLERANCE = 9
+# Allowed difference between the top and flat timing of a port group, in ps. Both hold only while
+# the first cell behind every input stands at its pin, as the clock tree stage places it, because
+# the view lumps the wire ahead of that cell into the pin's capacitance.
+TOP_SETUP_TOLERANCE = 4
+TOP_HOLD_TOLERANCE = 3
 
 # Allowed difference between the flat session and the sign-off's report on the same path, in ps.
 # The report gives 0.1 ps.
