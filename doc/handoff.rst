@@ -2,7 +2,7 @@ Spodumene-MRE hand-off
 ======================
 
 Spodumene-MRE is handed to chip integration as one flat hard block of
-280.368 x 177.120 um. Release 2.0 is one layout sold in two speed grades, with
+280.368 x 177.120 um. Release 2.1 is one layout sold in two speed grades, with
 ``clk`` at 800 ps (1.25 GHz) or at 889 ps (1.125 GHz), and the layout is
 signed off at both periods: as ``mre_fast`` at 800 ps and as ``mre`` at 889 ps.
 The grades differ only in their constraints. The GDS, the netlists, the
@@ -85,7 +85,10 @@ own figures into the logs and reports named beside each.
 The netlist, the GDS and the DEF hold the 850 spare cells of release 2.1,
 named ``spare_cNN_KIND`` in 50 clusters, with every input tied low and every
 output open (plan, Spare cells). The timing views and the SDCs need nothing
-for them, because the spare flops' tied clock pins reach no clock.
+for them, because the spare flops' tied clock pins reach no clock. A timer
+that reads the netlist with these SDCs lists the 50 spare flops' clock pins
+(``spare_cNN_flop/CLK``) as unclocked. Each is held low by its cluster's tie
+cell, and the SDC check below counts them apart from the other gaps.
 
 Constraints
 -----------

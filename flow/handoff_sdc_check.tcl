@@ -117,6 +117,31 @@ sta::redirect_string_begin
 check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -no_clock \
   -unconstrained_endpoints -loops -generated_clocks
 set gaps [sta::redirect_string_end]
+
+# Take out the spare flops' clock pins, which a tie cell holds low on purpose, and the count line
+# when it counts only those
+proc tied_low {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    return 0
+  }
+  set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  return [expr {[llength $drivers] == 1 && [string match TIELO* [get_property [get_cells -of_objects $drivers] ref_name]]}]
+}
+set kept {}
+set tied 0
+foreach line [split $gaps \n] {
+  if {[string match spare_c*_flop/CLK [string trim $line]] && [tied_low [string trim $line]]} {
+    incr tied
+  } else {
+    lappend kept $line
+  }
+}
+if {$tied} {
+  puts "handoff-sdc-check: $label: $tied spare flop clock pins tied low, not counted as unclocked"
+  set kept [lsearch -all -inline -not -exact $kept "Warning: There are $tied unclocked register/latch pins."]
+}
+set gaps [join $kept \n]
 set shown 0
 foreach line [split $gaps \n] {
   if {[string trim $line] eq ""} continue
