@@ -301,7 +301,9 @@ early: $(BUILD)/place/$(DESIGN).odb build/design/mre_fast.json
 	signoff run signoff/mre_fast.toml --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/early | tee $(BUILD)/early.log
 	tail -n 1 $(BUILD)/early.log | grep -q '^SIGNOFF PARTIAL'
 
-# Pictures of the floorplan and of the placed design
+# Pictures of the floorplan and of the placed design, at PICTURE_RESOLUTION um a pixel
+PICTURE_RESOLUTION ?= 0.2
+export PICTURE_RESOLUTION
 picture: $(BUILD)/floorplan/$(DESIGN).odb $(BUILD)/place/$(DESIGN).odb
 	for stage in floorplan place; do \
 	  PICTURE_DEF=$(BUILD)/$$stage/$(DESIGN).def PICTURE=$(BUILD)/$$stage/$(DESIGN).png QT_QPA_PLATFORM=offscreen \

@@ -7,7 +7,7 @@ foreach lef [concat $::env(CELL_LEF) $::env(MACRO_LEF)] {
 read_def $::env(PICTURE_DEF)
 
 # Hide the grid and the M7 reservation so that the strips, macros and pins stay readable
-save_image -resolution 0.2 \
+save_image -resolution $::env(PICTURE_RESOLUTION) \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Layers/M7 false} \
