@@ -86,6 +86,19 @@ at TT, 11% above release 1.1's 73.8 mW at 1.125 GHz (run 17), with the
 sign-off charging 2.23 mW for each SRAM macro on top of the power of its
 views.
 
+Spare cells
+-----------
+
+From release 2.1 the block holds 850 spare cells in 50 clusters for later
+metal-only changes (plan, Spare cells). They are instances named
+``spare_cNN_KIND`` (``NN`` from 00 to 49), with tie nets ``spare_cNN_lo0``
+and ``spare_cNN_lo1``, and they stand in the netlist, the GDS, the DEF and
+the parasitics like any other cell. Every input is tied low by a TIELO cell
+of the cluster and every output is open, so they draw leakage only, and the
+chip's equivalence check sees cells without fanout. The spare flops are on no
+scan chain and no clock branch: the chains, the scan ports and the clock pins
+are those of release 2.0.
+
 Clocks
 ------
 

@@ -7,9 +7,10 @@ the ingress pipeline as a 64-bit descriptor and a 128-byte header, walks the
 packet's replication list, drops the copies that must not leave, and sends one
 edited header and copy descriptor per surviving copy to the egress queue. It is
 one flat ASAP7 block of about 24,000 standard cells at synthesis and 22 SRAM
-macros. Release 2.0 is built for 800 ps (1.25 GHz) at the SS corner (0.63 V,
+macros. Release 2.1 is built for 800 ps (1.25 GHz) at the SS corner (0.63 V,
 100 C, 5% OCV), and the same layout is signed off at 889 ps (1.125 GHz) as the
-slower speed grade.
+slower speed grade. Its base layers hold 50 clusters of spare cells for later
+metal-only changes.
 
 What you see at the ports and registers, and every format, is specified in
 the interface specification (doc/interface.rst). The signals between the units
@@ -248,11 +249,12 @@ buffers, which count towards the SLVT share.
 
 The bench runs at the ``clk`` period of the design file that sign-off reads:
 design.json gives 889 ps, and ``make design-files`` writes
-build/design/mre_fast.json with 800 ps. The bench's ``hclk`` runs free at
-4.000 ns, which is exactly five ``clk`` periods at 800 ps, so each run at that
-period keeps the one phase between the clocks that its start offset gives. At
-889 ps the phase drifts through each run, so the runs at that period exercise
-the crossings at all phases on the same RTL.
+build/design/mre_fast.json with 800 ps. A period of exactly 4 ns for
+``hclk`` would be five ``clk`` periods at 800 ps and keep one phase between
+the clocks through a run, so the bench draws each run's ``hclk`` period 3 to
+8 ps off 4 ns and fails a run whose phase does not walk through the whole
+``clk`` period (tb/README.rst, Clocks). The runs at both grades therefore
+exercise the crossings at every phase.
 
 Resets
 ------
@@ -416,6 +418,140 @@ The chip takes every third M7 track over the block for pipe-to-pipe buses. The
 layout obstructs those tracks, and signals use M1 to M7 with the rest. Between
 the reserved tracks only minimum-width M7 fits, so M7 carries no power straps,
 only via landings on its free tracks under the M8 straps.
+
+Spare cells
+-----------
+
+The base layers hold 50 clusters of spare cells, so that a later functional
+or timing fix can be made in the metal layers alone. A cluster has the gates
+that such a fix most often needs and one scan flop:
+
+=========  ====================  =====  =========================================================
+Name       Cell                  Count  Use
+=========  ====================  =====  =========================================================
+inv0/1     INVx2_ASAP7_75t_L     2      inversion, or a weak buffer pair
+nand0/1    NAND2x1_ASAP7_75t_L   2      a gated enable, or any function with the inverters
+nor0/1     NOR2x1_ASAP7_75t_L    2      a gated clear or a two-input OR with an inverter
+and        AND2x2_ASAP7_75t_L    1      a qualifying term without an inverter
+or         OR2x2_ASAP7_75t_L     1      an added condition, as release 1.1's fix used
+xor        XOR2x1_ASAP7_75t_L    1      a polarity or compare bit
+xnor       XNOR2x1_ASAP7_75t_L   1      an equality bit
+aoi21      AOI21x1_ASAP7_75t_L   1      a mux leg or an and-or term
+oai21      OAI21x1_ASAP7_75t_L   1      an or-and term
+aoi22      AOI22x1_ASAP7_75t_L   1      a two-input mux with one inverter
+buf        BUFx4_ASAP7_75t_L     1      a repeater or a hold buffer on a long net
+flop       SDFHx1_ASAP7_75t_L    1      a new state bit or a pipeline stage
+tie0/1     TIELOx1_ASAP7_75t_L   2      tie0 holds the gates' inputs, tie1 the flop's
+=========  ====================  =====  =========================================================
+
+Every input is tied low and every output is left open. The cells are LVT at
+x1 or x2, like the logic around them, so a spare that takes over a path needs
+no Vt change. The flop is the scan type, so that a change that takes it into
+use can also stitch it into a neighbouring chain and keep the scan full. Its
+clock, data, scan-enable and scan-input pins are tied, and it is on no chain
+and no clock branch.
+
+Instances are named ``spare_cNN_KIND`` for cluster ``NN`` (00 to 49), and the
+tie nets ``spare_cNN_lo0`` (gates) and ``spare_cNN_lo1`` (flop). The
+floorplan check and the scan-chain check know spares by this prefix and fail
+on a spare flop that is clocked or on a chain, on an untied input or a used
+output.
+
+Count and reach
+~~~~~~~~~~~~~~~
+
+The clusters come to about 2% of the placed standard cells. The final layout
+of release 2.0 had 39,279 of them, so about 790 spares, which is 47 clusters
+of 17. The layout has 50 (850 cells), because each channel needs one cluster
+per 40 um of its 172.8 um height, five in each of the five channels, and
+enough to bring every functional register within reach.
+
+The reach is 30 um (Manhattan) from each register to the nearest spare of
+each kind, so that a fix to any register's cone finds a whole cluster close
+by, and its new wires stay short next to the 172.8 um of a channel. The plan step works on
+the first global placement and puts each channel's clusters so that every
+register lies within 26 um of a cluster point. The other 4 um cover the
+cluster's own spread around its point (about 2.5 um) and the registers'
+moves in legalization and repair.
+
+Where they stand
+~~~~~~~~~~~~~~~~
+
+The plan step, ``flow/spare_plan.py``, reads the global placement and the
+floorplan strips. Each register and each logic cell belongs to the channel
+nearest to it: the ingress strip, the walker channel, the prune channel (with
+the control unit's north end), the editor channel and the east strip. Each
+channel first gets five clusters, then as many more as the cover of its
+registers at 26 um needs, and the rest of the 50 by its cells. A greedy cover
+swept from south to north, with a search for the least reach, chooses the
+points on a 2 um grid of the open core beside the channel.
+
+Points may lie in the open rows of a macro column (for example south of the
+west header pair, where the descriptor buffer leaves room), never over a
+macro or its keep-out, because registers stand there too and the channels
+alone are too far from them.
+
+The clusters are created at their points before the first repair,
+legalized with the design and then set FIXED with their tie cells, because
+each later legalization (after the tree, after routing repair and in the
+routed ECO stage) would move them, and dont_touch stops only the repairs. The
+gates and ties take dont_touch, so that no repair sizes or removes them. The
+flop takes none, because a dont_touch flop stops the tree builder. Its tied
+clock pin is held at 0 for the timer in every layout session.
+
+The plan gives the channels these clusters, and the spare report counts
+them by the channel nearest to each cluster on the final layout (release 2.1,
+run 24):
+
+============  ==========  ===========  ============  ==============  ==========
+Channel       Cells (at   Registers    Clusters,     Clusters,       Reach of
+              global      (at global   plan          final layout    the plan
+              placement)  placement)
+============  ==========  ===========  ============  ==============  ==========
+Ingress       1,032       335          8             8               25.9 um
+Walker        4,599       1,901        8             8               23.7 um
+Prune         11,648      3,171        15            16              25.5 um
+Editor        6,931       2,545        14            13              25.2 um
+East          3,055       876          5             5               21.3 um
+============  ==========  ===========  ============  ==============  ==========
+
+.. figure:: ../runs/spares_2_1.png
+
+   Spare clusters (red) on the final layout, with the macros (blue), the
+   registers (dark grey) and the other logic (light grey). Written by ``make
+   picture-spares``.
+
+Fourteen clusters stand in the open rows of a macro column beside their
+channel. Cluster 43, planned for the editor's registers west of the profile
+table, was legalized 1 um west and lies nearer to the prune channel, so the
+report counts it there. On the final layout the worst
+register is 27.1 um from its nearest spare of one kind (``u_editor.cap_pointer[0]``
+to an AOI22), and the spare report fails at more than 30 um.
+
+The spares cost nothing at sign-off that the records of runs 22 and 24 do
+not explain. They are 850 of the 41,558 placed standard cells (2.05%), hold
+96.2 um2 and leak about 1 uW at TT, because every input is tied. Without them
+the layout has 40,708 cells and an SLVT share of 4.95% (4.85% with them).
+
+Using a spare
+~~~~~~~~~~~~~
+
+A metal-only change works on the routed database of the release. It
+disconnects the chosen spare's inputs from their tie net, connects them and
+its output to the nets of the fix, and routes only the nets that it touched.
+A spare flop also needs a clock and a place in the scan. Connect its ``CLK``
+to the leaf net of the nearest clock buffer of its domain, and check that
+branch's skew in the clock report. Stitch it into the nearest chain: cut the
+chain between two of its flops, take ``SI`` from the first one's ``QN`` and
+give the flop's ``QN`` to the second one's ``SI``, and connect ``SE`` to the
+scan-enable net. The chains invert at every flop, so the shift test's expected
+pattern changes with the chain's length, and the scan-chain check reads the
+new order from the netlist.
+
+Such a change is signed off with a configuration of its own, whose
+``[frozen]`` table starts from the release's final DEF, keeps
+``base_layers``, ``pins``, ``pin_order`` and ``outline``, and lists a spare
+flop that it uses under ``except``, with the reason.
 
 Power grid and IR drop
 ----------------------
@@ -614,3 +750,8 @@ commit 9fc7df1 (doc/release.rst, run 17).
 Release 2.0 carries the 1.1 rule in the RTL (``mre_prune``), the bench and the
 reference model, and builds its layout afresh at 800 ps with the outline, pins
 and bump landings of 1.1.
+
+Release 2.1 keeps release 2.0's RTL and adds the spare clusters after global
+placement (Spare cells). Its flow also moves the first cell behind each input
+to the input's pin after the tree, so that the timing views read the input
+wires as the routed layout does (run 23).

@@ -1,6 +1,71 @@
 Spodumene-MRE releases
 ======================
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with spare cells in its base layers and with the
+bench's open items closed. Function, ports, registers, cycles, outline, pins,
+pin order, M7 reservation, bump landings, grades and limits are those of 2.0,
+and the RTL is unchanged. The layout is rebuilt, because the spares go in
+after global placement.
+
+* 50 clusters of 17 spare cells (850 cells, 2.05% of the placed standard
+  cells), named ``spare_cNN_KIND``, with every input tied low and every output
+  open, fixed in the channels after the first legalization (plan, Spare
+  cells). Every functional register lies within 27.1 um of a spare of each
+  kind, against 30 um. The floorplan check, the scan-chain check and the spare
+  report know them, and each fails on a clocked or chained spare.
+* The first cell behind each input stands at its pin, so that the timing view
+  reads each input's wire as the routed layout does (run 23). The top-level
+  check's tolerances are 4 ps for setup and 3 ps for hold.
+* The bench draws an ``hclk`` period 3 to 8 ps off 4 ns in each run, so the
+  phase between the clocks walks through a whole ``clk`` period at both
+  grades. The ``edits`` run adds the directed TTLs on routed and bridged IPv4
+  packets in both tag states and every edit vector sent from its egress port,
+  and ``routed_source`` writes a group's routed bit with its packets in
+  flight, against the window that the interface specification states (Routed
+  bit written during traffic). The bench has left the lock, and the pending
+  list is empty.
+* In a clone without the lock folder beside it, ``make signoff`` gives the
+  same verdicts with sign-off's lock check N/A, and the review check reports
+  row G5 as not judged (run 24).
+
+The figures below come from the whole sign-off of the 2.1 layout (run 24):
+
+=========================  ==================================  ==================================
+Figure                     1.25 GHz (``mre_fast``)             1.125 GHz (``mre``)
+=========================  ==================================  ==================================
+Setup, ``clk`` at SS       +55.9 ps, both modes                +144.9 ps, both modes
+Hold, worst corner         +10.4 ps at FF                      +10.4 ps (FF), +31.0 ps (SS)
+Clock tree at SS           266.1 to 298.7 ps, 32.6 ps skew     the same tree
+Static IR drop             2.42% VDD, 2.14% VSS                2.23% VDD, 1.96% VSS
+Power, workload at TT      81.8 mW (estimate)                  74.8 mW, of which macros 60.9 mW
+Spare cells                850 in 50 clusters, reach 27.1 um   the same layout
+Placed cells               41,558, 40,708 without spares       the same layout
+SLVT share                 4.85% of cells, 4.95% without       the same layout
+                           spares
+Mutants caught             27 of 30, 19 of 20                  27 of 30, 19 of 20
+Latency, throughput        12 cycles, 0.800 copies a cycle     12 cycles, 0.800 copies a cycle
+Die area                   49,659 um²                          49,659 um²
+=========================  ==================================  ==================================
+
+The views are those of release 2.0, written from the 2.1 database by ``make
+handoff`` and ``make bus-plan`` and checked the same way (doc/handoff.rst).
+The netlist, the GDS, the DEF and the parasitics hold the spare cells.
+
+Known limits of release 2.1, beyond those of 1.1 below:
+
+* Four mutants survive at each grade (27 of 30 and 19 of 20 caught at both).
+  Mutants 14, 22, 29 and 96 show at no port, and proofs decide them
+  (tests/mutants/README.rst).
+* The top-level check compares the worst port of each group, so a port that
+  is not its group's worst is not held to its tolerances.
+* Nothing checks on the final layout that a spare gate's inputs are still
+  tied; the floorplan check holds them on the placed layout.
+* The top-level check of the views runs at 800 ps in ``make handoff``; the
+  889 ps check is run by hand (doc/handoff.rst).
+
 Release 2.0
 -----------
 

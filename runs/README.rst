@@ -31,6 +31,10 @@ Run  Stage reached              Tool              WNS (ps)      TNS (ps)  Hold (
 19   closure at 800 ps, try 7   layout, sign-off  +46.1         0         +3.3       0          0    24,939         19_fast_closure.rst
 20   2.0 sign-off, both grades  layout, sign-off  +47.5         0         +10.5      0          0    25,104         20_fast_signoff.rst
 21   release 2.0, clean clone   layout, sign-off  +47.5         0         +10.5      0          0    25,104         21_release_2_0.rst
+22   spares, first layout       layout, sign-off  +44.2         0         +10.9      0          0    25,085         22_spares.rst
+23   input cells at pins        layout, sign-off  +55.9         0         +10.4      0          n/a  25,096         23_input_cells.rst
+24   2.1 sign-off, no lock      layout, sign-off  +55.9         0         +10.4      0          0    25,096         24_signoff_2_1.rst
+25   release 2.1, clean clone   layout, sign-off  +55.9         0         +10.4      0          0    25,096         25_release_2_1.rst
 ===  =========================  ================  ============  ========  =========  =========  ===  =============  ===========================
 
 Run 08's slack figures are sign-off's, on its own extraction of the routed
@@ -61,3 +65,13 @@ in ``signoff.csv`` come from run 20, and the rows of ``mre_eco1`` left with
 that configuration. ``layout_2_0.png`` is run 20's layout, drawn by ``make
 picture-final`` at the same scale. Run 21, the release of 2.0, rebuilt that
 layout from a clean clone of commit 1b9cdfe to the same DEF.
+
+Runs 22 to 25 carry the spare cells. Run 22's layout was judged by sign-off's
+layout checks without the bench, and run 23's, which moved the first cell
+behind each input to its pin, by sign-off's slack and electrical checks and the
+clock report. DRC was not run on it. Run 24 is the whole sign-off of run 23's layout, made in a
+clone without the lock beside it, and the rows of ``mre_fast`` and ``mre`` in
+``signoff.csv`` come from it. ``layout_2_1.png`` is its layout, drawn by
+``make picture-final PICTURE_RESOLUTION=0.4``, and ``spares_2_1.png`` its
+spare clusters, drawn by ``make picture-spares``. Run 25, the release of 2.1,
+rebuilt that layout from a clean clone beside the lock.
