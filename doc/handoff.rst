@@ -78,8 +78,8 @@ Check                  Holds                                          Bad input
 =====================  =============================================  =========================================
 
 The figures below that depend on the layout come from the hand-off of the
-release run of 2.0 (run 21, commit 1b9cdfe, DEF SHA-256 beginning
-``0419219e09d8b7a9``). Every check above passed on it. A new layout writes its
+release run of 2.1 (run 25, commit c9bafdb, DEF SHA-256 beginning
+``e1f2172e82dc6f05``). Every check above passed on it. A new layout writes its
 own figures into the logs and reports named beside each.
 
 The netlist, the GDS and the DEF hold the 850 spare cells of release 2.1,
@@ -117,8 +117,8 @@ and the commit. The budgets themselves are listed in the integration notes.
 =======  ===================================================  ================================
 Clock    Reference pin                                        Mean arrival at SS, TT, FF (ps)
 =======  ===================================================  ================================
-clk      ``u_editor.hold_data[61]$_DFF_P_/CLK``               241.8, 187.5, 158.6
-hclk     ``u_control.u_ack_sync.meta$_DFF_P_/CLK``            106.1, 80.7, 66.9
+clk      ``u_copy_fifo.g_entry[22].entry_q[17]$_DFF_P_/CLK``  263.8, 205.2, 173.7
+hclk     ``u_control.u_slave.req_wdata[48]$_DFFE_PP_/CLK``    103.0, 78.2, 64.6
 =======  ===================================================  ================================
 
 The pins and arrivals are those of the release layout above (the generator's
@@ -158,8 +158,8 @@ the project's SDC asks for a register clock pin at the mean arrival, and many
 registers qualify. The helper's pick among them changes with the corners and
 the tool of the session, while their early and late arrivals differ, because
 the derates spread them differently. On the release layout the helper picks
-``u_editor.g_station[0].u_station.out_data[423]$_DFF_P_/CLK`` in the check's
-SS session, 0.17 ps nearer the mean than the file's pin. The log of each run
+``u_slot_tracker.in_flight[8][4]$_DFF_P_/CLK`` in the check's SS session,
+0.06 ps nearer the mean than the file's pin. The log of each run
 names both
 pins, and the resolved project SDC is kept beside the run's tables in
 ``handoff_sdc/check/`` beside the hand-off folder.
@@ -204,10 +204,10 @@ On the release layout the latency files hold these values:
 =======  =========  ==============  =============
 Corner   Clock      *L* early (ps)  *L* late (ps)
 =======  =========  ==============  =============
-SS       ``clk``    215.91          252.49
-SS       ``hclk``   81.17           95.45
-FF       ``clk``    143.16          165.73
-FF       ``hclk``   55.50           64.46
+SS       ``clk``    235.16          275.45
+SS       ``hclk``   78.51           92.65
+FF       ``clk``    157.03          182.01
+FF       ``hclk``   53.15           61.92
 =======  =========  ==============  =============
 
 Propagate your clocks to the block's pins. With an ideal clock, OpenSTA takes
@@ -219,8 +219,8 @@ A view cannot carry two effects that the sign-off counts for each path. The
 sign-off credits the clock path that an output's launching register shares
 with the reference register (clock reconvergence pessimism removal), so your
 top reads each output lower than the sign-off does. On the release layout the
-credit is up to 16.1 ps at SS (``hrdata[4]``) and 9.5 ps at FF
-(``hrdata[6]``). The
+credit is up to 17.2 ps at SS (``scan_out[10]``) and 11.2 ps at FF
+(``scan_out[6]``). The
 top-level check below measures it on every output and prints the largest at
 each corner in its report (``top_check/top_check.txt``, the lines ``largest
 reconvergence credit``), which gives the figure for the layout that you
@@ -289,8 +289,8 @@ first cell more than 50 um from the pin, and on its layout the top read
 ``eg_credit`` 3.2 ps above it at FF (68 um), which both fail at these
 tolerances. Note that the check compares the worst port of each group, so a far
 first cell shows only at a port that is also its group's worst. On the 2.1
-layout every group read between +2.0 ps and +2.1 ps from the flat timing at SS
-and between +0.9 ps and +1.1 ps at FF. Hold at SS and setup at FF are not
+layout (run 25) every group read between +2.0 ps and +2.1 ps from the flat
+timing at SS and between +0.9 ps and +1.1 ps at FF. Hold at SS and setup at FF are not
 compared, and ``rst_n``, whose only constraint is a bound that ignores the
 clock latency, is left out of the top. The release run's figures are in the
 release notes (doc/release.rst).
@@ -348,7 +348,7 @@ Every third M7 track is the chip's, at x = 0.016 + 0.192k um from the block's
 origin (1,461 tracks). Your wire there is 0.032 um wide and needs 0.032 um from
 block metal of minimum width, so the block keeps all its M7 on the two free
 tracks of each period and in the column halfway between them, where the supply
-vias land. The obstructions are that metal merged within each column (13,897
+vias land. The obstructions are that metal merged within each column (13,737
 rectangles on the release layout), each exactly 0.032 um wide, so that none
 counts as wide metal.
 
@@ -372,7 +372,7 @@ with no violation, and passed full-height M7 wires on 16 reserved tracks,
 while it found shorts on 26 of 32 such wires on free tracks. OpenROAD's global
 router reported congestion over the block on M7 and sent no net across on a
 reserved track, so guide those nets yourself if you route over the block with
-it. The 2.0 abstract was not placed in a trial top.
+it. The 2.0 and 2.1 abstracts were not placed in a trial top.
 
 Bus plan
 --------

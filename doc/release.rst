@@ -31,7 +31,15 @@ after global placement.
   same verdicts with sign-off's lock check N/A, and the review check reports
   row G5 as not judged (run 24).
 
-The figures below come from the whole sign-off of the 2.1 layout (run 24):
+Release 2.1 of Spodumene-MRE is commit c9bafdb. Every figure and view below
+comes from one run (run 25, runs/25_release_2_1.rst) on a clean clone of that
+commit beside the lock, with an empty build folder: ``make signoff
+SIGNOFF_ARGS=--release``, then ``make handoff`` and ``make bus-plan``. Both
+configurations gave ``SIGNOFF PASS`` with the release bars and nothing open,
+every project check passed, and the pending list is empty. The layout is the
+one of run 24, byte for byte, which made the same sign-off in a clone without
+the lock.
+
 
 =========================  ==================================  ==================================
 Figure                     1.25 GHz (``mre_fast``)             1.125 GHz (``mre``)

@@ -23,7 +23,13 @@ as `mre_fast` at 800 ps against signoff/mre_fast.limits.toml, and as `mre` at
 889 ps against signoff/mre.limits.toml, because parts that miss 1.25 GHz at
 test are sold at 1.125 GHz. `mre_fast`'s frozen check holds the layout's
 outline, pins and pin order to release 1.1's floorplan, which make rebuilds
-from commit 9fc7df1. The figures below come from the whole sign-off of the 2.1 layout (run 24, runs/24_signoff_2_1.rst), made by `make signoff SIGNOFF_ARGS=--record` in a clean clone without the lock beside it, where every check passed and sign-off's lock check had nothing to compare. The release notes are in
+from commit 9fc7df1. Release 2.1 is commit c9bafdb: from a clean clone of it
+beside the lock, with an empty build folder, `make signoff
+SIGNOFF_ARGS=--release` gave `SIGNOFF PASS` for both configurations with
+nothing open and every project check passing, and `make handoff` and `make
+bus-plan` passed every hand-off check (run 25, runs/25_release_2_1.rst). That
+run rebuilt the layout of run 24 (runs/24_signoff_2_1.rst), made in a clone
+without the lock, byte for byte, and the figures below are the same in both. The release notes are in
 [doc/release.rst](doc/release.rst).
 
 Release 2.0 rebuilds from its release commit, 1b9cdfe, and releases 1.0 and
@@ -33,7 +39,7 @@ handoff` writes their views (runs 21 and 17).
 
 ## Targets and results
 
-| Target | Specification | 2.1 at 800 ps (`mre_fast`, run 24) | 2.1 at 889 ps (`mre`, run 24) | 2.0 at 800 ps (run 21, commit 1b9cdfe) | 2.0 at 889 ps (run 21) |
+| Target | Specification | 2.1 at 800 ps (`mre_fast`, run 25, commit c9bafdb) | 2.1 at 889 ps (`mre`, run 25, commit c9bafdb) | 2.0 at 800 ps (run 21, commit 1b9cdfe) | 2.0 at 889 ps (run 21) |
 |---|---|---|---|---|---|
 | Core clock at SS, 5% OCV | 800 ps or 889 ps, setup slack >= 0 | +55.9 ps, routed and extracted, both modes | +144.9 ps, both modes | +47.5 ps | +136.5 ps |
 | Hold at SS and FF | slack >= 0 | +10.4 ps (FF), +31.0 ps (SS) | +10.4 ps (FF), +31.0 ps (SS) | +10.5 ps (FF), +31.3 ps (SS) | +10.5 ps (FF), +31.3 ps (SS) |
@@ -105,30 +111,32 @@ each step, and their versions, are listed in [tools/README.rst](tools/README.rst
 
 ## Sign-off
 
-In the sign-off run of the 2.1 layout (run 24), `signoff run
-signoff/mre_fast.toml --record` ended:
+In the release run (run 25), `signoff run signoff/mre_fast.toml --release` on
+the 2.1 layout ended:
 
 ```
-PASS  bench        16 of 16 items passed, 131 s
-PASS  coverage     3 of 3 items passed, 202 s
-PASS  equiv        6 of 6 items passed, 240 s
-PASS  mutants      7 of 7 items passed, 284 s
-PASS  frozen       4 of 4 items passed, 315 s
-PASS  gatesim      24 of 24 items passed, 431 s
-PASS  slack        36 of 36 items passed, 493 s
-PASS  ir           2 of 2 items passed, 1017 s
-PASS  drc          3 of 3 items passed, 1140 s
-PASS  clocks       16 of 16 items passed, 1174 s
+PASS  lock         2 of 2 items passed, 0 s
+PASS  bench        16 of 16 items passed, 104 s
+PASS  coverage     3 of 3 items passed, 163 s
+PASS  equiv        6 of 6 items passed, 205 s
+PASS  mutants      7 of 7 items passed, 267 s
+PASS  frozen       4 of 4 items passed, 308 s
+PASS  slack        36 of 36 items passed, 351 s
+PASS  gatesim      24 of 24 items passed, 416 s
+PASS  ir           2 of 2 items passed, 1008 s
+PASS  drc          3 of 3 items passed, 1043 s
+PASS  clocks       16 of 16 items passed, 1054 s
 PASS  goals        4 of 4 items passed, 0 s
-PASS  faults       2 of 2 items passed, 94 s
-SIGNOFF PASS mre_fast: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
+PASS  faults       2 of 2 items passed, 81 s
+PASS  record       17 of 17 items passed, 0 s
+SIGNOFF PASS mre_fast: 31 passed; not applicable: antenna, rebuilt, levels
 ```
 
-and `signoff run signoff/mre.toml --record` on the same layout ended
-`SIGNOFF PASS mre: 28 passed; not applicable: lock, frozen, antenna, rebuilt,
-levels, record`. The run was made in a clone without the lock beside it, so
-the lock check had nothing to compare, and the review check reported its row
-(G5) as not judged. Each configuration's faults take the source-port rule
+and `signoff run signoff/mre.toml --release` on the same layout ended
+`SIGNOFF PASS mre: 30 passed; not applicable: frozen, antenna, rebuilt,
+levels`. In a clone without the lock beside it (run 24) the same run gives the
+same verdicts with the lock check N/A, and the review check then reports its
+row (G5) as not judged instead of failing. Each configuration's faults take the source-port rule
 back out of the RTL, which fails the bench's `routed_source` and `edits` runs,
 and make DRAIN miss a walk that starts in the cycle of the write, which fails
 its `drain` run. The project's own checks, which `make signoff` runs after
