@@ -45,7 +45,7 @@ handoff-netlists: $(HANDOFF_LAYOUT)/$(DESIGN).odb
 	HANDOFF=$(HANDOFF) HANDOFF_DB=$(HANDOFF_LAYOUT)/$(DESIGN).odb $(LAYOUT) flow/handoff.tcl 2>&1 | tee $(HANDOFF)/handoff_netlists.log
 
 # Each hand-off check must fail on its bad input
-handoff-bad: handoff-sdc-check-bad abstract-check-bad handoff-top-check-bad
+handoff-bad: handoff-sdc-check-bad handoff-sdc-check-bad-spare abstract-check-bad handoff-top-check-bad
 	@echo "handoff-bad: every hand-off check fails on its bad input"
 
 # The plan of the wide buses from the final layout, timed on the sign-off parasitics where they

@@ -167,4 +167,24 @@ if {$out_file ne ""} {
   }
   close $out
   puts "flat ports: $corner groups written to $out_file"
+
+  # Write every port of each group, with and without the credit
+  set out [open $::env(FLAT_PORT_SLACKS) w]
+  puts $out "group\tport\tslack_ps\tplain_slack_ps"
+  foreach {group direction patterns} $port_groups {
+    foreach port [get_ports -quiet $patterns] {
+      set name [get_full_name $port]
+      set row [list $group $name]
+      foreach slacks [list $signoff_slacks $plain_slacks] {
+        if {[dict exists $slacks $name]} {
+          lappend row [format %.2f [dict get $slacks $name]]
+        } else {
+          lappend row -
+        }
+      }
+      puts $out [join $row "\t"]
+    }
+  }
+  close $out
+  puts "flat ports: $corner ports written to $::env(FLAT_PORT_SLACKS)"
 }

@@ -17,7 +17,7 @@ handoff_sdc_mode_shift = shift
 HANDOFF_SDC_VIEW_KEY = fast_func
 HANDOFF_SDC_FILES = $(foreach key,$(HANDOFF_SDC_KEYS),$(DESIGN)_$(key).sdc) timing_view.sdc
 
-.PHONY: handoff-sdc handoff-sdc-check handoff-sdc-check-bad
+.PHONY: handoff-sdc handoff-sdc-check handoff-sdc-check-bad handoff-sdc-check-bad-spare
 
 # Clock gate views without the condition on their falling clock arc. With scan_en held high the
 # timer drops that arc, and every register behind a clock gate is left untimed in shift mode.
@@ -67,10 +67,10 @@ handoff-sdc: $(HANDOFF_LAYOUT)/$(DESIGN).odb $(HANDOFF_SDC_GATED)
 	@echo "handoff-sdc: wrote $(addprefix $(HANDOFF_SDC_OUT)/,$(HANDOFF_SDC_FILES))"
 
 # One timing session of the check: mode, corner, SDC, table, the table to compare with, 1 for a
-# hand-off copy, which must not reach outside itself, and for the project's SDC the hand-off copy
-# whose reference pins stand in for the helper's
+# hand-off copy, which must not reach outside itself, for the project's SDC the hand-off copy
+# whose reference pins stand in for the helper's, and a netlist in place of the final one
 handoff_sdc_session = CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_SDC=$(3) CHECK_TABLE=$(4) CHECK_REFERENCE=$(5) CHECK_STANDALONE=$(6) \
-  CHECK_PINS=$(7) CHECK_NETLIST=$(HANDOFF_LAYOUT)/$(DESIGN).v \
+  CHECK_PINS=$(7) CHECK_NETLIST=$(or $(8),$(HANDOFF_LAYOUT)/$(DESIGN).v) \
   CHECK_SPEF=$(HANDOFF_SIGNOFF)/parasitics/$(if $(filter slow,$(2)),SS,FF).spef $(HANDOFF_SDC_LIBS) \
   sta -no_init -no_splash -threads $(THREADS) -exit flow/handoff_sdc_check.tcl
 
@@ -206,3 +206,23 @@ handoff-sdc-check-bad: $(HANDOFF_LAYOUT)/$(DESIGN).odb $(HANDOFF_SDC_GATED)
 	test $$misses -gt 0 -a $$setup -eq $$misses -a $$egress -eq 1089 || \
 	  { echo "handoff-sdc-check-bad: FAIL the grade case should miss setup alone, at every egress output among others"; exit 1; }
 	@echo "handoff-sdc-check-bad: all four bad copies fail as they should"
+
+# The check must also fail on a copy of the final netlist in which one spare flop takes its clock
+# from the scan_en port. Its clock pin is then neither clocked nor tied low, so it must be named as
+# unclocked, while every other spare flop is still counted apart as tied.
+HANDOFF_SDC_SPARE = spare_c00_flop
+handoff-sdc-check-bad-spare: $(HANDOFF_LAYOUT)/$(DESIGN).odb $(HANDOFF_SDC_GATED)
+	@mkdir -p $(HANDOFF_SDC_BAD)
+	awk -v cell='$(HANDOFF_SDC_SPARE)' '$$2 == cell && sub(/\.CLK\([^)]*\)/, ".CLK(scan_en)") { moved++ } { print } \
+	  END { print "handoff-sdc-check-bad-spare: spare flops clocked from scan_en: " moved + 0 > "/dev/stderr"; exit moved != 1 }' \
+	  $(HANDOFF_LAYOUT)/$(DESIGN).v > $(HANDOFF_SDC_BAD)/spare.v
+	! $(call handoff_sdc_session,func,slow,$(HANDOFF_SDC_BAD_COPY),$(HANDOFF_SDC_BAD)/spare.tsv,,1,,$(HANDOFF_SDC_BAD)/spare.v) \
+	  > $(HANDOFF_SDC_BAD)/spare.log 2>&1
+	grep '^handoff-sdc-check: .* spare flop clock pins tied low' $(HANDOFF_SDC_BAD)/spare.log
+	grep '^MISS' $(HANDOFF_SDC_BAD)/spare.log
+	@grep -q '^MISS func slow $(notdir $(HANDOFF_SDC_BAD_COPY)): check_setup: $(HANDOFF_SDC_SPARE)/CLK$$' $(HANDOFF_SDC_BAD)/spare.log || \
+	  { echo "$@: FAIL the clocked spare was not named"; exit 1; }
+	@test $$(grep -c '^MISS' $(HANDOFF_SDC_BAD)/spare.log) -eq 2 -a \
+	  $$(grep -c '^MISS .*: check_setup: Warning: There are [0-9]* unclocked register/latch pins\.$$' $(HANDOFF_SDC_BAD)/spare.log) -eq 1 || \
+	  { echo "$@: FAIL the clocked spare case should miss its clock pin and the count of unclocked pins alone"; exit 1; }
+	@echo "$@: the netlist with a spare flop clocked from a port fails as it should"

@@ -94,3 +94,20 @@ foreach row [port_group_slacks $side] {
 }
 close $out
 puts "top check: $corner groups written to $::env(TOP_OUT)"
+
+# Report every port of each group
+set slacks [port_slacks $side]
+set out [open $::env(TOP_PORT_SLACKS) w]
+puts $out "group\tport\tslack_ps"
+foreach {group direction patterns} $port_groups {
+  foreach port [get_ports -quiet $patterns] {
+    set name [get_full_name $port]
+    set value -
+    if {[dict exists $slacks $name]} {
+      set value [format %.2f [dict get $slacks $name]]
+    }
+    puts $out [join [list $group $name $value] "\t"]
+  }
+}
+close $out
+puts "top check: $corner ports written to $::env(TOP_PORT_SLACKS)"

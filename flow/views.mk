@@ -66,12 +66,14 @@ handoff-views: handoff-parasitics
 # from the registers that the views and their latency files count from
 FLAT_RUN = CORNER=$(if $(filter SS,$*),slow,fast) FUNC_SDC=$(VIEWS_SDC) FLAT_DB=$(VIEWS_LAYOUT).odb FLAT_SPEF=$(HANDOFF_SIGNOFF)/parasitics/$*.spef \
   PORT_GROUPS=flow/port_groups.tcl $(LAYOUT) flow/handoff_flat.tcl
-$(VIEWS_CHECK)/flat_%.tsv: $(HANDOFF_SIGNOFF)/parasitics/%.spef $(HANDOFF)/timing_view.sdc $(VIEWS_SDC) flow/handoff_flat.tcl flow/port_groups.tcl
+$(VIEWS_CHECK)/flat_%.tsv $(VIEWS_CHECK)/ports_flat_%.tsv: $(HANDOFF_SIGNOFF)/parasitics/%.spef $(HANDOFF)/timing_view.sdc $(VIEWS_SDC) \
+  flow/handoff_flat.tcl flow/port_groups.tcl
 	$(views_same_layout)
 	@mkdir -p $(@D)
-	FLAT_PINS=$(HANDOFF)/timing_view.sdc FLAT_SDC=$(@D)/flat_$*.sdc FLAT_REPORT= FLAT_CROSS= FLAT_OUT=$@.new \
-	  $(FLAT_RUN) 2>&1 | tee $(@D)/flat_$*.log
-	mv $@.new $@
+	FLAT_PINS=$(HANDOFF)/timing_view.sdc FLAT_SDC=$(@D)/flat_$*.sdc FLAT_REPORT= FLAT_CROSS= FLAT_OUT=$(@D)/flat_$*.tsv.new \
+	  FLAT_PORT_SLACKS=$(@D)/ports_flat_$*.tsv.new $(FLAT_RUN) 2>&1 | tee $(@D)/flat_$*.log
+	mv $(@D)/ports_flat_$*.tsv.new $(@D)/ports_flat_$*.tsv
+	mv $(@D)/flat_$*.tsv.new $(@D)/flat_$*.tsv
 
 # The port paths of the sign-off's own report at that corner timed again flat, under the project's
 # SDC with the sign-off's own reference pins at that corner, taken from its effective SDC
@@ -85,38 +87,60 @@ $(VIEWS_CHECK)/cross_%.tsv: $(HANDOFF_SIGNOFF)/parasitics/%.spef $(HANDOFF_SIGNO
 	mv $@.new $@
 
 # The block as its timing view in a top, under the port budgets at its pins: setup at SS on the
-# slow view and hold at FF on the fast one, against the flat figures of the same groups
+# slow view and hold at FF on the fast one, against the flat figures of the same ports. Every port
+# is held to the tolerance, and each group's worst port is reported beside it.
 TOP_CLK_PERIOD = $(shell sed -n 's/^set clk_period \([0-9.]*\)$$/\1/p' $(VIEWS_SDC))
 TOP_RUN = TOP_SDC=flow/handoff_top.sdc TOP_CLK_PERIOD='$(TOP_CLK_PERIOD)' TOP_PORTS=$(VIEWS_LAYOUT).v PORT_GROUPS=flow/port_groups.tcl \
   $(STA) flow/handoff_top.tcl
-handoff-top-check: $(VIEWS_CHECK)/flat_SS.tsv $(VIEWS_CHECK)/flat_FF.tsv $(VIEWS_CHECK)/cross_SS.tsv $(VIEWS_CHECK)/cross_FF.tsv
+handoff-top-check: $(foreach corner,SS FF,$(VIEWS_CHECK)/flat_$(corner).tsv $(VIEWS_CHECK)/ports_flat_$(corner).tsv \
+  $(VIEWS_CHECK)/cross_$(corner).tsv)
 	@for file in $(foreach corner,slow fast,$(DESIGN)_$(corner).lib $(DESIGN)_$(corner)_latency.tsv); do \
 	  test -s $(HANDOFF)/$$file || { echo "$@: FAIL $(HANDOFF)/$$file is missing: make handoff-views writes it"; exit 1; }; \
 	  test $(HANDOFF)/$$file -nt $(VIEWS_LAYOUT).odb || { echo "$@: FAIL $(HANDOFF)/$$file is older than the final layout"; exit 1; }; \
 	done
-	rm -f $(VIEWS_CHECK)/top_SS.tsv $(VIEWS_CHECK)/top_FF.tsv
-	CORNER=slow TOP_VIEW=$(HANDOFF)/$(DESIGN)_slow.lib TOP_LATENCY=$(HANDOFF)/$(DESIGN)_slow_latency.tsv \
-	  TOP_CHECK=$(VIEWS_CHECK) TOP_OUT=$(VIEWS_CHECK)/top_SS.tsv $(TOP_RUN) 2>&1 | tee $(VIEWS_CHECK)/top_SS.log
-	CORNER=fast TOP_VIEW=$(HANDOFF)/$(DESIGN)_fast.lib TOP_LATENCY=$(HANDOFF)/$(DESIGN)_fast_latency.tsv \
-	  TOP_CHECK=$(VIEWS_CHECK) TOP_OUT=$(VIEWS_CHECK)/top_FF.tsv $(TOP_RUN) 2>&1 | tee $(VIEWS_CHECK)/top_FF.log
+	rm -f $(foreach corner,SS FF,$(VIEWS_CHECK)/top_$(corner).tsv $(VIEWS_CHECK)/ports_top_$(corner).tsv)
+	CORNER=slow TOP_VIEW=$(HANDOFF)/$(DESIGN)_slow.lib TOP_LATENCY=$(HANDOFF)/$(DESIGN)_slow_latency.tsv TOP_CHECK=$(VIEWS_CHECK) \
+	  TOP_OUT=$(VIEWS_CHECK)/top_SS.tsv TOP_PORT_SLACKS=$(VIEWS_CHECK)/ports_top_SS.tsv $(TOP_RUN) 2>&1 | tee $(VIEWS_CHECK)/top_SS.log
+	CORNER=fast TOP_VIEW=$(HANDOFF)/$(DESIGN)_fast.lib TOP_LATENCY=$(HANDOFF)/$(DESIGN)_fast_latency.tsv TOP_CHECK=$(VIEWS_CHECK) \
+	  TOP_OUT=$(VIEWS_CHECK)/top_FF.tsv TOP_PORT_SLACKS=$(VIEWS_CHECK)/ports_top_FF.tsv $(TOP_RUN) 2>&1 | tee $(VIEWS_CHECK)/top_FF.log
 	python3 flow/handoff_compare.py --setup-tolerance $(TOP_SETUP_TOLERANCE) --hold-tolerance $(TOP_HOLD_TOLERANCE) \
-	  --corner SS $(VIEWS_CHECK)/flat_SS.tsv $(VIEWS_CHECK)/top_SS.tsv \
-	  --corner FF $(VIEWS_CHECK)/flat_FF.tsv $(VIEWS_CHECK)/top_FF.tsv \
+	  $(foreach corner,SS FF,--corner $(corner) $(VIEWS_CHECK)/flat_$(corner).tsv $(VIEWS_CHECK)/top_$(corner).tsv \
+	    $(VIEWS_CHECK)/ports_flat_$(corner).tsv $(VIEWS_CHECK)/ports_top_$(corner).tsv) \
 	  --cross SS $(VIEWS_CHECK)/cross_SS.tsv --cross FF $(VIEWS_CHECK)/cross_FF.tsv \
 	  --cross-tolerance $(FLAT_CROSS_TOLERANCE) --out $(VIEWS_CHECK)/top_check.txt
 
-# The same check must fail on a copy of the fast view whose ing_ready delay arcs are scaled to
-# 80%, naming that group alone
-handoff-top-check-bad: $(VIEWS_CHECK)/flat_FF.tsv
+# The same check must fail on two copies of the fast view. In the first, the ing_ready delay arcs
+# are scaled to 80%, which must name that group alone. In the second, the clock-to-output arcs of
+# one egress output are scaled to 120%, which raises its hold slack far above the group's worst,
+# so that only the check of every port can see it.
+TOP_BAD_PORT = eg_desc[0]
+top_bad_compare = python3 flow/handoff_compare.py --setup-tolerance $(TOP_SETUP_TOLERANCE) --hold-tolerance $(TOP_HOLD_TOLERANCE) \
+  --corner FF $(VIEWS_CHECK)/flat_FF.tsv $(VIEWS_BAD)/$(1)/top_FF.tsv $(VIEWS_CHECK)/ports_flat_FF.tsv $(VIEWS_BAD)/$(1)/ports_top_FF.tsv \
+  --out $(VIEWS_BAD)/$(1)/top_check.txt > $(VIEWS_BAD)/$(1)/compare.log
+top_bad_run = CORNER=fast TOP_VIEW=$(VIEWS_BAD)/$(1)/$(DESIGN)_fast.lib TOP_LATENCY=$(HANDOFF)/$(DESIGN)_fast_latency.tsv \
+  TOP_CHECK=$(VIEWS_BAD)/$(1) TOP_OUT=$(VIEWS_BAD)/$(1)/top_FF.tsv TOP_PORT_SLACKS=$(VIEWS_BAD)/$(1)/ports_top_FF.tsv \
+  $(TOP_RUN) > $(VIEWS_BAD)/$(1)/top_FF.log 2>&1
+handoff-top-check-bad: $(VIEWS_CHECK)/flat_FF.tsv $(VIEWS_CHECK)/ports_flat_FF.tsv
 	@test -s $(HANDOFF)/$(DESIGN)_fast.lib || { echo "$@: FAIL $(HANDOFF)/$(DESIGN)_fast.lib is missing: make handoff-views writes it"; exit 1; }
-	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
+	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)/group $(VIEWS_BAD)/port
 	python3 flow/scale_view_arc.py $(HANDOFF)/$(DESIGN)_fast.lib --pin ing_ready --timing-type rising_edge --factor 0.8 \
-	  --out $(VIEWS_BAD)/$(DESIGN)_fast.lib
-	CORNER=fast TOP_VIEW=$(VIEWS_BAD)/$(DESIGN)_fast.lib TOP_LATENCY=$(HANDOFF)/$(DESIGN)_fast_latency.tsv \
-	  TOP_CHECK=$(VIEWS_BAD) TOP_OUT=$(VIEWS_BAD)/top_FF.tsv $(TOP_RUN) > $(VIEWS_BAD)/top_FF.log 2>&1
-	! python3 flow/handoff_compare.py --setup-tolerance $(TOP_SETUP_TOLERANCE) --hold-tolerance $(TOP_HOLD_TOLERANCE) \
-	  --corner FF $(VIEWS_CHECK)/flat_FF.tsv $(VIEWS_BAD)/top_FF.tsv --out $(VIEWS_BAD)/top_check.txt > $(VIEWS_BAD)/compare.log
-	grep 'MISS' $(VIEWS_BAD)/compare.log
-	@grep -q '^MISS FF ing_ready:' $(VIEWS_BAD)/compare.log || { echo "$@: FAIL ing_ready was not named"; exit 1; }
-	@test $$(grep -c '^MISS' $(VIEWS_BAD)/compare.log) -eq 1 || { echo "$@: FAIL groups other than ing_ready moved"; exit 1; }
-	@echo "$@: the view with a scaled arc fails as it should"
+	  --out $(VIEWS_BAD)/group/$(DESIGN)_fast.lib
+	$(call top_bad_run,group)
+	! $(call top_bad_compare,group)
+	grep 'MISS' $(VIEWS_BAD)/group/compare.log
+	@grep -q '^MISS FF ing_ready:' $(VIEWS_BAD)/group/compare.log || { echo "$@: FAIL ing_ready was not named"; exit 1; }
+	@! grep '^MISS' $(VIEWS_BAD)/group/compare.log | grep -v '^MISS FF ing_ready[: ]' || { echo "$@: FAIL groups other than ing_ready moved"; exit 1; }
+	@awk -F '\t' -v port='$(TOP_BAD_PORT)' '$$2 == port { found = 1; slack = $$4 } \
+	  END { if (!found || slack == "-") { print "$@: FAIL $(TOP_BAD_PORT) has no timed flat hold slack"; exit 1 } \
+	        print "$@: $(TOP_BAD_PORT) reads " slack " ps of hold flat without the credit" }' $(VIEWS_CHECK)/ports_flat_FF.tsv
+	@awk -F '\t' -v port='$(TOP_BAD_PORT)' '$$1 == "eg_outputs" && ($$2 == port || $$4 == port) { exit 1 }' $(VIEWS_CHECK)/flat_FF.tsv || \
+	  { echo "$@: FAIL $(TOP_BAD_PORT) is the worst port of its group, so the group check would see it too"; exit 1; }
+	python3 flow/scale_view_arc.py $(HANDOFF)/$(DESIGN)_fast.lib --pin '$(TOP_BAD_PORT)' --timing-type rising_edge --factor 1.2 \
+	  --out $(VIEWS_BAD)/port/$(DESIGN)_fast.lib
+	$(call top_bad_run,port)
+	! $(call top_bad_compare,port)
+	grep 'MISS' $(VIEWS_BAD)/port/compare.log
+	grep '^FF     hold  eg_outputs' $(VIEWS_BAD)/port/compare.log
+	@test "$$(grep '^MISS' $(VIEWS_BAD)/port/compare.log)" = "$$(grep -F 'MISS FF eg_outputs port $(TOP_BAD_PORT):' $(VIEWS_BAD)/port/compare.log)" -a \
+	  $$(grep -c '^MISS' $(VIEWS_BAD)/port/compare.log) -eq 1 || { echo "$@: FAIL the shifted port should be the only miss"; exit 1; }
+	@echo "$@: the view with a scaled group arc and the view with one port's arcs scaled fail as they should"
