@@ -6,7 +6,7 @@ MACRO_MODELS  = $(wildcard tb/models/*.v)
 SCAN_NETLISTS = place final
 
 .PHONY: scan-sim scan-sim-bad xcheck xcheck-bad
-.PHONY: check-floorplan-bad-spare scan-chains-bad-spare spare-report spare-report-place spare-report-bad
+.PHONY: check-floorplan-bad-spare scan-chains-bad-spare spare-report spare-report-place spare-report-bad spare-report-used
 
 # Trace each chain in a netlist, then shift through it. The kit models only the RVT cells, so
 # the netlist's LVT and SLVT names are mapped onto them.
@@ -100,15 +100,55 @@ spare_report = python3 flow/spare_report.py --def $(1) --plan $(BUILD)/floorplan
   --lib $(SPARE_LIB) --clusters-min $(SPARE_CLUSTERS_MIN) --share $(SPARE_SHARE_MIN) $(SPARE_SHARE_MAX) \
   --channel-step $(SPARE_CHANNEL_STEP) --reach-max $(SPARE_REACH_MAX)
 
+# SPARE_USED names the spares that a metal change uses, separated by commas, for another layout in
+# SPARE_DEF. Every other spare must still be tied.
 SPARE_DEF ?= $(BUILD)/final/$(DESIGN).def
+SPARE_USED ?=
+SPARE_LOG ?= $(dir $(SPARE_DEF))spare_report.log
 spare-report:
-	$(call spare_report,$(SPARE_DEF)) $(addprefix --power-report ,$(SPARE_POWER_REPORTS)) \
-	  | tee $(dir $(SPARE_DEF))spare_report.log
+	$(call spare_report,$(SPARE_DEF)) $(if $(SPARE_USED),--used $(SPARE_USED)) \
+	  $(addprefix --power-report ,$(SPARE_POWER_REPORTS)) | tee $(SPARE_LOG)
 
 SPARE_PLACE_DEF ?= $(BUILD)/place/$(DESIGN).def
+SPARE_PLACE_LOG ?= $(dir $(SPARE_PLACE_DEF))spare_report.log
 # The placed design's share is larger, because the tree and the repairs add about 13,000 cells later
 spare-report-place:
-	$(call spare_report,$(SPARE_PLACE_DEF)) --share $(SPARE_SHARE_MIN) 4 | tee $(dir $(SPARE_PLACE_DEF))spare_report.log
+	$(call spare_report,$(SPARE_PLACE_DEF)) --share $(SPARE_SHARE_MIN) 4 | tee $(SPARE_PLACE_LOG)
+
+# Copy a DEF with spare pins taken off their tie nets: each input of $(1) (cell/pin) onto a signal net
+# of its own, each output of $(2) onto a new net that takes one scan input from an existing net, and
+# each pin of $(3) left on no net. $(4) is the DEF read and $(5) the copy.
+spare_edit = awk -v inputs='$(1)' -v outputs='$(2)' -v removed='$(3)' ' \
+  BEGIN { n = split(inputs, pending, " "); m = split(outputs, driven, " "); r = split(removed, dropped, " ") } \
+  /^NETS [0-9]+ ;/ { $$2 = $$2 + m; nets = 1 } \
+  /^END NETS/ && nets { for (k = 1; k <= m; k++) { split(driven[k], part, "/"); \
+    print "    - eco_" part[1] "_" part[2] " ( " part[1] " " part[2] " ) " load[k] " + USE SIGNAL ;" }; nets = 0 } \
+  nets { for (k = 1; k <= n; k++) { split(pending[k], part, "/"); found += gsub("[(] " part[1] " " part[2] " [)] ?", "") } \
+    for (k = 1; k <= r; k++) { split(dropped[k], part, "/"); found += gsub("[(] " part[1] " " part[2] " [)] ?", "") } \
+    if ($$1 == "-" && $$2 !~ /^spare_/ && $$3 == "(" && $$4 != "PIN") { \
+      if (taken < n) { taken++; split(pending[taken], part, "/"); sub(/^ *- [^ ]+ /, "&( " part[1] " " part[2] " ) ") } \
+      else if (loads < m && match($$0, /[(] [^ ]+ SI [)] /) && gsub(/[(]/, "(") >= 3) { loads++; \
+        load[loads] = substr($$0, RSTART, RLENGTH - 1); $$0 = substr($$0, 1, RSTART - 1) substr($$0, RSTART + RLENGTH) } } } \
+  { print } \
+  END { if (taken < n || loads < m || found != n + r) { print "spare edit: FAIL not every pin was moved" > "/dev/stderr"; exit 1 } }' \
+  $(4) > $(5)
+
+# A copy of the routed layout in which spare_c35_nor0 takes two signal nets and drives a new one must
+# pass, and name the net on each of its pins
+SPARE_ROUTED_DEF ?= $(firstword $(wildcard $(BUILD)/final/$(DESIGN).def) $(BUILD)/place/$(DESIGN).def)
+SPARE_USE_CASE = $(SPARE_CHECKS)/used
+spare-report-used:
+	@test -s $(SPARE_ROUTED_DEF) || { echo "spare-report-used: FAIL $(SPARE_ROUTED_DEF) is missing"; exit 1; }
+	@rm -rf $(SPARE_USE_CASE) && mkdir -p $(SPARE_USE_CASE)
+	@echo "spare-report-used: spare_c35_nor0 connected in a copy of $(SPARE_ROUTED_DEF)"
+	$(call spare_edit,spare_c35_nor0/A spare_c35_nor0/B,spare_c35_nor0/Y,,$(SPARE_ROUTED_DEF),$(SPARE_USE_CASE)/used.def)
+	$(call spare_report,$(SPARE_USE_CASE)/used.def) --used spare_c35_nor0 > $(SPARE_USE_CASE)/report.log 2>&1 || \
+	  { tail -n 20 $(SPARE_USE_CASE)/report.log; echo "spare-report-used: FAIL the report failed on the used spare"; exit 1; }
+	@grep -E '^spares: used spare_c35_nor0 \(NOR2x1_ASAP7_75t_L\): A [^ (]+, B [^ (]+, Y eco_spare_c35_nor0_Y$$' \
+	  $(SPARE_USE_CASE)/report.log || { echo "spare-report-used: FAIL the used spare's pins were not named"; exit 1; }
+	@grep '^spares: ties: ' $(SPARE_USE_CASE)/report.log
+	@rm -f $(SPARE_USE_CASE)/used.def
+	@echo "spare-report-used: the used spare passes"
 
 # Run the report on one bad input: $(1) case, $(2) DEF, $(3) more arguments, $(4) the miss it must name
 define spare_bad_case
@@ -120,10 +160,15 @@ endef
 
 # The report must fail on copies of the placed layout with cluster 00's XOR taken out, every spare
 # moved to the bottom row, cluster 07 unfixed, the spares renamed, the file cut short in its
-# components or at its end, or missing, and on the layout itself against stricter counts
+# components or at its end, or missing, and on the layout itself against stricter counts. On copies
+# of the routed layout it must fail on a spare input on a signal net, a spare output on a net, a
+# spare on another cluster's tie, a used spare that is still tied or has an open input or output, a
+# used name that is no spare, both NOR2s of cluster 35 used, and a NETS section cut short or
+# unended. A clean checkout has only the placed layout, and then those copies are made from it.
 SPARE_BAD = $(SPARE_CHECKS)/report
 SPARE_BAD_DEF ?= $(BUILD)/place/$(DESIGN).def
-spare-report-bad:
+SPARE_BAD_PAIR = spare_c35_nor0,spare_c35_nor1
+spare-report-bad: spare-report-used
 	@rm -rf $(SPARE_BAD) && mkdir -p $(SPARE_BAD)
 	@grep -q '^ *- spare_c00_xor ' $(SPARE_BAD_DEF) || { echo "spare-report-bad: FAIL no spare_c00_xor in $(SPARE_BAD_DEF)"; exit 1; }
 	awk '/^COMPONENTS [0-9]+ ;/ { $$2 = $$2 - 1 } !/^ *- spare_c00_xor /' $(SPARE_BAD_DEF) > $(SPARE_BAD)/xor.def
@@ -143,4 +188,34 @@ spare-report-bad:
 	$(call spare_bad_case,share,$(SPARE_BAD_DEF),--share 1.5 2,spare share)
 	$(call spare_bad_case,channel,$(SPARE_BAD_DEF),--channel-step 10,channel holds)
 	@rm -f $(SPARE_BAD)/*.def
+	@echo "spare-report-bad: net cases on copies of $(SPARE_ROUTED_DEF)"
+	$(call spare_edit,spare_c10_xor/A,,,$(SPARE_ROUTED_DEF),$(SPARE_BAD)/input.def)
+	$(call spare_bad_case,input,$(SPARE_BAD)/input.def,,spare_c10_xor is not tied off as a spare: A on _)
+	@rm -f $(SPARE_BAD)/input.def
+	$(call spare_edit,,spare_c12_inv0/Y,,$(SPARE_ROUTED_DEF),$(SPARE_BAD)/output.def)
+	$(call spare_bad_case,output,$(SPARE_BAD)/output.def,,spare_c12_inv0 is not tied off as a spare: Y on eco_)
+	@rm -f $(SPARE_BAD)/output.def
+	sed -E -e 's/ \( spare_c21_inv0 A \)//' -e 's/^( *- spare_c20_lo0 )/\1( spare_c21_inv0 A ) /' $(SPARE_ROUTED_DEF) > $(SPARE_BAD)/cluster.def
+	$(call spare_bad_case,cluster,$(SPARE_BAD)/cluster.def,,spare tie spare_c20_tie0 does not hold its own cluster)
+	@grep 'FAIL spare_c21_inv0 is not tied off as a spare: A on spare_c20_lo0' $(SPARE_BAD)/cluster.log
+	@rm -f $(SPARE_BAD)/cluster.def
+	$(call spare_bad_case,tied,$(SPARE_ROUTED_DEF),--used spare_c38_nor1,used spare spare_c38_nor1 is still tied: A on spare_c38_lo0)
+	$(call spare_edit,spare_c35_nor0/A,spare_c35_nor0/Y,spare_c35_nor0/B,$(SPARE_ROUTED_DEF),$(SPARE_BAD)/open_input.def)
+	$(call spare_bad_case,open_input,$(SPARE_BAD)/open_input.def,--used spare_c35_nor0,used spare spare_c35_nor0 has an open input: B)
+	@rm -f $(SPARE_BAD)/open_input.def
+	$(call spare_edit,spare_c35_nor0/A spare_c35_nor0/B,,,$(SPARE_ROUTED_DEF),$(SPARE_BAD)/open_output.def)
+	$(call spare_bad_case,open_output,$(SPARE_BAD)/open_output.def,--used spare_c35_nor0,used spare spare_c35_nor0 has an open output: Y)
+	@rm -f $(SPARE_BAD)/open_output.def
+	$(call spare_bad_case,name,$(SPARE_ROUTED_DEF),--used spare_c35_nor2,spare_c35_nor2 in the used list is not a spare)
+	$(call spare_edit,spare_c35_nor0/A spare_c35_nor0/B spare_c35_nor1/A spare_c35_nor1/B,spare_c35_nor0/Y spare_c35_nor1/Y,,$(SPARE_ROUTED_DEF),$(SPARE_BAD)/pair.def)
+	$(call spare_bad_case,pair,$(SPARE_BAD)/pair.def,--used $(SPARE_BAD_PAIR),reach .* over)
+	@grep '^spares: cluster c35 is incomplete after the used spares: no free nor$$' $(SPARE_BAD)/pair.log
+	@rm -f $(SPARE_BAD)/pair.def
+	awk '/^NETS [0-9]+ ;/ { nets = 1 } nets && /^ *- / && ++count > 20000 { print "END NETS"; print "END DESIGN"; exit } { print }' \
+	  $(SPARE_ROUTED_DEF) > $(SPARE_BAD)/nets_cut.def
+	$(call spare_bad_case,nets_cut,$(SPARE_BAD)/nets_cut.def,,20000 nets read of)
+	@rm -f $(SPARE_BAD)/nets_cut.def
+	grep -v '^END NETS' $(SPARE_ROUTED_DEF) > $(SPARE_BAD)/nets_end.def
+	$(call spare_bad_case,nets_end,$(SPARE_BAD)/nets_end.def,,no whole NETS section)
+	@rm -f $(SPARE_BAD)/nets_end.def
 	@echo "spare-report-bad: every bad case fails as it should"
