@@ -41,3 +41,44 @@ nine changed nets in a session read from DEF, in which every other net is
 held as special wiring, and ``flow/eco2_splice.py`` puts their wiring into
 the changed DEF. ``flow/eco2_final.tcl`` writes the database, netlist and
 parasitics. No cell is added, removed, moved or resized.
+
+Keep-TTL bench run
+------------------
+
+The copy's bench is the released bench with ``tb.patch`` applied. It reads
+the edit vectors that the copy's generator writes to ``build/eco2/tests/cases``,
+so it runs from the project's root on the copy that ``make eco2-copy`` builds.
+Its scoreboard leaves the TTL, the header checksum and the TTL-edited bit (54)
+of a copy as they arrived when the copy's profile has bit 53 set. The TTL draws
+of the edits clear bit 53 in their profiles, so that every routed IPv4 copy
+with a live TTL is edited, and the ``routed_source`` run takes bit 54 of each
+copy from its profile.
+
+The design file already lists twelve runs, the most that sign-off takes, so
+the copy's design file runs ``keep_ttl`` in place of ``edits``. The run
+begins with the whole edits sequence and then adds these cases:
+
+=================  ==========================================================
+Case               Checks
+=================  ==========================================================
+Directed packets   Routed and bridged, untagged and tagged, IPv4 at TTLs 0,
+                   1, 16 and 255 and one non-IPv4 header, each to eight
+                   copies that keep, insert, replace and strip the tag with
+                   bit 53 set and clear. Every copy is checked on its own:
+                   operation performed, TTL, checksum, bits 54 and 55 and
+                   the source MAC. The three routed tagged IPv4 copies with
+                   a live TTL, a tag insert and bit 53 set are counted.
+Profile rewrite    One profile is written eight times over AHB-Lite while its
+                   copies are edited, under credit stalls, alternately bit 53
+                   alone and the whole profile. Each copy must match one
+                   whole version of the profile, TTL and MAC edits included,
+                   that it may see: none whose write began after the copy
+                   left, and none that a later write replaced before its
+                   packet was accepted.
+Read-back          Every profile of the run, reserved bits included.
+=================  ==========================================================
+
+The fault in ``tests/faults/eco2_keep_ttl.patch``, which takes the keep-TTL
+term back out of the editor, must fail this run. The bench reads the vectors
+from the literal path ``build/eco2``, so a copy built elsewhere reads that
+folder's vectors.

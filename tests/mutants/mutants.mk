@@ -1,7 +1,10 @@
 # Mutant proofs
 
 MUTANT_REPORTS ?= build/signoff/fast/report.json build/signoff/full/report.json
-MUTANT_PROVE    = python3 tests/mutants/prove.py $(addprefix --report ,$(MUTANT_REPORTS))
+MUTANT_DESIGN  ?= design.json
+MUTANT_WORK    ?= build/mutants
+MUTANT_PROVE    = python3 tests/mutants/prove.py --design $(MUTANT_DESIGN) --work $(MUTANT_WORK) \
+  $(addprefix --report ,$(MUTANT_REPORTS))
 
 .PHONY: mutant-proofs mutant-proofs-bad
 

@@ -108,7 +108,15 @@ DESIGN = ROOT / "design.json"
 
 
 def rtl_files():
-    return [name for name in json.loads(DESIGN.read_text())["files"] if name not in WRAPPERS]
+    """RTL files of the design file, without the wrappers, which the proof models replace"""
+    paths = [ROOT / name for name in json.loads(DESIGN.read_text())["files"]]
+    return [path for path in paths if str(path.relative_to(DESIGN.parent)) not in WRAPPERS]
+
+
+def same_file(drawn, name):
+    """True when a draw's file is the design's file `name`, which is relative to the design file's folder.
+    A draw names the files of a copy under build/ by their resolved path."""
+    return drawn is not None and (ROOT / drawn).resolve() == (DESIGN.parent / name).resolve()
 
 
 def report(message):
@@ -118,11 +126,11 @@ def report(message):
 def copy_rtl(folder, edit, prefix):
     """Copy the RTL and the proof models, apply one edit, and prefix every module and package name."""
     folder.mkdir(parents=True, exist_ok=True)
-    sources = [ROOT / name for name in rtl_files()] + [HERE / "models.sv"]
+    sources = rtl_files() + [HERE / "models.sv"]
     copies = []
     for source in sources:
         text = source.read_text()
-        relative = source.name if source.parent == HERE else str(source.relative_to(ROOT))
+        relative = source.name if source.parent == HERE else str(source.relative_to(DESIGN.parent))
         if edit and relative == edit[0]:
             count = text.count(edit[1])
             if count != 1:
@@ -513,7 +521,7 @@ def check_drawn(draws, number, verdicts):
         mutant = mutants.get(number)
         if not mutant:
             raise SystemExit(f"prove: FAIL the draw of {config} has no mutant {number}")
-        if mutant["file"] != EDITS[number][0] or mutant["change"] != DRAWN[number]:
+        if not same_file(mutant["file"], EDITS[number][0]) or mutant["change"] != DRAWN[number]:
             raise SystemExit(f"prove: FAIL mutant {number} of {config} is now {mutant['file']}:{mutant['line']}: "
                              f"{mutant['change']}, not the change that its edit makes")
         if mutant["verdict"] not in verdicts:
@@ -528,9 +536,14 @@ def main():
     parser.add_argument("--bad", action="store_true", help="prove a caught mutant or a planted fault, which must fail")
     parser.add_argument("--timeout", type=int, default=420)
     parser.add_argument("--work", default="build/mutants", help="folder of the proof runs")
+    parser.add_argument("--design", default="design.json", help="design file whose RTL the draws were made on")
     args = parser.parse_args()
-    global WORK
+    global WORK, DESIGN
     WORK = ROOT / args.work
+    DESIGN = ROOT / args.design
+    if not DESIGN.is_file():
+        raise SystemExit(f"prove: FAIL no design file {DESIGN}")
+    report(f"prove: RTL of {args.design}")
 
     # Read the draws, which must agree on every mutant because they are made on the same RTL
     draws = [read_draw(path) for path in args.report]
