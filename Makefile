@@ -9,8 +9,8 @@ include ci.mk
 include tools/checks.mk
 include tests/checks.mk
 include tests/mutants/mutants.mk
-include flow/handoff.mk
 include eco/eco.mk
+include flow/handoff.mk
 include flow/masks.mk
 
 export DESIGN RTL_FILES COPY_FIFO_DEPTH FUNC_SDC SHIFT_SDC BUILD THREADS
@@ -217,18 +217,22 @@ clock-slew-bad: $(BUILD)/cts/$(DESIGN).odb
 	grep -m 3 'MISS clock' $(BUILD)/clock_slew_bad/run.log
 	@echo "clock-slew-bad: the weakened tree fails as it should"
 
-# Sign-off of release 2.1: the one layout at 800 ps as mre_fast and at 889 ps as mre, then the
-# project's own checks, the clock ones at both grades. Everything runs before any verdict is taken.
-# Scan shift runs once, because both grades shift at the 10 ns shift clock. SIGNOFF_ARGS=--record
-# renews runs/signoff.csv.
+# Sign-off of release 2.1 and of ECO 2 on it (release 2.2). The 2.1 layout is signed off at 800 ps as
+# mre_fast and at 889 ps as mre, the ECO's layout as mre_fast_eco2 and mre_eco2, then the project's own
+# checks run on both layouts, the clock ones at both grades. Everything runs before any verdict is
+# taken. Scan shift runs once a layout, because both grades shift at the 10 ns shift clock.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS = build/signoff
+SIGNOFF_CONFIGS = fast:mre_fast full:mre fast_eco2:mre_fast_eco2 full_eco2:mre_eco2
 submake = $(MAKE) --no-print-directory
-signoff: gds design-files sdc-grades release11-floorplan
+signoff: gds design-files sdc-grades release11-floorplan eco2-start eco2-copy eco2-synth eco2-gds
 	@mkdir -p $(SIGNOFF_LOGS)
 	verdict=0; \
-	signoff run signoff/mre_fast.toml --out $(SIGNOFF_LOGS)/fast $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOGS)/fast.log || verdict=1; \
-	signoff run signoff/mre.toml --out $(SIGNOFF_LOGS)/full $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOGS)/full.log || verdict=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$${config#*:}.toml --out $(SIGNOFF_LOGS)/$${config%%:*} $(SIGNOFF_ARGS) 2>&1 \
+	    | tee $(SIGNOFF_LOGS)/$${config%%:*}.log || verdict=1; \
+	done; \
 	$(submake) clock-report CLOCK_SDC=$(FUNC_SDC) || verdict=1; \
 	$(submake) clock-report CLOCK_SDC=$(GRADE_SDC) || verdict=1; \
 	$(submake) clock-slew CLOCK_SLEW_SDCS="$(FUNC_SDC) $(GRADE_SDC) $(SHIFT_SDC)" || verdict=1; \
@@ -239,9 +243,10 @@ signoff: gds design-files sdc-grades release11-floorplan
 	$(submake) spare-report SPARE_POWER_REPORTS="$(SIGNOFF_LOGS)/fast/report.json $(SIGNOFF_LOGS)/full/report.json" || verdict=1; \
 	$(submake) xcheck || verdict=1; \
 	$(submake) mutant-proofs || verdict=1; \
+	$(submake) eco2-checks || verdict=1; \
 	$(submake) check-review || verdict=1; \
-	for grade in fast full; do \
-	  tail -n 1 $(SIGNOFF_LOGS)/$$grade.log | grep '^SIGNOFF PASS' || { echo "signoff: $$grade did not pass"; verdict=1; }; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  tail -n 1 $(SIGNOFF_LOGS)/$${config%%:*}.log | grep '^SIGNOFF PASS' || { echo "signoff: $${config#*:} did not pass"; verdict=1; }; \
 	done; \
 	test $$verdict -eq 0
 
@@ -279,19 +284,25 @@ check-vt-bad: $(BUILD)/final/$(DESIGN).odb
 # Each row of the design review against the last whole sign-off of both grades and the clock report
 REVIEW_FAST_REPORT ?= build/signoff/fast/report.json
 REVIEW_REPORT ?= build/signoff/full/report.json
+REVIEW_ECO2_FAST_REPORT ?= build/signoff/fast_eco2/report.json
+REVIEW_ECO2_REPORT ?= build/signoff/full_eco2/report.json
 REVIEW_ARGS = --review $(1) --design build/design/mre_fast.json --report $(REVIEW_FAST_REPORT) \
   --design design.json --report $(REVIEW_REPORT) \
+  --design $(ECO2)/design_fast.json --report $(REVIEW_ECO2_FAST_REPORT) --design $(ECO2)/design.json --report $(REVIEW_ECO2_REPORT) \
   $(foreach sdc,$(FUNC_SDC) $(GRADE_SDC),$(foreach corner,slow typical fast,\
     --log 'the clock report=$(BUILD)/final/clock_$(basename $(notdir $(sdc)))_$(corner).log')) \
   $(foreach stage,place final,--log 'the spare report=$(BUILD)/$(stage)/spare_report.log' \
     --log 'the scan shift=$(CHECKS)/scan/$(stage)/scan.log') \
+  --log 'the spare report=$(ECO2)/final/spare_report.log' --log 'the scan shift=$(ECO2)/checks/scan/final/scan.log' \
+  $(foreach sdc,$(FUNC_SDC) $(GRADE_SDC),$(foreach corner,slow typical fast,\
+    --log 'the clock report=$(ECO2)/final/clock_$(basename $(notdir $(sdc)))_$(corner).log')) \
   --log 'the floorplan check=$(BUILD)/check_floorplan.log'
-check-review: build/design/mre_fast.json
+check-review: build/design/mre_fast.json $(ECO2)/design.json $(ECO2)/design_fast.json
 	@mkdir -p $(BUILD)
 	python3 tests/review/check_review.py $(call REVIEW_ARGS,doc/design_review.rst) | tee $(BUILD)/check_review.log
 
 # The same check must fail on a row that names a run the bench does not have
-check-review-bad: build/design/mre_fast.json
+check-review-bad: build/design/mre_fast.json $(ECO2)/design.json $(ECO2)/design_fast.json
 	@mkdir -p $(BUILD)
 	sed 's/``drain``/``unlink``/' doc/design_review.rst > $(BUILD)/review_bad.rst
 	! python3 tests/review/check_review.py $(call REVIEW_ARGS,$(BUILD)/review_bad.rst) > $(BUILD)/check_review_bad.log

@@ -1,8 +1,9 @@
-# Continuous integration: the model's tests, the bench at both grades with coverage and mutants at
-# 1.25 GHz, and the flow through placement on the 800 ps constraints
+# Continuous integration: the model's tests and the bench of release 2.1 at both grades, the ECO
+# copy's model tests, bench, coverage and mutants at 800 ps, since that copy's RTL is what ships, and
+# the flow through placement on the 800 ps constraints. 2.1's coverage and mutants run in make signoff.
 
 CI_OUT = build/ci
-CI_STEPS = ci-model ci-bench-fast ci-bench ci-flow
+CI_STEPS = ci-model ci-bench-fast ci-bench ci-eco2 ci-flow
 
 .PHONY: ci $(CI_STEPS)
 
@@ -23,10 +24,10 @@ ci:
 ci-model:
 	python3 -m unittest discover -s tests -t . -v
 
-# Lock, design, bench, coverage and mutants of the 1.25 GHz grade; pending rows keep the verdict OPEN
+# Lock, design and bench of the 1.25 GHz grade; pending rows keep the verdict OPEN
 ci-bench-fast: design-files
 	@mkdir -p $(CI_OUT)
-	signoff run signoff/mre_fast.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_fast \
+	signoff run signoff/mre_fast.toml --only lock,design,bench --out build/signoff/ci_fast \
 	  | tee $(CI_OUT)/bench_fast_report.txt
 	tail -n 1 $(CI_OUT)/bench_fast_report.txt | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 
@@ -35,3 +36,11 @@ ci-bench:
 	@mkdir -p $(CI_OUT)
 	signoff run signoff/mre.toml --only lock,design,bench --out build/signoff/ci | tee $(CI_OUT)/bench_report.txt
 	tail -n 1 $(CI_OUT)/bench_report.txt | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+
+# The ECO copy: its model tests, then its lock, design, bench, coverage and mutants at 800 ps
+ci-eco2: eco2-copy
+	@mkdir -p $(CI_OUT)
+	cd $(ECO2) && python3 -m unittest discover -s tests -t . -v
+	signoff run signoff/mre_fast_eco2.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_fast_eco2 \
+	  | tee $(CI_OUT)/eco2_bench_fast_report.txt
+	tail -n 1 $(CI_OUT)/eco2_bench_fast_report.txt | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'

@@ -82,3 +82,29 @@ eco2-paths:
 	  done; \
 	done
 	python3 flow/eco2_table.py $(ECO2_PATHS)/*.tsv | tee $(ECO2_PATHS)/table.txt
+
+# Picture of the change: the used spares, the new wiring and the capture registers
+.PHONY: eco2-picture eco2-checks
+eco2-picture:
+	$(PYTHON_EXE) flow/picture_eco2.py --def $(ECO2)/final/$(DESIGN).def --lef $(CELL_LEF) $(MACRO_LEF) \
+	  --nets $(ECO2)/final/changed_nets.txt --used $(ECO2)/final/used_spares.txt --out $(ECO2)/final/eco2.png
+
+# The project's own checks on the ECO's layout and on its patched copy, after its two sign-off runs
+ECO2_REPORTS = build/signoff/fast_eco2/report.json build/signoff/full_eco2/report.json
+eco2-checks: $(ECO2)/design.json
+	@test -s $(ECO2)/final/$(DESIGN).odb || { echo "eco2-checks: FAIL $(ECO2)/final/$(DESIGN).odb is missing"; exit 1; }
+	@verdict=0; \
+	$(submake) clock-report CLOCK_REPORT_DB=$(ECO2)/final/$(DESIGN).odb CLOCK_SDC=$(FUNC_SDC) || verdict=1; \
+	$(submake) clock-report CLOCK_REPORT_DB=$(ECO2)/final/$(DESIGN).odb CLOCK_SDC=$(GRADE_SDC) || verdict=1; \
+	$(submake) clock-slew CLOCK_SLEW_DB=$(ECO2)/final/$(DESIGN).odb CLOCK_SLEW_LOGS=$(ECO2)/final \
+	  CLOCK_SLEW_SDCS="$(FUNC_SDC) $(GRADE_SDC) $(SHIFT_SDC)" || verdict=1; \
+	$(submake) check-vt VT_DEF=$(ECO2)/final/$(DESIGN).def || verdict=1; \
+	$(submake) scan-sim BUILD=$(ECO2) SCAN_NETLISTS=final CHECKS=$(ECO2)/checks || verdict=1; \
+	$(submake) spare-report SPARE_DEF=$(ECO2)/final/$(DESIGN).def SPARE_USED=$$(paste -sd, $(ECO2)/final/used_spares.txt) \
+	  SPARE_POWER_REPORTS="$(ECO2_REPORTS)" || verdict=1; \
+	$(submake) xcheck XCHECK=$(ECO2)/checks/xcheck XCHECK_RTL="$$($(ECO2_DESIGN_FILES))" || verdict=1; \
+	$(submake) mutant-proofs MUTANT_DESIGN=$(ECO2)/design.json MUTANT_WORK=$(ECO2)/mutants MUTANT_REPORTS="$(ECO2_REPORTS)" || verdict=1; \
+	$(submake) eco2-paths || verdict=1; \
+	$(submake) gds-masks || verdict=1; \
+	$(submake) eco2-picture || verdict=1; \
+	test $$verdict -eq 0 && echo "eco2-checks: every check passed on the ECO's layout and copy"

@@ -1,10 +1,11 @@
 # Hand-off views and bus plan
 
-# Release 2.0: the flow's final layout and its sign-off at 800 ps (mre_fast). The layout is the
-# same for both grades, and only the constraints differ.
-HANDOFF_LAYOUT = $(BUILD)/final
-HANDOFF_SIGNOFF = build/signoff/fast
-HANDOFF = $(BUILD)/handoff
+# Release 2.2: the ECO's final layout and its sign-off at 800 ps (mre_fast_eco2). The layout is the
+# same for both grades, and only the constraints differ. Release 2.1's views rebuild from its commit.
+HANDOFF_LAYOUT = $(ECO2)/final
+HANDOFF_SIGNOFF = build/signoff/fast_eco2
+HANDOFF = $(ECO2)/handoff
+
 HANDOFF_VIEWS = $(DESIGN).gds $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN)_slow_latency.tsv \
   $(DESIGN)_fast_latency.tsv $(DESIGN).v $(DESIGN).pg.v $(DESIGN)_slow.spef $(DESIGN)_fast.spef \
   $(DESIGN)_fast_func.sdc $(DESIGN)_func.sdc $(DESIGN)_shift.sdc timing_view.sdc
