@@ -14,7 +14,9 @@ read against the requirements and the released project (G), without a run,
 which gave three serious and two minor rows. The spare cells and the bench
 changes of release 2.1 were read the same way against the sign-off tool's
 notes on spares and frozen checks (H), which gave three serious and two minor
-rows.
+rows. The metal-only change of release 2.2 (ECO 2) was read against the
+requirements, the plan, the locked limits and the released RTL, netlist, DEF
+and slack report of 2.1 (I), which gave two serious and four minor rows.
 
 Every row below was shown with a failing case, and each names the bench run
 (``+test=NAME``) or the flow run that covers it. From release 2.0 each row is
@@ -349,7 +351,7 @@ held to the sign-offs of both grades. The fixes are part of the specification
      - The ``edits`` run sends routed and bridged IPv4 packets with TTLs 0,
        1, 2, 4 to 128 and 255 in both tag states, and checks each copy's TTL,
        checksum and TTL-edited bit.
-     - ``edits`` and the mutants check at both grades
+     - ``edits`` and the mutants check of ``mre_fast`` and ``mre``
    * - H4
      - The routed bit is taken with the group read, which can issue several
        cycles after acceptance while the walker's contexts are busy, so a
@@ -367,3 +369,59 @@ held to the sign-offs of both grades. The fixes are part of the specification
      - The spares and their ties are set FIXED after the first
        legalization, and the reach is measured on the final layout.
      - the spare report on the placed and final layouts
+   * - I1
+     - ``cap_ttl_place[2]`` is not behind the planned inverter. The inverter
+       after the AO221 drives ``cap_ttl_edit`` and the gates of
+       ``cap_ttl_place[0]`` and ``[1]`` only, and ``cap_ttl_place[2]`` takes an
+       inverter after an OR4 that builds the term again. A routed, tagged IPv4
+       copy with a tag insert and bit 53 set would leave with its TTL-edited
+       bit clear but its TTL and checksum changed, and equivalence would fail
+       on ``cap_ttl_place[2]``.
+     - Serious
+     - A second spare NOR2, of the OR4 output and ``prof_rdata[53]``, takes
+       that inverter's load. The two NOR2s come from clusters 35 and 38, so
+       that every cluster keeps a NOR2. The ECO stage checks both cones and
+       stops on any other.
+     - the equiv check of ``mre_fast_eco2`` and ``mre_eco2``, and ``keep_ttl``
+   * - I2
+     - The ECO bench would read 2.1's edit vectors, because the bench reads
+       ``tests/cases`` by a literal path, and 26 of the 44 routed IPv4
+       vectors with a live TTL have bit 53 set. Vector 1 expects TTL 63 and
+       bit 54 set under 2.1, so the bench would fail in both ECO
+       configurations.
+     - Serious
+     - The copy's vectors are regenerated in the copy by the patched
+       generator, the patched bench reads them by their path in the copy,
+       and the copy's design file lists them as bench data.
+     - ``keep_ttl``, which sends the copy's edit vectors first, in
+       ``mre_fast_eco2`` and ``mre_eco2``
+   * - I3
+     - A spare BUFx4 as a repeater on the new branch would leave its cluster
+       incomplete, and without cluster 44's the reach is 64.6 um.
+     - Minor
+     - No repeater is used. The branch adds about 26 fF to ``rd_out[53]``,
+       and its slew stays near 21 ps.
+     - the spare report on the ECO layout
+   * - I4
+     - The fallback with new cells would fail its own goal, because every
+       free site holds fill, and a new cell in place of fill counts as a
+       removed cell.
+     - Minor
+     - The replaced fillers would be listed under ``except`` and bound
+       ``cells_removed``. The metal-only form met both grades, so the
+       fallback was not taken and ``base_layers`` is kept.
+     - the frozen check of ``mre_fast_eco2`` and ``mre_eco2``
+   * - I5
+     - The TTL draws write random profiles, and about one seed in sixteen
+       sets bit 53 in all four, so no routed copy is TTL-edited and mutant 27
+       can escape.
+     - Minor
+     - The bench patch clears bit 53 in those profiles and adds bit 53 to the
+       scoreboard's TTL rule.
+     - the mutants check of ``mre_fast_eco2`` and ``mre_eco2``
+   * - I6
+     - CI would judge no mutants or coverage on the RTL that ships.
+     - Minor
+     - CI runs the ECO copy's model tests, bench, coverage and mutants at
+       800 ps. 2.1's coverage and mutants run in ``make signoff``.
+     - the mutants check and the coverage check of ``mre_fast_eco2``

@@ -2,27 +2,30 @@ Spodumene-MRE hand-off
 ======================
 
 Spodumene-MRE is handed to chip integration as one flat hard block of
-280.368 x 177.120 um. Release 2.1 is one layout sold in two speed grades, with
+280.368 x 177.120 um. Release 2.2 is one layout sold in two speed grades, with
 ``clk`` at 800 ps (1.25 GHz) or at 889 ps (1.125 GHz), and the layout is
-signed off at both periods: as ``mre_fast`` at 800 ps and as ``mre`` at 889 ps.
-The grades differ only in their constraints. The GDS, the netlists, the
-parasitics, the timing views and the abstract are written once, from the
-flow's final routed database (``build/flow/final/mre.odb``), and each grade
-has its own functional SDC. Each view reads on its own in your tools, without
+signed off at both periods: as ``mre_fast_eco2`` at 800 ps and as ``mre_eco2``
+at 889 ps. It is release 2.1's layout with a change in the metal layers alone
+(plan, Metal-only change: keep TTL), so its base layers, pins and abstract are
+those of 2.1. The grades differ only in their constraints. The GDS, the
+netlists, the parasitics, the timing views and the abstract are written once,
+from the ECO's final routed database (``build/eco2/final/mre.odb``), and each
+grade has its own functional SDC. The views of release 2.1 rebuild from its
+release commit, c9bafdb. Each view reads on its own in your tools, without
 this repository. How the block is placed and connected in the chip is in the
 integration notes.
 
 Views
 -----
 
-``make handoff`` writes the views into ``build/flow/handoff/`` and then checks
+``make handoff`` writes the views into ``build/eco2/handoff/`` and then checks
 them against the block's own sign-off at 800 ps. The timing views and the
 constraints rest on the sign-off's extraction of the final layout, so sign off
-the 1.25 GHz grade first (``signoff run signoff/mre_fast.toml --out
-build/signoff/fast``): the hand-off fails if the sign-off under
-``build/signoff/fast`` was made on another layout. ``make bus-plan`` writes
-the bus plan into the same folder. Both targets first bring the flow's final
-database up to date, and ``make handoff`` its GDS too. To check another layout
+the 1.25 GHz grade first (``signoff run signoff/mre_fast_eco2.toml --out
+build/signoff/fast_eco2``, which ``make signoff`` runs): the hand-off fails if
+the sign-off under ``build/signoff/fast_eco2`` was made on another layout.
+``make bus-plan`` writes the bus plan into the same folder. Both targets first
+bring the ECO's final database up to date, and ``make handoff`` its GDS too. To check another layout
 or sign-off run, set ``HANDOFF_LAYOUT`` (the folder of the final database,
 which must hold ``mre.odb``, ``mre.def``, ``mre.v`` and ``mre.gds``),
 ``HANDOFF_SIGNOFF`` (the sign-off run folder) and ``HANDOFF`` (the output
@@ -69,12 +72,15 @@ Check                  Holds                                          Bad input
                        leaves no endpoint unconstrained, times every  does not exist; a ``clk`` reference pin
                        port as the project's SDC of its grade and     at the first ingress clock gate, far
                        mode does on the same reference pins, and      from the mean arrival; the 1.125 GHz
-                       each pin lies near the mean clock arrival      file in place of the 1.25 GHz one
+                       each pin lies near the mean clock arrival      file in place of the 1.25 GHz one; a
+                                                                      copy of the final netlist with
+                                                                      ``spare_c00_flop`` clocked from
+                                                                      ``scan_en``
 ``abstract-check``     pins, size, layers, obstructions and the       one pin moved by a track; one M7
                        chip's M7 tracks, against the DEF              obstruction widened over a reserved track
 ``handoff-top-check``  the block as its timing view in a top gives    ``mre_fast.lib`` with the ``ing_ready``
-                       each port group's slack of flat timing at      arcs scaled to 80%
-                       800 ps
+                       every port the slack of flat timing at 800 ps  arcs scaled to 80%, and with the
+                                                                      ``eg_desc[0]`` arcs scaled to 120%
 =====================  =============================================  =========================================
 
 The figures below that depend on the layout come from the hand-off of the
@@ -84,11 +90,17 @@ own figures into the logs and reports named beside each.
 
 The netlist, the GDS and the DEF hold the 850 spare cells of release 2.1,
 named ``spare_cNN_KIND`` in 50 clusters, with every input tied low and every
-output open (plan, Spare cells). The timing views and the SDCs need nothing
+output open (plan, Spare cells), but for the two NOR2s that release 2.2 uses
+(``spare_c35_nor0`` and ``spare_c38_nor1``). The timing views and the SDCs need nothing
 for them, because the spare flops' tied clock pins reach no clock. A timer
 that reads the netlist with these SDCs lists the 50 spare flops' clock pins
 (``spare_cNN_flop/CLK``) as unclocked. Each is held low by its cluster's tie
-cell, and the SDC check below counts them apart from the other gaps.
+cell, and the SDC check below counts them apart from the other gaps. ``make
+handoff-sdc-check-bad-spare`` moves the clock pin of ``spare_c00_flop`` to the
+``scan_en`` net in a copy of the final netlist and reads
+``mre_fast_func.sdc`` on it at SS. The check must name
+``spare_c00_flop/CLK`` as unclocked, with the count of unclocked pins, and
+still count the other 49 spare flops as tied. ``make handoff-bad`` runs it.
 
 Constraints
 -----------
@@ -247,18 +259,24 @@ count from the registers that the views and their latency files count from. A
 second flat session at each corner reads the same SDC with the sign-off's own
 reference pins at that corner, taken from its effective SDC
 (``timing/func/SS/effective.sdc`` and ``FF``), times again the port paths of
-the sign-off's own report, and must agree with each within 0.5 ps. For each
-port group, the check compares the top's worst slack with the flat worst slack
-without the reconvergence credit, and fails where they differ by more than the
-tolerance or where a group has no timed port on either side.
+the sign-off's own report, and must agree with each within 0.5 ps. The check
+compares the top's slack at every port with that port's flat slack without the
+reconvergence credit. It fails where a port differs by more than the
+tolerance, where a port is timed on one side only, or where a group has no
+timed port on either side. The report gives one line for each group, with its
+worst port on both sides and the smallest and largest difference among its
+ports, and then the range over all ports at each corner. The per-port figures
+are kept beside it (``ports_flat_SS.tsv``, ``ports_top_SS.tsv`` and the same
+for FF), and the check refuses them if they disagree with the group figures of
+the same session.
 
 The top takes its ``clk`` period from the SDC that the flat sessions read
 (``VIEWS_SDC``), by default the flow's own, so ``make handoff`` runs the check
 at 800 ps against the 1.25 GHz sign-off. To check the 1.125 GHz grade, run it
 against that grade's sign-off in a folder of its own::
 
-    make handoff-top-check VIEWS_SDC=constraints/mre_func.sdc HANDOFF_SIGNOFF=build/signoff/full \
-      VIEWS_CHECK=build/flow/handoff/top_check_889
+    make handoff-top-check VIEWS_SDC=constraints/mre_func.sdc HANDOFF_SIGNOFF=build/signoff/full_eco2 \
+      VIEWS_CHECK=build/eco2/handoff/top_check_889
 
 The period moves the top and the flat setup slacks alike. On the release
 layout this check at 889 ps, run by hand after the release run's hand-off,
@@ -287,10 +305,15 @@ input stands at its pin. The flow of release 2.0 left 168 inputs with their
 first cell more than 50 um from the pin, and on its layout the top read
 ``scan_in[0]`` 4.8 ps below the flat timing at SS (75 um of wire) and
 ``eg_credit`` 3.2 ps above it at FF (68 um), which both fail at these
-tolerances. Note that the check compares the worst port of each group, so a far
-first cell shows only at a port that is also its group's worst. On the 2.1
-layout (run 25) every group read between +2.0 ps and +2.1 ps from the flat
-timing at SS and between +0.9 ps and +1.1 ps at FF. Hold at SS and setup at FF are not
+tolerances. Every port is held to these tolerances, so a first cell far from
+its pin shows at its own port. On the 2.1 layout (run 25) the 1,859 ports timed
+on both sides read between +1.77 ps (``eg_desc[55]``) and +2.27 ps
+(``hwdata[30]``) from flat timing at SS, and between +0.77 ps (``eg_hdr[256]``)
+and +1.12 ps (``ing_data[68]``) at FF. The 20 AHB inputs that no path reaches
+are timed on neither side. The second bad case scales the clock-to-output arcs
+of ``eg_desc[0]`` to 120%, which raises its hold slack in the top by 43.2 ps
+while its group's worst port stays at +0.92 ps, so only the check of every port
+fails it. Hold at SS and setup at FF are not
 compared, and ``rst_n``, whose only constraint is a bound that ignores the
 clock latency, is left out of the top. The release run's figures are in the
 release notes (doc/release.rst).
@@ -300,7 +323,7 @@ Parasitics
 
 ``mre_slow.spef`` and ``mre_fast.spef`` are the sign-off's own extraction of
 the final layout, on which the sign-off timed the block
-(``build/signoff/fast/parasitics/SS.spef`` and ``FF.spef``). The extraction
+(``build/signoff/fast_eco2/parasitics/SS.spef`` and ``FF.spef``). The extraction
 does not depend on the period, so they serve both grades. ``make
 handoff-parasitics`` first compares the sign-off's copy of the layout with the
 final DEF byte for byte, and fails if they differ. The two files are

@@ -553,6 +553,33 @@ Such a change is signed off with a configuration of its own, whose
 ``base_layers``, ``pins``, ``pin_order`` and ``outline``, and lists a spare
 flop that it uses under ``except``, with the reason.
 
+Checking the spares
+~~~~~~~~~~~~~~~~~~~
+
+``make spare-report`` reads the final layout's DEF in one pass, and ``make
+spare-report-place`` reads the placed one. The report gives the spares' count
+and share, their kinds and channels, the reach and the leakage, and with
+sign-off reports in ``SPARE_POWER_REPORTS`` the power with and without spares.
+It fails when the COMPONENTS or NETS section is cut short or cannot be read.
+
+Every spare that a change does not use must still be tied. Each gate input is
+on its own cluster's ``spare_cNN_lo0`` net, and the flop's ``CLK``, ``D``,
+``SE`` and ``SI`` are on ``spare_cNN_lo1``. Every output is on no net, and each
+tie net is driven by its own cluster's TIELO and reaches that cluster's spares
+alone. After a metal-only change, give the report the spares that the change
+uses::
+
+    make spare-report SPARE_DEF=build/eco2/final/mre.def SPARE_USED=spare_c35_nor0,spare_c38_nor1
+
+It prints the net on each pin of every used spare, and fails if a used spare
+still has an input on a tie net or a pin on no net, or if a listed name is not
+a spare gate or flop. A spare that a change connects but does not list fails
+the tie check. For the reach, a cluster counts as complete while at least one
+free cell of each kind is left in it (the two inverters, the two NAND2s and
+the two NOR2s each make one kind), and the used spares are taken out before
+the reach is held to 30 um. ``make spare-report-bad`` runs every check on
+edited copies of the layout and requires each one to fail.
+
 Power grid and IR drop
 ----------------------
 
@@ -736,6 +763,66 @@ aims at 10 ps, which leaves room at FF for a flat read of the chip. Run 20
 gave +47.5 ps of setup at 800 ps, +10.5 ps of hold at FF, a tree of 247.0 to
 280.6 ps with 33.6 ps of skew at SS, and 4.67% of the cells in SLVT.
 
+Metal-only change: keep TTL (release 2.2)
+-----------------------------------------
+
+Release 2.2 gives profile bit 53 (keep TTL) its meaning in the metal layers of
+the routed 2.1 database: a routed IPv4 copy whose profile has the bit set
+keeps its TTL and checksum (interface specification, Editing). The RTL change
+is one term, ``read_ttl_edit = read_routed & read_ipv4 & read_ttl_live &
+~prof_rdata[53]``, which feeds the capture registers ``cap_ttl_edit`` and
+``cap_ttl_place[2:0]``. It is held in eco/ as patches, with the model, the
+vector generator and the bench, and ``make eco2-copy`` applies them to a copy
+under ``build/eco2``. Equivalence between the 2.1 netlist and a synthesis of
+the copy names exactly these four registers.
+
+Netlist change
+~~~~~~~~~~~~~~
+
+In the 2.1 netlist synthesis built the term twice. An inverter after an AO221
+drives ``cap_ttl_edit`` and the gates of ``cap_ttl_place[0]`` and ``[1]``, and
+a second inverter after an OR4 drives ``cap_ttl_place[2]``. The ECO stage
+(``make eco2-layout``) finds both from the registers' names and the profile
+macro's pin ``rd_out[53]``, checks that each cone is the expected one, and
+moves each inverter's loads to a spare NOR2 of the inverter's input and
+``rd_out[53]``. The inverters stay in place without load.
+
+==================  ===================  =====================================  ==========
+Spare               Inputs               Loads                                  Distance
+==================  ===================  =====================================  ==========
+``spare_c35_nor0``  AO221 output,        ``cap_ttl_edit``, the D gates of       19.0 um
+                    ``rd_out[53]``       ``cap_ttl_place[0]`` and ``[1]``
+``spare_c38_nor1``  OR4 output,          ``cap_ttl_place[2]``                   24.5 um
+                    ``rd_out[53]``
+==================  ===================  =====================================  ==========
+
+The two NOR2s come from two clusters, so that every cluster keeps a free NOR2
+and the reach stays 27.1 um. No cell is added, removed, moved or resized, and
+no spare buffer is used as a repeater.
+
+Routing and masks
+~~~~~~~~~~~~~~~~~
+
+Nine nets change: ``rd_out[53]``'s net, the AO221 and OR4 outputs, the two
+inverters' old outputs (now one pin each), the two NOR2 outputs and the two
+clusters' tie nets. The stage routes them in a session read from DEF, in
+which every other net is held as special wiring, so that the router moves no
+other wire. Their wiring is then put into the changed DEF. The router takes
+``rd_out[53]`` up again as a whole, and its old wiring ran on M2 to M6, so
+the change touches ten masks: V1, M2, V2, M3, V3, M4, V4, M5, V5 and M6
+(``make gds-masks``). No base layer differs.
+
+Timing of the new branch
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The new branch runs from the profile macro north of the capture registers to
+the two clusters. It adds about 26 fF to ``rd_out[53]``, whose slew rises from
+9 to 21 ps, far inside the macro pin's limits. The NOR2 outputs switch in
+about 75 ps at SS. On the sign-off extraction at 800 ps and SS the capture
+registers lose 39 to 78 ps of setup and keep at least +130 ps, and
+``cap_profile[53]`` loses 10 ps of +495 ps. Hold at FF improves at every one
+of them. ``make eco2-paths`` gives the table at both grades.
+
 History
 -------
 
@@ -755,3 +842,6 @@ Release 2.1 keeps release 2.0's RTL and adds the spare clusters after global
 placement (Spare cells). Its flow also moves the first cell behind each input
 to the input's pin after the tree, so that the timing views read the input
 wires as the routed layout does (run 23).
+
+Release 2.2 keeps release 2.1's sources and database and adds the keep-TTL
+term as a metal-only change on it (Metal-only change: keep TTL).
