@@ -89,6 +89,12 @@ eco2-picture:
 	$(PYTHON_EXE) flow/picture_eco2.py --def $(ECO2)/final/$(DESIGN).def --lef $(CELL_LEF) $(MACRO_LEF) \
 	  --nets $(ECO2)/final/changed_nets.txt --used $(ECO2)/final/used_spares.txt --out $(ECO2)/final/eco2.png
 
+# Picture of the whole routed ECO layout, at PICTURE_RESOLUTION um a pixel
+.PHONY: eco2-picture-final
+eco2-picture-final:
+	PICTURE_DEF=$(ECO2)/final/$(DESIGN).def PICTURE=$(ECO2)/final/$(DESIGN).png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl
+
 # The project's own checks on the ECO's layout and on its patched copy, after its two sign-off runs
 ECO2_REPORTS = build/signoff/fast_eco2/report.json build/signoff/full_eco2/report.json
 eco2-checks: $(ECO2)/design.json
