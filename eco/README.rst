@@ -16,8 +16,9 @@ File               Contents
                    and its unit tests
 ``vectors.patch``  the edit-vector generator's bins for bit 53 set and clear
 ``tb.patch``       the rule in the scoreboard, the copy's vectors by their path in the
-                   copy, bit 53 cleared in the TTL draws, and the directed run
-                   ``keep_ttl``
+                   copy and the vectors whose expected output 2.1's rule would
+                   change, bit 53 cleared in the TTL draws, and the directed
+                   run ``keep_ttl``
 ``design.patch``   the directed run in the bench's run list
 ``apply.py``       copies the sources, applies the patches, regenerates the copy's
                    edit vectors and writes the copy's design file
@@ -53,6 +54,13 @@ of a copy as they arrived when the copy's profile has bit 53 set. The TTL draws
 of the edits clear bit 53 in their profiles, so that every routed IPv4 copy
 with a live TTL is edited, and the ``routed_source`` run takes bit 54 of each
 copy from its profile.
+
+Before it sends the vectors, the bench edits each of them by release 2.1's
+rule as well, and names those whose expected output differs because they keep
+their TTL under bit 53. It fails if there is none, or if a vector differs in
+any other way::
+
+    edits: 25 routed IPv4 vectors keep their TTL under bit 53 where release 2.1 edits it: 1 2 4 5 6 7 18 19 20 21 32 33 36 37 41 43 44 46 50 51 53 56 57 58 60
 
 The design file already lists twelve runs, the most that sign-off takes, so
 the copy's design file runs ``keep_ttl`` in place of ``edits``. The run

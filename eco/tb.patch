@@ -42,13 +42,15 @@
    localparam int D_GAP0  = 1;
 --- a/tb/mre_tb_tests.svh
 +++ b/tb/mre_tb_tests.svh
-@@ -1266,20 +1266,20 @@
+@@ -1266,25 +1266,51 @@
      int mismatches /* verilator public */;
      int model_mismatches /* verilator public */;
      int sent /* verilator public */;
 -    if (!vector_file("tests/cases/edit_hdr_in.hex") || !vector_file("tests/cases/edit_desc_in.hex") ||
 -        !vector_file("tests/cases/edit_prof.hex") || !vector_file("tests/cases/edit_copy.hex") ||
 -        !vector_file("tests/cases/edit_hdr_out.hex") || !vector_file("tests/cases/edit_desc_out.hex"))
++    int kept_count /* verilator public */;
++    string kept_list;
 +    if (!vector_file("build/eco2/tests/cases/edit_hdr_in.hex") || !vector_file("build/eco2/tests/cases/edit_desc_in.hex") ||
 +        !vector_file("build/eco2/tests/cases/edit_prof.hex") || !vector_file("build/eco2/tests/cases/edit_copy.hex") ||
 +        !vector_file("build/eco2/tests/cases/edit_hdr_out.hex") || !vector_file("build/eco2/tests/cases/edit_desc_out.hex"))
@@ -72,7 +74,36 @@
      if ($isunknown(v_hdr_in[VECTORS-1]) || $isunknown(v_desc_out[VECTORS-1])) begin
        fail("edits: vector files hold fewer than 64 words");
        return;
-@@ -1445,6 +1445,9 @@
+     end
+ 
++    // Find the vectors whose expected words differ from release 2.1's rule, which ignores bit 53. The count
++    // comes before the per-vector check, so that a copy left with release 2.1's vectors reports it.
++    kept_count = 0;
++    kept_list = "";
++    for (int k = 0; k < VECTORS; k++) begin
++      logic [1087:0] released /* verilator public */;
++      logic [63:0] released_prof /* verilator public */;
++      released_prof = v_prof[k];
++      released_prof[53] = 1'b0;
++      released = edit_copy(v_hdr_in[k], v_desc_in[k], v_copy[k][5:0], v_copy[k][17:6], released_prof, v_copy[k][18]);
++      if (released == {v_desc_out[k], v_hdr_out[k]})
++        continue;
++      if (v_prof[k][53] && released[1024+54] && !v_desc_out[k][54]) begin
++        kept_count++;
++        kept_list = {kept_list, $sformatf(" %0d", k)};
++      end else begin
++        fail($sformatf("edits: vector %0d differs from release 2.1's rule, but not by keeping its TTL under bit 53", k));
++      end
++    end
++    note($sformatf("edits: %0d routed IPv4 vectors keep their TTL under bit 53 where release 2.1 edits it:%s", kept_count,
++                   kept_list));
++    if (kept_count == 0)
++      fail("edits: no vector keeps its TTL under bit 53 where release 2.1 edits it");
++
+     // The bench's own edit against the model's expected words
+     model_mismatches = 0;
+     for (int k = 0; k < VECTORS; k++) begin
+@@ -1445,6 +1471,9 @@
        prof_used[profs[op]] = 1'b1;
        prof = random_profile();
        prof[49:48] = 2'(op);
@@ -82,7 +113,7 @@
        write_prof(profs[op], prof);
        port = int'(pick_port(ports, '1));
        ports[port] = 1'b1;
-@@ -1781,6 +1784,7 @@
+@@ -1781,6 +1810,7 @@
            int first /* verilator public */;
            int count [4] /* verilator public */;
            int ports [$];
@@ -90,7 +121,7 @@
            string state /* verilator public */;
            id = new_packet(group[l][r], source);
            kind = 2 * rand_range(0, 1);
-@@ -1796,8 +1800,10 @@
+@@ -1796,8 +1826,10 @@
              outcome = source_outcome(copies[l][j], r == 0, source);
              count[outcome]++;
              total[outcome]++;
@@ -102,7 +133,7 @@
            end
            state = state_text[first_vlan[l]];
            if (shape[l] == 2 && first_vlan[l] / 2 != second_vlan[l] / 2)
-@@ -1815,7 +1821,7 @@
+@@ -1815,7 +1847,7 @@
                if (int'(desc[51:46]) != ports[j])
                  fail($sformatf("routed_source: copy %0d sent to port %0d, expected port %0d", j, desc[51:46],
                                 ports[j]));
@@ -111,7 +142,7 @@
                  fail($sformatf("routed_source: copy %0d to port %0d has MAC and TTL edit bits %b", j, desc[51:46],
                                 desc[55:54]));
              end
-@@ -2056,3 +2062,420 @@
+@@ -2056,3 +2088,420 @@
      note($sformatf("routed_source: %0d packets of GROUP[%0d] each on one routed bit, in acceptance order, %0d accepted after the last OKAY",
                     ids.size(), flip_group, accepted[FLIPS]));
    endtask
