@@ -159,8 +159,10 @@ for row, case, severity, fix, covered in rows:
     words += [word for word in re.findall(r"\bthe (\w+) checks?\b", covered) if word in check_names]
     for terms in re.findall(r"\bsign-off's ([^.;]+)", covered):
         words += [check for pattern, check in SIGNOFF_TERMS if re.search(rf"\b({pattern})", terms)]
+    # Every bench run of each configuration, each judged in the configurations that have it
+    own_runs = []
     if re.search(r"\b(every|all|the other) bench runs?\b", covered):
-        words += sorted({test for config in named or configs for test in configs[config]["bench_runs"]})
+        own_runs = sorted({test for config in named or configs for test in configs[config]["bench_runs"]})
 
     # Judge each of them. A lock check that compared nothing leaves its part of the row not judged.
     seen = []
@@ -178,9 +180,12 @@ for row, case, severity, fix, covered in rows:
             seen += judge_check(word, named)
         else:
             seen.append(f"{word}: not a bench run or a sign-off check")
-    if not (flow_checks or own_checks or words):
+    for test in own_runs:
+        if test not in words:
+            seen += judge_bench(test, [config for config in named or configs if test in configs[config]["bench_runs"]])
+    if not (flow_checks or own_checks or words or own_runs):
         seen.append(f"'{covered}' names no bench run, sign-off check or known flow run")
-    judged_parts = len(flow_checks) + len(own_checks) + len(dict.fromkeys(words)) - len(reasons)
+    judged_parts = len(flow_checks) + len(own_checks) + len(dict.fromkeys(words + own_runs)) - len(reasons)
     if seen:
         misses += 1
         print(f"review: MISS {row} ({severity}): " + "; ".join(seen))
