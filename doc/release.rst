@@ -1,6 +1,90 @@
 Spodumene-MRE releases
 ======================
 
+Release 2.2
+-----------
+
+Release 2.2 gives profile bit 53 (keep TTL) its meaning. A routed IPv4 copy
+whose profile has bit 53 set is sent with its TTL and header checksum as they
+arrived, and bit 54 (TTL edited) of its copy descriptor is 0. The tag
+operation and the source MAC are edited as before, and bridged copies,
+headers that are not IPv4 and a TTL of 0 get no TTL edit either way. Every
+profile bit is still stored and read back as written, and bits [63:54] stay
+reserved (interface specification, Editing). Release 2.1 ignores the bit.
+Ports, registers, counters, cycles, latency, throughput, outline, pins,
+grades and limits are those of 2.1.
+
+Release 2.2 is a metal-only change on the routed database of release 2.1.
+
+* The 2.1 RTL, bench, constraints and flow scripts are unchanged, and ``make``
+  rebuilds the 2.1 database from them to the released DEF, byte for byte
+  (``make eco2-start``).
+* The change lives in eco/ as patches to a copy of the sources: the term
+  ``~prof_rdata[53]`` in the editor's TTL-edit condition, the reference model
+  and its tests, the vector generator and the bench. The copy's edit vectors
+  are regenerated in the copy, and its bench runs ``keep_ttl``.
+* ``flow/eco2_netlist.tcl`` moves the loads of the two inverters that drive
+  ``cap_ttl_edit`` and ``cap_ttl_place[2:0]`` to the spare NOR2s
+  ``spare_c35_nor0`` and ``spare_c38_nor1``, which take the inverters' inputs
+  and ``rd_out[53]`` of the profile macro. The nine nets whose pins change are
+  routed again with every other wire held (plan, Metal-only change: keep TTL).
+* No cell is added, removed, moved or resized, and the frozen check of both
+  configurations keeps ``base_layers`` as well as ports, pins, pin order,
+  outline and clock tree. The fallback with new cells was not needed.
+
+The masks that 2.2 changes are the metal and via layers whose shapes differ
+between the 2.1 and 2.2 GDS (``make gds-masks``): V1, M2, V2, M3, V3, M4, V4,
+M5, V5 and M6. No base layer and no other metal or via layer differs. M5, M6
+and their vias change because the router takes ``rd_out[53]``'s net up again
+as a whole, and its old wiring ran on them.
+
+The figures below come from the sign-off of run 27 (runs/27_signoff_2_2.rst),
+in which both configurations gave ``SIGNOFF PASS`` and every project check
+passed on both layouts.
+
+=========================  ====================================  ====================================
+Figure                     1.25 GHz (``mre_fast_eco2``)          1.125 GHz (``mre_eco2``)
+=========================  ====================================  ====================================
+Setup, ``clk`` at SS       +58.2 ps, both modes                  +147.2 ps, both modes
+Hold, worst corner         +10.4 ps at FF                        +10.4 ps (FF), +31.0 ps (SS)
+Capture registers, setup   +130.6 ps (``cap_ttl_place[1]``)      +219.6 ps (``cap_ttl_place[1]``)
+Cells added, moved         none added, removed, moved, resized   the same layout
+Nets rerouted              9, every other wire held              the same layout
+Spares used                2 NOR2 of 850, reach 27.1 um          the same layout
+Masks changed              10 (V1 to M6)                         the same layout
+Static IR drop             2.42% VDD, 2.14% VSS                  2.23% VDD, 1.96% VSS
+Power, workload at TT      81.8 mW (estimate)                    74.8 mW, of which macros 60.9 mW
+Mutants caught             27 of 30, 19 of 20                    27 of 30, 19 of 20
+Latency, throughput        12 cycles, 0.800 copies a cycle       12 cycles, 0.800 copies a cycle
+Die area                   49,659 um²                            49,659 um²
+=========================  ====================================  ====================================
+
+The views are those of release 2.1, written from the 2.2 database into
+``build/eco2/handoff/`` by ``make handoff`` and ``make bus-plan`` and checked
+the same way (doc/handoff.rst). The top-level check now holds every port.
+Release 2.1's views rebuild from its release commit, c9bafdb.
+
+Releases rebuild from their release commits: 2.1 from c9bafdb, 2.0 from
+1b9cdfe, and 1.0 and 1.1 from 9fc7df1. From a clean clone of the commit beside
+the lock, with an empty build folder, run ``make signoff
+SIGNOFF_ARGS=--release``, then ``make handoff`` and ``make bus-plan``.
+
+Known limits of release 2.2, beyond those of 2.1 below:
+
+* The router takes ``rd_out[53]``'s net up again as a whole, so the change
+  touches four masks (V4, M5, V5 and M6) that its new branch does not need.
+* The new branch adds about 26 fF to ``rd_out[53]`` and costs
+  ``cap_profile[53]`` 10 ps of its +495 ps at 800 ps. The capture registers
+  lose 39 to 78 ps of setup and keep at least +130 ps.
+* No mutant that sign-off draws falls in the new term. Dropping and inverting
+  bit 53 were planted by hand in the copy and fail ``keep_ttl`` at both
+  grades, and the configuration's fault takes the term out.
+* The copy's bench reads its vectors from the literal path ``build/eco2``, and
+  runs ``keep_ttl``, which begins with the ``edits`` sequence, in place of
+  ``edits``, because sign-off takes at most twelve runs.
+* Four mutants survive at each grade, as in 2.1, and proofs on the copy
+  decide them.
+
 Release 2.1
 -----------
 
@@ -68,9 +152,11 @@ Known limits of release 2.1, beyond those of 1.1 below:
   Mutants 14, 22, 29 and 96 show at no port, and proofs decide them
   (tests/mutants/README.rst).
 * The top-level check compares the worst port of each group, so a port that
-  is not its group's worst is not held to its tolerances.
+  is not its group's worst is not held to its tolerances (closed in 2.2).
 * Nothing checks on the final layout that a spare gate's inputs are still
-  tied; the floorplan check holds them on the placed layout.
+  tied; the floorplan check holds them on the placed layout (closed in 2.2,
+  where the spare report checks the ties on the routed layouts of both
+  releases).
 * The top-level check of the views runs at 800 ps in ``make handoff``; the
   889 ps check is run by hand (doc/handoff.rst).
 

@@ -35,6 +35,9 @@ Run  Stage reached              Tool              WNS (ps)      TNS (ps)  Hold (
 23   input cells at pins        layout, sign-off  +55.9         0         +10.4      0          n/a  25,096         23_input_cells.rst
 24   2.1 sign-off, no lock      layout, sign-off  +55.9         0         +10.4      0          0    25,096         24_signoff_2_1.rst
 25   release 2.1, clean clone   layout, sign-off  +55.9         0         +10.4      0          0    25,096         25_release_2_1.rst
+26   ECO 2 on release 2.1       layout, sign-off  +58.2         0         +10.4      0          0    25,096         26_eco2.rst
+27   2.2 sign-off, both grades  layout, sign-off  +58.2         0         +10.4      0          0    25,096         27_signoff_2_2.rst
+28   release 2.2, clean clone   layout, sign-off  +58.2         0         +10.4      0          0    25,096         28_release_2_2.rst
 ===  =========================  ================  ============  ========  =========  =========  ===  =============  ===========================
 
 Run 08's slack figures are sign-off's, on its own extraction of the routed
@@ -75,3 +78,14 @@ clone without the lock beside it, and the rows of ``mre_fast`` and ``mre`` in
 ``make picture-final PICTURE_RESOLUTION=0.4``, and ``spares_2_1.png`` its
 spare clusters, drawn by ``make picture-spares``. Run 25, the release of 2.1,
 rebuilt that layout from a clean clone beside the lock.
+
+Runs 26 to 28 are ECO 2 (release 2.2), a metal-only change on run 25's
+database. Run 26 made the change and judged its layout at 800 ps with every
+sign-off check but the bench's. Run 27 is the whole sign-off of that layout
+at both grades, with the project's checks on it, and the rows of
+``mre_fast_eco2`` and ``mre_eco2`` in ``signoff.csv`` come from it. Its area is
+2.1's: the change uses spares already placed. ``layout_2_2.png`` is its layout,
+drawn by ``make eco2-picture-final PICTURE_RESOLUTION=0.4``, and
+``eco2_2_2.png`` the change, drawn by ``make eco2-picture``. Run 28, the
+release of 2.2, rebuilt both layouts from a clean clone beside the lock.
+

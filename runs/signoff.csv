@@ -14,6 +14,21 @@ mre,setup_slack_ns,0.144873
 mre,synth_cells,24040
 mre,timed_endpoints,43176
 mre,wire_length_um,679108
+mre_eco2,bench_copies_per_cycle,0.8
+mre_eco2,bench_latency_cycles,12
+mre_eco2,cell_area_um2,6231.45
+mre_eco2,core_area_um2,47701.1
+mre_eco2,die_area_um2,49658.8
+mre_eco2,excepted_endpoints,552
+mre_eco2,exceptions,26
+mre_eco2,hold_slack_ns,0.01041
+mre_eco2,max_delays_ns,11.689
+mre_eco2,period_ns,0.889
+mre_eco2,power_mw,74.7504
+mre_eco2,setup_slack_ns,0.147243
+mre_eco2,synth_cells,23991
+mre_eco2,timed_endpoints,43176
+mre_eco2,wire_length_um,679431
 mre_fast,bench_copies_per_cycle,0.8
 mre_fast,bench_latency_cycles,12
 mre_fast,cell_area_um2,6231.45
@@ -29,3 +44,18 @@ mre_fast,setup_slack_ns,0.055873
 mre_fast,synth_cells,24040
 mre_fast,timed_endpoints,43176
 mre_fast,wire_length_um,679108
+mre_fast_eco2,bench_copies_per_cycle,0.8
+mre_fast_eco2,bench_latency_cycles,12
+mre_fast_eco2,cell_area_um2,6231.45
+mre_fast_eco2,core_area_um2,47701.1
+mre_fast_eco2,die_area_um2,49658.8
+mre_fast_eco2,excepted_endpoints,552
+mre_fast_eco2,exceptions,26
+mre_fast_eco2,hold_slack_ns,0.01041
+mre_fast_eco2,max_delays_ns,10.8
+mre_fast_eco2,period_ns,0.8
+mre_fast_eco2,power_mw,81.7888
+mre_fast_eco2,setup_slack_ns,0.058243
+mre_fast_eco2,synth_cells,23991
+mre_fast_eco2,timed_endpoints,43176
+mre_fast_eco2,wire_length_um,679431
