@@ -85,8 +85,12 @@ Check                  Holds                                          Bad input
 
 The figures below that depend on the layout come from the hand-off of the
 release run of 2.1 (run 25, commit c9bafdb, DEF SHA-256 beginning
-``e1f2172e82dc6f05``). Every check above passed on it. A new layout writes its
-own figures into the logs and reports named beside each.
+``e1f2172e82dc6f05``). The hand-off of release 2.2 in its release run (run 28,
+commit e3ee69b, DEF SHA-256 beginning ``d9b10e6ecf94e10d``) wrote the same
+abstract, the same latency files and the same SDCs but for their first line,
+and its top-level check read every port within 0.01 ps of 2.1's. Every check
+above passed on both. A new layout writes its own figures into the logs and
+reports named beside each.
 
 The netlist, the GDS and the DEF hold the 850 spare cells of release 2.1,
 named ``spare_cNN_KIND`` in 50 clusters, with every input tied low and every
@@ -278,10 +282,9 @@ against that grade's sign-off in a folder of its own::
     make handoff-top-check VIEWS_SDC=constraints/mre_func.sdc HANDOFF_SIGNOFF=build/signoff/full_eco2 \
       VIEWS_CHECK=build/eco2/handoff/top_check_889
 
-The period moves the top and the flat setup slacks alike. On the release
-layout this check at 889 ps, run by hand after the release run's hand-off,
-passed, and every group's difference between the top and flat timing was the
-one at 800 ps to 0.01 ps.
+The period moves the top and the flat setup slacks alike. In the release run
+of 2.2 (run 28) this check at 889 ps passed, with the same ranges of the
+difference between the top and flat timing as at 800 ps.
 
 The tolerances are the sum of three terms. The first was measured at every port
 of the 2.1 layout, together with the tables' interpolation, and the others are
@@ -309,7 +312,8 @@ tolerances. Every port is held to these tolerances, so a first cell far from
 its pin shows at its own port. On the 2.1 layout (run 25) the 1,859 ports timed
 on both sides read between +1.77 ps (``eg_desc[55]``) and +2.27 ps
 (``hwdata[30]``) from flat timing at SS, and between +0.77 ps (``eg_hdr[256]``)
-and +1.12 ps (``ing_data[68]``) at FF. The 20 AHB inputs that no path reaches
+and +1.12 ps (``ing_data[68]``) at FF. On the 2.2 layout (run 28) they read
++1.78 to +2.27 ps at SS and +0.78 to +1.12 ps at FF. The 20 AHB inputs that no path reaches
 are timed on neither side. The second bad case scales the clock-to-output arcs
 of ``eg_desc[0]`` to 120%, which raises its hold slack in the top by 43.2 ps
 while its group's worst port stays at +0.92 ps, so only the check of every port

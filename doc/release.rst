@@ -38,9 +38,14 @@ M5, V5 and M6. No base layer and no other metal or via layer differs. M5, M6
 and their vias change because the router takes ``rd_out[53]``'s net up again
 as a whole, and its old wiring ran on them.
 
-The figures below come from the sign-off of run 27 (runs/27_signoff_2_2.rst),
-in which both configurations gave ``SIGNOFF PASS`` and every project check
-passed on both layouts.
+Release 2.2 of Spodumene-MRE is commit e3ee69b. Every figure and view below
+comes from one run (run 28, runs/28_release_2_2.rst) on a clean clone of that
+commit beside the lock, with an empty build folder: ``make signoff
+SIGNOFF_ARGS=--release``, then ``make handoff`` and ``make bus-plan``. All four
+configurations (``mre_fast``, ``mre``, ``mre_fast_eco2`` and ``mre_eco2``) gave
+``SIGNOFF PASS`` with the release bars and nothing open, every project check
+passed on both layouts, and the pending list is empty. Both layouts are those
+of runs 25 and 27, byte for byte.
 
 =========================  ====================================  ====================================
 Figure                     1.25 GHz (``mre_fast_eco2``)          1.125 GHz (``mre_eco2``)

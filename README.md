@@ -26,7 +26,13 @@ reference model and tests, vector generator, bench) and as a scripted stage on
 the 2.1 database (runs/26_eco2.rst). `make signoff` signs off both releases at
 both grades: 2.1 as `mre_fast` and `mre`, and 2.2 as `mre_fast_eco2` at 800 ps
 and `mre_eco2` at 889 ps, whose frozen check holds ports, pins, pin order,
-outline, base layers and clock tree to the 2.1 layout. Both ECO configurations gave `SIGNOFF PASS` with every project check passing (run 27, runs/27_signoff_2_2.rst). The release
+outline, base layers and clock tree to the 2.1 layout. Release 2.2 is commit e3ee69b: from a clean clone of it beside the lock, with
+an empty build folder, `make signoff SIGNOFF_ARGS=--release` gave `SIGNOFF
+PASS` for all four configurations with nothing open and every project check
+passing, and `make handoff` and `make bus-plan` passed every hand-off check
+(run 28, runs/28_release_2_2.rst). That run rebuilt the layouts of run 27
+(runs/27_signoff_2_2.rst) byte for byte, and the figures below are the same
+in both. The release
 notes are in [doc/release.rst](doc/release.rst).
 
 ![The change: used spares (red), new wiring by layer, capture registers (blue)](runs/eco2_2_2.png)
@@ -39,7 +45,7 @@ rebuilds and signs them off, and `make handoff` writes their views (runs 25,
 
 ## Targets and results
 
-| Target | Specification | 2.2 at 800 ps (`mre_fast_eco2`, run 27) | 2.2 at 889 ps (`mre_eco2`, run 27) | 2.1 at 800 ps (`mre_fast`, run 25, commit c9bafdb) | 2.1 at 889 ps (`mre`, run 25) |
+| Target | Specification | 2.2 at 800 ps (`mre_fast_eco2`, run 28, commit e3ee69b) | 2.2 at 889 ps (`mre_eco2`, run 28) | 2.1 at 800 ps (`mre_fast`, run 25, commit c9bafdb) | 2.1 at 889 ps (`mre`, run 25) |
 |---|---|---|---|---|---|
 | Core clock at SS, 5% OCV | 800 ps or 889 ps, setup slack >= 0 | +58.2 ps, routed and extracted, both modes | +147.2 ps, both modes | +55.9 ps | +144.9 ps |
 | Hold at SS and FF | slack >= 0 | +10.4 ps (FF), +31.0 ps (SS) | +10.4 ps (FF), +31.0 ps (SS) | +10.4 ps (FF), +31.0 ps (SS) | +10.4 ps (FF), +31.0 ps (SS) |
@@ -122,34 +128,37 @@ each step, and their versions, are listed in [tools/README.rst](tools/README.rst
 
 ## Sign-off
 
-In run 27, `signoff run signoff/mre_fast_eco2.toml --record` on the 2.2 layout
-ended:
+In the release run (run 28), `signoff run signoff/mre_fast_eco2.toml
+--release` on the 2.2 layout ended:
 
 ```
 PASS  lock         2 of 2 items passed, 0 s
-PASS  bench        16 of 16 items passed, 154 s
-PASS  coverage     3 of 3 items passed, 258 s
-PASS  equiv        6 of 6 items passed, 285 s
-PASS  mutants      7 of 7 items passed, 304 s
-PASS  gatesim      24 of 24 items passed, 487 s
-PASS  slack        36 of 36 items passed, 504 s
-PASS  frozen       6 of 6 items passed, 514 s
-PASS  routing      5 of 5 items passed, 986 s
-PASS  ir           2 of 2 items passed, 1264 s
-PASS  drc          3 of 3 items passed, 1338 s
+PASS  bench        16 of 16 items passed, 120 s
+PASS  equiv        6 of 6 items passed, 223 s
+PASS  coverage     3 of 3 items passed, 231 s
+PASS  mutants      7 of 7 items passed, 254 s
+PASS  gatesim      24 of 24 items passed, 386 s
+PASS  frozen       6 of 6 items passed, 396 s
+PASS  slack        36 of 36 items passed, 409 s
+PASS  lvs          7 of 7 items passed, 563 s
+PASS  routing      5 of 5 items passed, 795 s
+PASS  ir           2 of 2 items passed, 961 s
+PASS  drc          3 of 3 items passed, 1044 s
 PASS  goals        10 of 10 items passed, 0 s
-PASS  faults       1 of 1 items passed, 174 s
-SIGNOFF PASS mre_fast_eco2: 30 passed; not applicable: antenna, rebuilt, levels, record
+PASS  faults       1 of 1 items passed, 89 s
+PASS  record       17 of 17 items passed, 0 s
+SIGNOFF PASS mre_fast_eco2: 31 passed; not applicable: antenna, rebuilt, levels
 ```
 
-and `signoff run signoff/mre_eco2.toml --record` ended `SIGNOFF PASS mre_eco2:
-30 passed; not applicable: antenna, rebuilt, levels, record`. The frozen check
+and `signoff run signoff/mre_eco2.toml --release` ended `SIGNOFF PASS mre_eco2:
+31 passed; not applicable: antenna, rebuilt, levels`. The frozen check
 holds ports, pins, pin order, outline, base layers and clock tree to the 2.1
 layout, and the goals hold the cells added, removed, resized and moved at 0
 and the nets rerouted at 9. The fault takes the keep-TTL term back out of the
-copy, which fails the bench's `keep_ttl` run. In run 25, the release of 2.1,
-`signoff run signoff/mre_fast.toml --release` ended `SIGNOFF PASS mre_fast: 31
-passed; not applicable: antenna, rebuilt, levels`, and `signoff run signoff/mre.toml --release` on the same layout ended
+copy, which fails the bench's `keep_ttl` run. In the same run, `signoff run
+signoff/mre_fast.toml --release` on the rebuilt 2.1 layout ended `SIGNOFF PASS
+mre_fast: 31 passed; not applicable: antenna, rebuilt, levels`, and `signoff
+run signoff/mre.toml --release` ended
 `SIGNOFF PASS mre: 30 passed; not applicable: frozen, antenna, rebuilt,
 levels`. In a clone without the lock beside it (run 24) the same run gives the
 same verdicts with the lock check N/A, and the review check then reports its
@@ -157,8 +166,7 @@ row (G5) as not judged instead of failing. Each configuration's faults take the 
 back out of the RTL, which fails the bench's `routed_source` and `edits` runs,
 and make DRAIN miss a walk that starts in the cycle of the write, which fails
 its `drain` run. The project's own checks, which `make signoff` runs after
-the sign-off runs, all passed in run 27 on the 2.2 layout, and in run 25 on
-the 2.1 layout: `make clock-report` at both grades
+the sign-off runs, all passed in run 28 on both layouts: `make clock-report` at both grades
 (skew and insertion delay at each corner against 5% and 40% of that grade's
 period), `make clock-slew` (the slew at every pin of both clock trees with
 each grade's functional SDC and the shift SDC, at SS, TT and FF, against the
