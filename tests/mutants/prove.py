@@ -18,7 +18,7 @@ WRAPPERS = {"rtl/mre_clock_gate.sv", "rtl/mre_ram_256x64.sv", "rtl/mre_ram_256x1
             "rtl/mre_ram_64x256.sv", "rtl/mre_regfile_64x64.sv"}
 FLOP_TYPES = {"$dff", "$dffe", "$sdff", "$sdffe", "$sdffce", "$ff", "$anyinit"}
 
-# Each mutant's change to the committed RTL, as sign-off's mutant table describes it
+# Each mutant's change to the RTL, as sign-off's mutant table describes it
 EDITS = {
     "14": ("rtl/mre_control_sequencer.sv",
            "        req_table = TABLE_GROUP;\n        req_addr  = '0;",
@@ -45,7 +45,7 @@ EDITS = {
           "assign read_ipv4_tagged   = hdr_rdata[135:128] == 8'h0a"),
 }
 
-# Faults put into the committed RTL for the bad cases of the proofs that carry no mutant
+# Faults put into the RTL for the bad cases of the proofs that carry no mutant
 FAULTS = {
     "request": ("rtl/mre_ahb_slave.sv",
                 "if (state == IDLE && transfer && core_access) begin",
@@ -61,7 +61,7 @@ FAULTS = {
                   "eligible[s] = allocated[s] & walk_done[s] & (in_flight[s] == '0);"),
 }
 
-# Proof cuts. A proof with a mutant compares the committed RTL (gold) with the mutated copy (gate).
+# Proof cuts. A proof with a mutant compares the RTL as it is (gold) with a mutated copy (gate).
 PROOFS = {
     "request": dict(harness="request_legal.sv", mutant=None, bad="request", engine="abc pdr"),
     "sequencer-14": dict(harness="sequencer_miter.sv", mutant="14", bad="104", engine="abc pdr", miter=True,
@@ -105,6 +105,7 @@ MUTANTS = {
 
 
 DESIGN = ROOT / "design.json"
+RTL = "the committed RTL"
 
 
 def rtl_files():
@@ -117,6 +118,16 @@ def same_file(drawn, name):
     """True when a draw's file is the design's file `name`, which is relative to the design file's folder.
     A draw names the files of a copy under build/ by their resolved path."""
     return drawn is not None and (ROOT / drawn).resolve() == (DESIGN.parent / name).resolve()
+
+
+def rtl_name():
+    """Name the RTL of the design file: the committed RTL, or a patched copy by its folder."""
+    if DESIGN.resolve() == (ROOT / "design.json").resolve():
+        return "the committed RTL"
+    folder = DESIGN.parent
+    if folder.is_relative_to(ROOT):
+        folder = folder.relative_to(ROOT)
+    return f"the copy in {folder}"
 
 
 def report(message):
@@ -440,11 +451,11 @@ def prove(name, bad, timeout):
     if proof["mutant"]:
         gold_edit = None
         gate_edit = EDITS[proof["bad"] if bad else proof["mutant"]]
-        label = f"mutant {proof['bad'] if bad else proof['mutant']}"
+        label = f"mutant {proof['bad'] if bad else proof['mutant']} of {RTL}"
     else:
         gold_edit = FAULTS[proof["bad"]] if bad else None
         gate_edit = None
-        label = "a planted fault" if bad else "the committed RTL"
+        label = f"a planted fault in {RTL}" if bad else RTL
 
     # Build the model
     report(f"{name}: building the model of {label} from {proof['harness']}")
@@ -468,7 +479,7 @@ def prove(name, bad, timeout):
         mode, depth = "bmc", 16
     else:
         mode, depth = "prove", proof.get("depth", 20)
-    report(f"{name}: running {engine} ({mode})")
+    report(f"{name}: running {engine} ({mode}) on {label}")
     status, failed = run_sby(work, top, engine, mode, depth, timeout)
     seconds = round(time.time() - start)
 
@@ -476,19 +487,20 @@ def prove(name, bad, timeout):
     if bad:
         traced = status == "FAIL" and list((work / "proof").glob("engine_*/trace.vcd"))
         if traced:
-            report(f"{name}: FAIL with a counterexample, {failed}, in {seconds} s, as it should")
+            report(f"{name}: FAIL with a counterexample on {label}, {failed}, in {seconds} s, as it should")
         else:
-            report(f"{name}: FAIL the bad case ended {status} without a counterexample, see {work}/sby.log")
+            report(f"{name}: FAIL the bad case on {label} ended {status} without a counterexample, "
+                   f"see {work}/sby.log")
         return bool(traced), seconds
     if status == "PASS":
-        report(f"{name}: PROVED in {seconds} s")
+        report(f"{name}: PROVED on {label} in {seconds} s")
     else:
-        report(f"{name}: FAIL {status} after {seconds} s, see {work}/sby.log")
+        report(f"{name}: FAIL {status} on {label} after {seconds} s, see {work}/sby.log")
     return status == "PASS", seconds
 
 
 def read_draw(path):
-    """Read the mutant draw of one sign-off run, which must have been made on the committed RTL."""
+    """Read the mutant draw of one sign-off run, which must have been made on the RTL of the design file."""
     if not path.exists():
         raise SystemExit(f"prove: FAIL no sign-off report {path}")
     run = json.loads(path.read_text())
@@ -497,7 +509,7 @@ def read_draw(path):
         raise SystemExit(f"prove: FAIL {path} has no mutant check that ran")
     for name in json.loads(DESIGN.read_text())["files"]:
         if run.get("inputs", {}).get(name) != hashlib.sha256((ROOT / name).read_bytes()).hexdigest():
-            raise SystemExit(f"prove: FAIL {path} was made on another {name} than the committed one")
+            raise SystemExit(f"prove: FAIL {path} was not made on {RTL}: its {name} differs")
 
     # Split each change into its file and line, where the draw gives them, and the change itself
     mutants = {}
@@ -511,7 +523,8 @@ def read_draw(path):
     if not mutants:
         raise SystemExit(f"prove: FAIL no mutant in {path.parent}/mutants/mutants.csv")
     survivors = [number for number, mutant in mutants.items() if mutant["verdict"] == "survived"]
-    report(f"prove: {run['name']} draws {len(mutants)} mutants from {path}, survivors {' '.join(survivors) or 'none'}")
+    report(f"prove: {run['name']} draws {len(mutants)} mutants of {RTL} from {path}, "
+           f"survivors {' '.join(survivors) or 'none'}")
     return run["name"], mutants
 
 
@@ -538,12 +551,13 @@ def main():
     parser.add_argument("--work", default="build/mutants", help="folder of the proof runs")
     parser.add_argument("--design", default="design.json", help="design file whose RTL the draws were made on")
     args = parser.parse_args()
-    global WORK, DESIGN
+    global WORK, DESIGN, RTL
     WORK = ROOT / args.work
     DESIGN = ROOT / args.design
     if not DESIGN.is_file():
         raise SystemExit(f"prove: FAIL no design file {DESIGN}")
-    report(f"prove: RTL of {args.design}")
+    RTL = rtl_name()
+    report(f"prove: proofs on {RTL}, design file {args.design}")
 
     # Read the draws, which must agree on every mutant because they are made on the same RTL
     draws = [read_draw(path) for path in args.report]
@@ -568,10 +582,10 @@ def main():
             mutant = draws[0][1][item]
             place = f"{mutant['file']}:{mutant['line']}: {mutant['change']}" if mutant["file"] else mutant["change"]
             if caught and not args.bad:
-                report(f"mutant {item}: caught in {', '.join(f'{config} by {run}' for config, run in caught)}, "
-                       f"no proof needed ({place})")
+                runs = ", ".join(f"{config} by {run}" for config, run in caught)
+                report(f"mutant {item}: caught on {RTL} in {runs}, no proof needed ({place})")
             else:
-                report(f"mutant {item}: FAIL no proof of this survivor ({place})")
+                report(f"mutant {item}: FAIL no proof of this survivor of {RTL} ({place})")
                 verdict = 1
             continue
 
@@ -589,16 +603,16 @@ def main():
         seconds = sum(spent for _, spent in results)
         if item in MUTANTS and args.bad:
             outcome = "every bad case fails with a counterexample" if good else "FAIL a bad case was not refuted"
-            report(f"mutant {item} bad cases: {outcome} ({seconds} s)")
+            report(f"mutant {item} bad cases on {RTL}: {outcome} ({seconds} s)")
         elif item in MUTANTS:
-            report(f"mutant {item}: {'PROVED' if good else 'FAIL'} by {', '.join(names)} ({seconds} s)")
+            report(f"mutant {item}: {'PROVED' if good else 'FAIL'} on {RTL} by {', '.join(names)} ({seconds} s)")
         if not good:
             verdict = 1
     if not args.names and not args.bad:
         for item in sorted(set(MUTANTS) - set(survivors), key=int):
-            report(f"mutant {item}: no draw leaves it alive, so its proofs are not run")
+            report(f"mutant {item}: no draw of {RTL} leaves it alive, so its proofs are not run")
     if not items:
-        report("prove: no survivor in the draws, nothing to prove")
+        report(f"prove: no survivor in the draws of {RTL}, nothing to prove")
     sys.exit(verdict)
 
 
