@@ -1,17 +1,15 @@
 --- a/model/mre_model.py
 +++ b/model/mre_model.py
-@@ -119,14 +119,22 @@
+@@ -141,16 +141,19 @@
      mac: int
      operation: int
      priority: int
 +    keep_ttl: bool = False
      reserved: int = 0
  
-+    def __post_init__(self):
-+        for name, width in (("mac", 48), ("operation", 2), ("priority", 3), ("reserved", 10)):
-+            if not 0 <= getattr(self, name) < 1 << width:
-+                raise ValueError(f"profile {name} {getattr(self, name):#x} does not fit in {width} bits")
-+
+-    WIDTHS = {"mac": 48, "operation": 2, "priority": 3, "reserved": 11}
++    WIDTHS = {"mac": 48, "operation": 2, "priority": 3, "keep_ttl": 1, "reserved": 10}
+ 
      @classmethod
      def unpack(cls, word):
 -        return cls(bits(word, 0, 48), bits(word, 48, 2), bits(word, 50, 3), bits(word, 53, 11))
@@ -25,7 +23,7 @@
  
  
  @dataclass(frozen=True)
-@@ -213,10 +221,10 @@
+@@ -240,10 +243,10 @@
      if routed:
          edited[6:12] = profile.mac.to_bytes(6, "big")
  
@@ -40,14 +38,7 @@
          if edited[ip + 8] != 0:
 --- a/tests/test_model.py
 +++ b/tests/test_model.py
-@@ -1,5 +1,6 @@
- # Reference model tests
- 
-+import dataclasses
- import os
- import random
- import sys
-@@ -108,6 +109,28 @@
+@@ -109,6 +109,28 @@
          self.assertEqual(node.pack(), word)
          self.assertIsNone(Node.unpack(word & ~(1 << 26)).copy1)
  
@@ -76,7 +67,7 @@
      def test_copy_descriptor_fields(self):
          word = model.CopyDescriptor(0x89ABCDEF, 0x3FFF, 0x2A, 3, True, False, 124).pack()
          self.assertEqual(word & 0xFFFFFFFF, 0x89ABCDEF)
-@@ -285,6 +308,113 @@
+@@ -354,6 +376,113 @@
                  self.assertEqual(copy.port, 7)
  
  
@@ -190,7 +181,7 @@
  class WalkTest(unittest.TestCase):
  
      def setUp(self):
-@@ -666,6 +796,18 @@
+@@ -735,6 +864,18 @@
          self.assertEqual(engine.tables.profile(255), Profile(0x123489ABCDEF, 3, 0))
          self.assertEqual(read_register(engine, 0x50004 + 8 * 255), 0x00031234)
  
@@ -209,7 +200,7 @@
      def test_port_state_halves(self):
          engine = self.engine
          engine.write(0x40000 + 8 * 63, 0x00000001)
-@@ -840,6 +982,55 @@
+@@ -909,6 +1050,55 @@
                  self.assertEqual(model.edit_vector(*inputs), expected[index])
                  self.assertEqual(inputs[3] >> 19, 0)
  

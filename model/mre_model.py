@@ -52,12 +52,28 @@ def bits(word, low, width):
 
 # Word formats
 
+class PackedWord:
+    """A word format whose fields must each fit their width, so that pack() never spills into a neighbour."""
+
+    WIDTHS = {}
+
+    def __post_init__(self):
+        for name, width in self.WIDTHS.items():
+            value = getattr(self, name)
+            if not isinstance(value, int):
+                raise TypeError(f"{type(self).__name__} {name} {value!r} is not an integer")
+            if not 0 <= value < 1 << width:
+                raise ValueError(f"{type(self).__name__} {name} {value:#x} does not fit its {width}-bit field")
+
+
 @dataclass(frozen=True)
-class Descriptor:
+class Descriptor(PackedWord):
     group: int
     source: int
     length: int
     pointer: int
+
+    WIDTHS = {"group": 12, "source": 6, "length": 14, "pointer": 32}
 
     @classmethod
     def unpack(cls, word):
@@ -68,11 +84,13 @@ class Descriptor:
 
 
 @dataclass(frozen=True)
-class GroupEntry:
+class GroupEntry(PackedWord):
     head: int
     valid: bool
     routed: bool
     reserved: int = 0
+
+    WIDTHS = {"head": 11, "valid": 1, "routed": 1, "reserved": 3}
 
     @classmethod
     def unpack(cls, entry):
@@ -83,10 +101,12 @@ class GroupEntry:
 
 
 @dataclass(frozen=True)
-class NodeCopy:
+class NodeCopy(PackedWord):
     port: int
     vlan: int
     profile: int
+
+    WIDTHS = {"port": 6, "vlan": 12, "profile": 8}
 
     @classmethod
     def unpack(cls, word):
@@ -97,10 +117,12 @@ class NodeCopy:
 
 
 @dataclass(frozen=True)
-class Node:
+class Node(PackedWord):
     copy0: NodeCopy
     copy1: NodeCopy | None
     next: int
+
+    WIDTHS = {"next": 11}
 
     @classmethod
     def unpack(cls, word):
@@ -115,11 +137,13 @@ class Node:
 
 
 @dataclass(frozen=True)
-class Profile:
+class Profile(PackedWord):
     mac: int
     operation: int
     priority: int
     reserved: int = 0
+
+    WIDTHS = {"mac": 48, "operation": 2, "priority": 3, "reserved": 11}
 
     @classmethod
     def unpack(cls, word):
@@ -130,7 +154,7 @@ class Profile:
 
 
 @dataclass(frozen=True)
-class CopyDescriptor:
+class CopyDescriptor(PackedWord):
     pointer: int
     length: int
     port: int
@@ -138,6 +162,9 @@ class CopyDescriptor:
     ttl_edited: bool
     mac_edited: bool
     header_bytes: int
+
+    WIDTHS = {"pointer": 32, "length": 14, "port": 6, "operation": 2, "ttl_edited": 1, "mac_edited": 1,
+              "header_bytes": 8}
 
     @classmethod
     def unpack(cls, word):

@@ -1,5 +1,6 @@
 # Reference model tests
 
+import dataclasses
 import os
 import random
 import sys
@@ -116,6 +117,74 @@ class FormatTest(unittest.TestCase):
         self.assertEqual(word >> 52 & 3, 3)
         self.assertEqual(word >> 54 & 3, 1)
         self.assertEqual(word >> 56, 124)
+
+
+class FieldRangeTest(unittest.TestCase):
+    """Every word format takes each field's maximum and refuses a value outside the field."""
+
+    # Width of each packed word, whose all-ones value unpacks to every field's maximum
+    WORDS = {Descriptor: 64, model.GroupEntry: 16, NodeCopy: 26, Node: 64, Profile: 64, model.CopyDescriptor: 64}
+
+    def largest(self, word_class):
+        ones = (1 << self.WORDS[word_class]) - 1
+        word = word_class.unpack(ones)
+        self.assertEqual(word.pack(), ones)
+        return word
+
+    def test_every_field_takes_its_maximum(self):
+        for word_class in self.WORDS:
+            with self.subTest(word=word_class.__name__):
+                word = self.largest(word_class)
+                fields = {field.name: getattr(word, field.name) for field in dataclasses.fields(word_class)}
+                self.assertEqual(word_class(**fields), word)
+
+    def test_every_field_refuses_one_past_its_range(self):
+        for word_class in self.WORDS:
+            word = self.largest(word_class)
+            checked = 0
+            for field in dataclasses.fields(word_class):
+                maximum = getattr(word, field.name)
+                if not isinstance(maximum, int):
+                    continue
+                checked += 1
+                for value in (maximum + 1, -1):
+                    with self.subTest(word=word_class.__name__, field=field.name, value=value):
+                        with self.assertRaises(ValueError) as raised:
+                            dataclasses.replace(word, **{field.name: value})
+                        message = str(raised.exception)
+                        self.assertTrue(message.startswith(f"{word_class.__name__} {field.name} {value:#x} "), message)
+            self.assertGreater(checked, 0, word_class.__name__)
+
+    def test_named_cases(self):
+        cases = (
+            (lambda: Descriptor(group=4096, source=0, length=0, pointer=0),
+             "Descriptor group 0x1000 does not fit its 12-bit field"),
+            (lambda: Descriptor(group=0, source=0, length=1 << 14, pointer=0),
+             "Descriptor length 0x4000 does not fit its 14-bit field"),
+            (lambda: model.GroupEntry(head=0x800, valid=True, routed=False),
+             "GroupEntry head 0x800 does not fit its 11-bit field"),
+            (lambda: NodeCopy(port=-1, vlan=0, profile=0), "NodeCopy port -0x1 does not fit its 6-bit field"),
+            (lambda: Node(NodeCopy(0, 0, 0), None, 2048), "Node next 0x800 does not fit its 11-bit field"),
+            (lambda: Profile(mac=1 << 48, operation=0, priority=0),
+             "Profile mac 0x1000000000000 does not fit its 48-bit field"),
+            (lambda: model.CopyDescriptor(0, 0, 0, 4, False, False, 0),
+             "CopyDescriptor operation 0x4 does not fit its 2-bit field"),
+        )
+        for build, message in cases:
+            with self.subTest(message=message):
+                with self.assertRaises(ValueError) as raised:
+                    build()
+                self.assertEqual(str(raised.exception), message)
+
+    def test_flag_above_one_would_set_the_next_bit(self):
+        # A valid flag of 2 would pack as the routed bit, so it must be refused
+        with self.assertRaises(ValueError):
+            model.GroupEntry(head=5, valid=2, routed=False)
+        self.assertEqual(model.GroupEntry(head=5, valid=1, routed=0).pack(), 0x805)
+
+    def test_non_integer_field_is_refused(self):
+        with self.assertRaises(TypeError):
+            Descriptor(group=1.0, source=0, length=0, pointer=0)
 
 
 class TagTableTest(unittest.TestCase):
