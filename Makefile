@@ -10,6 +10,7 @@ include tools/checks.mk
 include tests/checks.mk
 include tests/mutants/mutants.mk
 include eco/eco.mk
+include eco/eco3.mk
 include flow/handoff.mk
 include flow/masks.mk
 
