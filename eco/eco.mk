@@ -111,6 +111,6 @@ eco2-checks: $(ECO2)/design.json
 	$(submake) xcheck XCHECK=$(ECO2)/checks/xcheck XCHECK_RTL="$$($(ECO2_DESIGN_FILES))" || verdict=1; \
 	$(submake) mutant-proofs MUTANT_DESIGN=$(ECO2)/design.json MUTANT_WORK=$(ECO2)/mutants MUTANT_REPORTS="$(ECO2_REPORTS)" || verdict=1; \
 	$(submake) eco2-paths || verdict=1; \
-	$(submake) gds-masks || verdict=1; \
+	$(submake) gds-masks GDS_MASKS_AFTER=$(ECO2)/final/$(DESIGN).gds GDS_MASKS_ALLOWED= GDS_MASKS_LOG=$(ECO2)/gds_masks.log || verdict=1; \
 	$(submake) eco2-picture || verdict=1; \
 	test $$verdict -eq 0 && echo "eco2-checks: every check passed on the ECO's layout and copy"

@@ -119,6 +119,8 @@ def main():
                         help="metal and via layers that the design draws, which must be in the map and hold shapes")
     parser.add_argument("--base-may-change", action="store_true",
                         help="report a difference in a base layer without failing")
+    parser.add_argument("--allowed", nargs="+", metavar="MASK",
+                        help="metal and via masks that the change may touch; any other mask that differs fails")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--tile", type=float, default=50.0, help="tile edge in um")
     args = parser.parse_args()
@@ -134,6 +136,13 @@ def main():
                 raise Failure(f"{name} is given as a used metal or via layer")
             if name not in names:
                 raise Failure(f"the layer map has no {name}, which the design draws")
+        for name in args.allowed or []:
+            if name not in args.used:
+                raise Failure(f"{name} is given as an allowed mask but is not among the used metal and via layers")
+        if args.allowed:
+            outside = [name for name in sorted(args.used, key=stack_order) if name not in args.allowed]
+            say(f"gds masks: the change may touch {' '.join(sorted(set(args.allowed), key=stack_order))}, "
+                f"and {' '.join(outside)} must read unchanged")
         before, before_top = read_layout(args.before, args.top)
         after, after_top = read_layout(args.after, args.top)
     except Failure as failure:
@@ -183,6 +192,7 @@ def main():
     say(header)
     say("-" * len(header))
     masks = set()
+    refused = set()
     base_changes = []
     for key in keys:
         name, purpose = layers.get(key, (None, "-"))
@@ -206,6 +216,11 @@ def main():
         elif kind in ("metal", "via"):
             verdict = "differs"
             masks.add(name)
+            if args.allowed and name not in args.allowed:
+                verdict = "FAIL not allowed"
+                refused.add(name)
+                failures.append(f"{name} {purpose} ({key[0]}/{key[1]}) differs and is not an allowed mask: "
+                                f"XOR polygons {xor_polygons}, area {xor_area:.4f} um2")
         elif args.base_may_change:
             verdict = "differs, allowed"
             base_changes.append(f"{label} {purpose} ({key[0]}/{key[1]})")
@@ -220,6 +235,9 @@ def main():
     # Summarize
     listed = sorted(masks, key=stack_order)
     say(f"gds masks: masks that differ: {' '.join(listed) if listed else 'none'}")
+    if args.allowed:
+        outside = sorted(refused, key=stack_order)
+        say(f"gds masks: masks outside the allowed list that differ: {' '.join(outside) if outside else 'none'}")
     say(f"gds masks: base layers that differ: {', '.join(base_changes) if base_changes else 'none'}")
     for failure in failures:
         say(f"FAIL {failure}")
