@@ -15,6 +15,7 @@ include flow/handoff.mk
 include flow/masks.mk
 include flow/spacing.mk
 include flow/picture.mk
+include flow/eco3_paths.mk
 
 export DESIGN RTL_FILES COPY_FIFO_DEPTH FUNC_SDC SHIFT_SDC BUILD THREADS
 export PLATFORM_DIR TECH_LEF CELL_LEF MACRO_LEF MACRO_LIB SLOW_LIB RC_TCL SYNTH_DONT_USE PLACE_DONT_USE SETUP_DONT_USE
