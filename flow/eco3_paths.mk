@@ -8,15 +8,22 @@ ECO3_PATHS = $(ECO3)/paths
 ECO3_PATHS_REFERENCE = $(BUILD)/final/$(DESIGN).def
 ECO3_PATHS_CASES = 2.1:$(BUILD)/final:build/signoff/fast:$(FUNC_SDC) \
   2.1:$(BUILD)/final:build/signoff/full:$(GRADE_SDC) \
-  2.2:$(ECO2)/final:build/signoff/fast_eco2:$(FUNC_SDC) \
-  2.2:$(ECO2)/final:build/signoff/full_eco2:$(GRADE_SDC) \
   2.3:$(ECO3)/final:build/signoff/fast_eco3:$(FUNC_SDC) \
   2.3:$(ECO3)/final:build/signoff/full_eco3:$(GRADE_SDC)
+
+# Release 2.2's layout and sign-off rebuild only from its own commit, so its part of the table is
+# kept in eco/paths_2_2, written by eco3-paths-2-2 from a build that holds them
+ECO3_PATHS_KEPT = $(sort $(wildcard eco/paths_2_2/*.tsv))
+ECO3_PATHS_KEPT_COUNT = 6
+ECO3_PATHS_2_2 = 2.2:$(ECO2)/final:build/signoff/fast_eco2:$(FUNC_SDC) \
+  2.2:$(ECO2)/final:build/signoff/full_eco2:$(GRADE_SDC)
 
 .PHONY: eco3-paths
 eco3-paths:
 	@mkdir -p $(ECO3_PATHS)
 	@rm -f $(ECO3_PATHS)/*.tsv $(ECO3_PATHS)/table.txt
+	@test $(words $(ECO3_PATHS_KEPT)) -eq $(ECO3_PATHS_KEPT_COUNT) || \
+	  { echo "eco3-paths: FAIL $(words $(ECO3_PATHS_KEPT)) kept tables of release 2.2, not $(ECO3_PATHS_KEPT_COUNT)"; exit 1; }
 	@for case in $(ECO3_PATHS_CASES); do \
 	  IFS=: read release layout signoff sdc <<< "$$case"; \
 	  for file in $$layout/$(DESIGN).odb $$layout/$(DESIGN).def $$signoff/parasitics/SS.spef $$signoff/parasitics/FF.spef \
@@ -24,7 +31,7 @@ eco3-paths:
 	    test -s $$file || { echo "eco3-paths: FAIL $$file of release $$release is missing"; exit 1; }; \
 	  done; \
 	done
-	@tables=; \
+	@tables="$(ECO3_PATHS_KEPT)"; \
 	for case in $(ECO3_PATHS_CASES); do \
 	  IFS=: read release layout signoff sdc <<< "$$case"; \
 	  name=$$release.$$(basename $$sdc .sdc); \
@@ -45,6 +52,14 @@ eco3-paths:
 	  done; \
 	done; \
 	python3 flow/eco3_table.py $$tables | tee $(ECO3_PATHS)/table.txt
+
+# Write release 2.2's part of the table into eco/paths_2_2, from its layout and sign-off runs
+.PHONY: eco3-paths-2-2
+eco3-paths-2-2:
+	$(MAKE) --no-print-directory eco3-paths ECO3_PATHS=$(ECO3)/paths_2_2 ECO3_PATHS_CASES="$(ECO3_PATHS_2_2)" ECO3_PATHS_KEPT= \
+	  ECO3_PATHS_KEPT_COUNT=0
+	mkdir -p eco/paths_2_2
+	cp $(ECO3)/paths_2_2/2.2.*.tsv eco/paths_2_2/
 
 # Bad cases: a SPEF without the net, a SPEF with a line that does not parse, and a negative slack in
 # the tables of the last run
