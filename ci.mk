@@ -3,7 +3,7 @@
 # the flow through placement on the 800 ps constraints. 2.1's coverage and mutants run in make signoff.
 
 CI_OUT = build/ci
-CI_STEPS = ci-model ci-bench-fast ci-bench ci-eco2 ci-flow
+CI_STEPS = ci-model ci-bench-fast ci-bench ci-eco ci-flow
 
 .PHONY: ci $(CI_STEPS)
 
@@ -37,10 +37,11 @@ ci-bench:
 	signoff run signoff/mre.toml --only lock,design,bench --out build/signoff/ci | tee $(CI_OUT)/bench_report.txt
 	tail -n 1 $(CI_OUT)/bench_report.txt | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 
-# The ECO copy: its model tests, then its lock, design, bench, coverage and mutants at 800 ps
-ci-eco2: eco2-copy
+# The ECO copy that release 2.3 ships: its model tests, then its lock, design, bench, coverage and
+# mutants at 800 ps
+ci-eco: eco2-copy
 	@mkdir -p $(CI_OUT)
 	cd $(ECO2) && python3 -m unittest discover -s tests -t . -v
-	signoff run signoff/mre_fast_eco2.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_fast_eco2 \
-	  | tee $(CI_OUT)/eco2_bench_fast_report.txt
-	tail -n 1 $(CI_OUT)/eco2_bench_fast_report.txt | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+	signoff run signoff/mre_fast_eco3.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_fast_eco3 \
+	  | tee $(CI_OUT)/eco3_bench_fast_report.txt
+	tail -n 1 $(CI_OUT)/eco3_bench_fast_report.txt | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'

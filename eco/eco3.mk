@@ -8,7 +8,7 @@ ECO3_LAYERS   = M2-M4
 
 .PHONY: eco3-layout eco3-gds
 
-ifneq ($(BUILD),$(ECO2))
+ifeq ($(filter $(BUILD),$(ECO2) $(ECO3)),)
 
 # Each stage keeps its database, so that a change to one script reruns that stage and those after:
 # the netlist change, the branch and the changed nets routed on M2 to M4 with every other wire held,
@@ -53,3 +53,35 @@ $(ECO3_LAYOUT)/$(DESIGN).gds: $(ECO3_LAYOUT)/$(DESIGN).odb flow/gds.py
 	  --top $(DESIGN) --out $@ 2>&1 | tee $(@D)/gds.log
 
 endif
+
+# Picture of the change: the used spares, the changed nets and the capture registers
+.PHONY: eco3-picture eco3-picture-final eco3-checks
+eco3-picture:
+	$(PYTHON_EXE) flow/picture_eco2.py --def $(ECO3)/final/$(DESIGN).def --lef $(CELL_LEF) $(MACRO_LEF) \
+	  --nets $(ECO3)/final/changed_nets.txt --used $(ECO3)/final/used_spares.txt --out $(ECO3)/final/eco3.png
+
+# Picture of the whole routed ECO 3 layout
+eco3-picture-final:
+	PICTURE_DEF=$(ECO3)/final/$(DESIGN).def PICTURE=$(ECO3)/final/$(DESIGN).png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl
+
+# The project's own checks on the ECO 3 layout and on the patched copy, after its two sign-off runs
+ECO3_REPORTS = build/signoff/fast_eco3/report.json build/signoff/full_eco3/report.json
+eco3-checks: $(ECO2)/design.json
+	@test -s $(ECO3)/final/$(DESIGN).odb || { echo "eco3-checks: FAIL $(ECO3)/final/$(DESIGN).odb is missing"; exit 1; }
+	@verdict=0; \
+	$(submake) clock-report CLOCK_REPORT_DB=$(ECO3)/final/$(DESIGN).odb CLOCK_SDC=$(FUNC_SDC) || verdict=1; \
+	$(submake) clock-report CLOCK_REPORT_DB=$(ECO3)/final/$(DESIGN).odb CLOCK_SDC=$(GRADE_SDC) || verdict=1; \
+	$(submake) clock-slew CLOCK_SLEW_DB=$(ECO3)/final/$(DESIGN).odb CLOCK_SLEW_LOGS=$(ECO3)/final \
+	  CLOCK_SLEW_SDCS="$(FUNC_SDC) $(GRADE_SDC) $(SHIFT_SDC)" || verdict=1; \
+	$(submake) check-vt VT_DEF=$(ECO3)/final/$(DESIGN).def || verdict=1; \
+	$(submake) scan-sim BUILD=$(ECO3) SCAN_NETLISTS=final CHECKS=$(ECO3)/checks || verdict=1; \
+	$(submake) spare-report SPARE_DEF=$(ECO3)/final/$(DESIGN).def SPARE_USED=$$(paste -sd, $(ECO3)/final/used_spares.txt) \
+	  SPARE_POWER_REPORTS="$(ECO3_REPORTS)" || verdict=1; \
+	$(submake) xcheck XCHECK=$(ECO3)/checks/xcheck XCHECK_RTL="$$($(ECO2_DESIGN_FILES))" || verdict=1; \
+	$(submake) mutant-proofs MUTANT_DESIGN=$(ECO2)/design.json MUTANT_WORK=$(ECO3)/mutants MUTANT_REPORTS="$(ECO3_REPORTS)" || verdict=1; \
+	$(submake) eco3-paths || verdict=1; \
+	$(submake) gds-masks || verdict=1; \
+	$(submake) ndr-spacing || verdict=1; \
+	$(submake) eco3-picture || verdict=1; \
+	test $$verdict -eq 0 && echo "eco3-checks: every check passed on the ECO 3 layout and the copy"

@@ -1,10 +1,11 @@
 # Hand-off views and bus plan
 
-# Release 2.2: the ECO's final layout and its sign-off at 800 ps (mre_fast_eco2). The layout is the
-# same for both grades, and only the constraints differ. Release 2.1's views rebuild from its commit.
-HANDOFF_LAYOUT = $(ECO2)/final
-HANDOFF_SIGNOFF = build/signoff/fast_eco2
-HANDOFF = $(ECO2)/handoff
+# Release 2.3: the ECO 3 final layout and its sign-off at 800 ps (mre_fast_eco3). The layout is the
+# same for both grades, and only the constraints differ. Earlier releases' views rebuild from their
+# commits.
+HANDOFF_LAYOUT = $(ECO3)/final
+HANDOFF_SIGNOFF = build/signoff/fast_eco3
+HANDOFF = $(ECO3)/handoff
 
 HANDOFF_VIEWS = $(DESIGN).gds $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN)_slow_latency.tsv \
   $(DESIGN)_fast_latency.tsv $(DESIGN).v $(DESIGN).pg.v $(DESIGN)_slow.spef $(DESIGN)_fast.spef \
