@@ -17,6 +17,11 @@ notes on spares and frozen checks (H), which gave three serious and two minor
 rows. The metal-only change of release 2.2 (ECO 2) was read against the
 requirements, the plan, the locked limits and the released RTL, netlist, DEF
 and slack report of 2.1 (I), which gave two serious and four minor rows.
+Release 2.3 (ECO 3) makes the same change on six masks. It was read against
+the requirements, the plan, the 2.1 and 2.2 DEFs, the ECO stage's scripts, the
+run records and a frozen check of the 2.2 layout with the upper layers held
+(J), which gave five serious and five minor rows. Because 2.3 carries 2.2's
+change with 2.2's copy, the rows of I are now held to the 2.3 configurations.
 
 Every row below was shown with a failing case, and each names the bench run
 (``+test=NAME``) or the flow run that covers it. From release 2.0 each row is
@@ -382,7 +387,7 @@ held to the sign-offs of both grades. The fixes are part of the specification
        that inverter's load. The two NOR2s come from clusters 35 and 38, so
        that every cluster keeps a NOR2. The ECO stage checks both cones and
        stops on any other.
-     - the equiv check of ``mre_fast_eco2`` and ``mre_eco2``, and ``keep_ttl``
+     - the equiv check of ``mre_fast_eco3`` and ``mre_eco3``, and ``keep_ttl``
    * - I2
      - The ECO bench would read 2.1's edit vectors, because the bench reads
        ``tests/cases`` by a literal path, and 26 of the 44 routed IPv4
@@ -394,7 +399,7 @@ held to the sign-offs of both grades. The fixes are part of the specification
        generator, the patched bench reads them by their path in the copy,
        and the copy's design file lists them as bench data.
      - ``keep_ttl``, which sends the copy's edit vectors first, in
-       ``mre_fast_eco2`` and ``mre_eco2``
+       ``mre_fast_eco3`` and ``mre_eco3``
    * - I3
      - A spare BUFx4 as a repeater on the new branch would leave its cluster
        incomplete, and without cluster 44's the reach is 64.6 um.
@@ -408,9 +413,9 @@ held to the sign-offs of both grades. The fixes are part of the specification
        removed cell.
      - Minor
      - The replaced fillers would be listed under ``except`` and bound
-       ``cells_removed``. The metal-only form met both grades, so the
-       fallback was not taken and ``base_layers`` is kept.
-     - the frozen check of ``mre_fast_eco2`` and ``mre_eco2``
+       ``cells_removed``. The metal-only form met both grades in 2.2 and
+       2.3, so the fallback was not taken and ``base_layers`` is kept.
+     - the frozen check of ``mre_fast_eco3`` and ``mre_eco3``
    * - I5
      - The TTL draws write random profiles, and about one seed in sixteen
        sets bit 53 in all four, so no routed copy is TTL-edited and mutant 27
@@ -418,10 +423,96 @@ held to the sign-offs of both grades. The fixes are part of the specification
      - Minor
      - The bench patch clears bit 53 in those profiles and adds bit 53 to the
        scoreboard's TTL rule.
-     - the mutants check of ``mre_fast_eco2`` and ``mre_eco2``
+     - the mutants check of ``mre_fast_eco3`` and ``mre_eco3``
    * - I6
      - CI would judge no mutants or coverage on the RTL that ships.
      - Minor
      - CI runs the ECO copy's model tests, bench, coverage and mutants at
        800 ps. 2.1's coverage and mutants run in ``make signoff``.
-     - the mutants check and the coverage check of ``mre_fast_eco2``
+     - the mutants check and the coverage check of ``mre_fast_eco3``
+   * - J1
+     - Keeping ``rd_out[53]``'s wiring by leaving it in place fails: run 26
+       left it routed and the router took the net up whole (none of its 26
+       old segments kept), and both the routing stage and the splice stop on
+       a changed net that is still routed.
+     - Serious
+     - The routing session holds the net's 2.1 shapes as fixed wiring of
+       the net itself, and routes the branch from a pin on the held M4 wire
+       at the macro pin, found from the net's wiring, to the two B pins. The
+       splice appends the branch to the 26 old segments and stops unless
+       they come out exactly as in the 2.1 DEF.
+     - the splice, and the frozen check and the lvs check of
+       ``mre_fast_eco3`` and ``mre_eco3``
+   * - J2
+     - Holding the upper layers in the 2.2 limits would fail the released
+       2.2 layout (V4 3, M5 3, V5 1, M6 1 changes) and rule out a fallback.
+     - Serious
+     - Release 2.3 has its own configurations, ``mre_fast_eco3`` and
+       ``mre_eco3``, whose locked limits hold V4 to M9. The 2.2
+       configurations stay as signed off in their release.
+     - the frozen check of ``mre_fast_eco3`` and ``mre_eco3``
+   * - J3
+     - Keeping the old net alone would still change V4 and M5, because the
+       2.2 router could use M5 to M7, and the ECO reads
+       ``MAX_ROUTING_LAYER``, which the 2.1 route stage records as an input.
+     - Serious
+     - The ECO 3 stage routes with a layer range of its own, M2 to M4, and
+       the splice stops on a new wire or via outside it. The 2.1 settings
+       are unchanged, and the 2.1 DEF rebuilds byte for byte.
+     - the frozen check of ``mre_fast_eco3`` and ``mre_eco3``, and the mask
+       list
+   * - J4
+     - Keeping the old wiring of every changed net and adding branches would
+       short nets, because the tie nets' and the inverters' old pin drops
+       sit on pins that the change hands to other nets.
+     - Serious
+     - Only ``rd_out[53]``'s net keeps its wiring. The tie nets are
+       rerouted without the moved pins, and the inverters' old outputs keep
+       only their driver and no wiring.
+     - the drc check and the lvs check of ``mre_fast_eco3`` and
+       ``mre_eco3``
+   * - J5
+     - The timing budget compared the wrong paths: 2.2's new route was
+       mostly M3, and the capture registers' worst slack comes from header
+       macro 0, not through ``rd_out[53]``.
+     - Serious
+     - The timing table gives, for 2.1, 2.2 and 2.3 at both grades, each
+       path from ``rd_out[53]`` through a NOR2 B pin with its own slack, each
+       capture register's worst path, the branch's wiring by layer, its
+       resistance and capacitance, and the slews.
+     - the timing table, and the slack check of ``mre_fast_eco3`` and
+       ``mre_eco3``
+   * - J6
+     - The clock root nets with the non-default rule lie far from every
+       changed net, so a spacing check can fail only on its bad case.
+     - Minor
+     - The clock spacing check runs on every ECO layout, so that later
+       changes are held to the rule, and has a bad case.
+     - the clock spacing check
+   * - J7
+     - The LEF's M4 spacing is 24 nm, not 18 nm.
+     - Minor
+     - Corrected in the plan. The clock spacing check reads the rule's
+       spacing from the DEF.
+     - the clock spacing check
+   * - J8
+     - The other eight changed nets use only M2 and M3 in 2.1, not M1 to
+       M4.
+     - Minor
+     - Corrected in the plan.
+     - the mask list
+   * - J9
+     - "The same two spares" contradicted a fallback with another pair.
+     - Minor
+     - The spares are chosen by 2.2's rule, and another pair by that rule
+       was one of the planned attempts. The rule picked the same pair.
+     - the spare report, and the equiv check of ``mre_fast_eco3`` and
+       ``mre_eco3``
+   * - J10
+     - M1 is not held, because every new VIA12 counts as an M1 change in the
+       frozen check.
+     - Minor
+     - None needed: a VIA12's M1 part lies inside the NOR2 pins' M1 strips,
+       and the mask list judges M1 from the merged GDS, where it must read
+       unchanged.
+     - the mask list
