@@ -130,8 +130,8 @@ Profile (64 bits):
 [47:0]     source MAC     MAC[47:40] goes to header byte 6, MAC[7:0] to byte 11
 [49:48]    tag operation  0 keep, 1 insert, 2 replace, 3 strip
 [52:50]    priority       PCP of an inserted or replaced tag
-[53]       keep TTL       release 2.2: no TTL edit (see Editing); release 2.1:
-                          stored, not used
+[53]       keep TTL       releases 2.2 and 2.3: no TTL edit (see Editing);
+                          release 2.1: stored, not used
 [63:54]    reserved       stored, not used
 =========  =============  =========================================================
 
@@ -252,13 +252,14 @@ before and after. In 16-bit ones' complement arithmetic this is
 HC' = ~(~HC + 0xFEFF), both end-around carries folded. A TTL of 0 is left as
 it is, and the copy is still sent.
 
-Release 2.2 gives profile bit 53 (keep TTL) its meaning. A routed IPv4 copy
+Release 2.2 gives profile bit 53 (keep TTL) its meaning, and release 2.3 keeps
+it unchanged. A routed IPv4 copy
 whose profile has bit 53 set is sent with its TTL and header checksum at their
 values in H, and bit 54 (TTL edited) of its copy descriptor is 0. The tag
 operation, the source MAC and the other fields of the copy descriptor are
 edited as when the bit is clear. Bridged copies, headers that are not IPv4 and
 a TTL of 0 get no TTL edit whatever bit 53 holds. Release 2.1 ignores bit 53
-and edits the TTL as if it were clear. In both releases the bit is stored and
+and edits the TTL as if it were clear. In every release the bit is stored and
 read back as written, like the reserved bits [63:54].
 
 The copy descriptor's length is L + 4 after an insert, L - 4 after a strip and
