@@ -65,6 +65,35 @@ eco3-picture-final:
 	PICTURE_DEF=$(ECO3)/final/$(DESIGN).def PICTURE=$(ECO3)/final/$(DESIGN).png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/picture.tcl
 
+# The router's DRC in a box around the changed nets, on the final layout and on the start in the
+# same box. The layout tool has no such check, so the open layout tool runs it. A violation that
+# touches a changed net fails, and so does any change among the others, which the start has too.
+ECO3_DRC = $(ECO3)/drc
+ECO3_DRC_DEF = $(ECO3)/final/$(DESIGN).def
+ECO3_DRC_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit flow/eco3_drc.tcl
+.PHONY: eco3-drc eco3-drc-bad
+eco3-drc:
+	@mkdir -p $(ECO3_DRC)
+	python3 flow/eco3_drc.py --nets $(ECO3)/final/changed_nets.txt --box-of $(ECO3_DRC_DEF) > $(ECO3_DRC)/box.txt
+	ECO3_DRC_DEF=$(ECO3_DRC_DEF) ECO3_DRC_BOX="$$(cat $(ECO3_DRC)/box.txt)" ECO3_DRC_OUT=$(ECO3_DRC)/final.rpt \
+	  $(ECO3_DRC_RUN) > $(ECO3_DRC)/final.log 2>&1 || { tail -n 5 $(ECO3_DRC)/final.log; exit 1; }
+	ECO3_DRC_DEF=$(ECO3_START:.odb=.def) ECO3_DRC_BOX="$$(cat $(ECO3_DRC)/box.txt)" ECO3_DRC_OUT=$(ECO3_DRC)/start.rpt \
+	  $(ECO3_DRC_RUN) > $(ECO3_DRC)/start.log 2>&1 || { tail -n 5 $(ECO3_DRC)/start.log; exit 1; }
+	python3 flow/eco3_drc.py --report $(ECO3_DRC)/final.rpt --log $(ECO3_DRC)/final.log \
+	  --start-report $(ECO3_DRC)/start.rpt --start-log $(ECO3_DRC)/start.log --nets $(ECO3)/final/changed_nets.txt \
+	  | tee $(ECO3_DRC)/eco3_drc.log
+
+# The check must fail on a copy of the final DEF with one M4 wire of eco3_ttl_edit across the branch
+eco3-drc-bad:
+	@rm -rf $(ECO3_DRC)_bad && mkdir -p $(ECO3_DRC)_bad
+	awk '/^    - eco3_ttl_edit / {net = 1} net && /;$$/ {sub(/ ;$$/, "\n      NEW M4 ( 190000 147036 ) ( 191000 * ) ;"); net = 0} {print}' \
+	  $(ECO3_DRC_DEF) > $(ECO3_DRC)_bad/mre.def
+	! cmp -s $(ECO3_DRC_DEF) $(ECO3_DRC)_bad/mre.def
+	! $(MAKE) --no-print-directory eco3-drc ECO3_DRC=$(ECO3_DRC)_bad ECO3_DRC_DEF=$(ECO3_DRC)_bad/mre.def > $(ECO3_DRC)_bad/run.log 2>&1
+	grep 'eco3 drc: Short of _08882_, eco3_ttl_edit' $(ECO3_DRC)_bad/run.log
+	grep 'eco3 drc: FAIL 1 violations touch a changed net' $(ECO3_DRC)_bad/run.log
+	@echo "eco3-drc-bad: the wire across the branch fails as it should"
+
 # The project's own checks on the ECO 3 layout and on the patched copy, after its two sign-off runs
 ECO3_REPORTS = build/signoff/fast_eco3/report.json build/signoff/full_eco3/report.json
 eco3-checks: $(ECO2)/design.json
@@ -83,5 +112,6 @@ eco3-checks: $(ECO2)/design.json
 	$(submake) eco3-paths || verdict=1; \
 	$(submake) gds-masks || verdict=1; \
 	$(submake) ndr-spacing || verdict=1; \
+	$(submake) eco3-drc || verdict=1; \
 	$(submake) eco3-picture || verdict=1; \
 	test $$verdict -eq 0 && echo "eco3-checks: every check passed on the ECO 3 layout and the copy"
