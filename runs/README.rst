@@ -38,6 +38,8 @@ Run  Stage reached              Tool              WNS (ps)      TNS (ps)  Hold (
 26   ECO 2 on release 2.1       layout, sign-off  +58.2         0         +10.4      0          0    25,096         26_eco2.rst
 27   2.2 sign-off, both grades  layout, sign-off  +58.2         0         +10.4      0          0    25,096         27_signoff_2_2.rst
 28   release 2.2, clean clone   layout, sign-off  +58.2         0         +10.4      0          0    25,096         28_release_2_2.rst
+29   ECO 3 on release 2.1       layout            +56.5 (flow)  0         +11.0      0          0    25,096         29_eco3.rst
+30   2.3 sign-off, both grades  layout, sign-off  +58.2         0         +10.4      0          0    25,096         30_signoff_2_3.rst
 ===  =========================  ================  ============  ========  =========  =========  ===  =============  ===========================
 
 Run 08's slack figures are sign-off's, on its own extraction of the routed
@@ -89,3 +91,12 @@ drawn by ``make eco2-picture-final PICTURE_RESOLUTION=0.4``, and
 ``eco2_2_2.png`` the change, drawn by ``make eco2-picture``. Run 28, the
 release of 2.2, rebuilt both layouts from a clean clone beside the lock.
 
+Runs 29 and 30 are ECO 3 (release 2.3), the same change on six masks. Run 29
+made the layout, with four routing sessions that decided how the profile
+bit's 2.1 wiring is held, and checked its masks, layers and clock spacing.
+Its WNS and hold are the layout tool's own figures at 800 ps. Run 30 is the
+whole sign-off of that layout at both grades with the project's checks, and
+the rows of ``mre_fast_eco3`` and ``mre_eco3`` in ``signoff.csv`` come from
+it. ``eco3_2_3.png`` is the change, drawn by ``make eco3-picture``, and
+``floorplan_2_3.png``, the README's picture, is drawn by ``make
+picture-floorplan`` from the same layout.
