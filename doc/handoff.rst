@@ -2,14 +2,14 @@ Spodumene-MRE hand-off
 ======================
 
 Spodumene-MRE is handed to chip integration as one flat hard block of
-280.368 x 177.120 um. Release 2.2 is one layout sold in two speed grades, with
+280.368 x 177.120 um. Release 2.3 is one layout sold in two speed grades, with
 ``clk`` at 800 ps (1.25 GHz) or at 889 ps (1.125 GHz), and the layout is
-signed off at both periods: as ``mre_fast_eco2`` at 800 ps and as ``mre_eco2``
-at 889 ps. It is release 2.1's layout with a change in the metal layers alone
-(plan, Metal-only change: keep TTL), so its base layers, pins and abstract are
-those of 2.1. The grades differ only in their constraints. The GDS, the
+signed off at both periods: as ``mre_fast_eco3`` at 800 ps and as ``mre_eco3``
+at 889 ps. It is release 2.1's layout with a change in V1 to M4 alone (plan,
+Keep TTL on six masks), so its base layers, pins and abstract are those of
+2.1. The grades differ only in their constraints. The GDS, the
 netlists, the parasitics, the timing views and the abstract are written once,
-from the ECO's final routed database (``build/eco2/final/mre.odb``), and each
+from the ECO 3 final routed database (``build/eco3/final/mre.odb``), and each
 grade has its own functional SDC. The views of release 2.1 rebuild from its
 release commit, c9bafdb. Each view reads on its own in your tools, without
 this repository. How the block is placed and connected in the chip is in the
@@ -18,12 +18,12 @@ integration notes.
 Views
 -----
 
-``make handoff`` writes the views into ``build/eco2/handoff/`` and then checks
+``make handoff`` writes the views into ``build/eco3/handoff/`` and then checks
 them against the block's own sign-off at 800 ps. The timing views and the
 constraints rest on the sign-off's extraction of the final layout, so sign off
-the 1.25 GHz grade first (``signoff run signoff/mre_fast_eco2.toml --out
-build/signoff/fast_eco2``, which ``make signoff`` runs): the hand-off fails if
-the sign-off under ``build/signoff/fast_eco2`` was made on another layout.
+the 1.25 GHz grade first (``signoff run signoff/mre_fast_eco3.toml --out
+build/signoff/fast_eco3``, which ``make signoff`` runs): the hand-off fails if
+the sign-off under ``build/signoff/fast_eco3`` was made on another layout.
 ``make bus-plan`` writes the bus plan into the same folder. Both targets first
 bring the ECO's final database up to date, and ``make handoff`` its GDS too. To check another layout
 or sign-off run, set ``HANDOFF_LAYOUT`` (the folder of the final database,
@@ -94,7 +94,7 @@ reports named beside each.
 
 The netlist, the GDS and the DEF hold the 850 spare cells of release 2.1,
 named ``spare_cNN_KIND`` in 50 clusters, with every input tied low and every
-output open (plan, Spare cells), but for the two NOR2s that release 2.2 uses
+output open (plan, Spare cells), but for the two NOR2s that releases 2.2 and 2.3 use
 (``spare_c35_nor0`` and ``spare_c38_nor1``). The timing views and the SDCs need nothing
 for them, because the spare flops' tied clock pins reach no clock. A timer
 that reads the netlist with these SDCs lists the 50 spare flops' clock pins
@@ -279,8 +279,8 @@ The top takes its ``clk`` period from the SDC that the flat sessions read
 at 800 ps against the 1.25 GHz sign-off. To check the 1.125 GHz grade, run it
 against that grade's sign-off in a folder of its own::
 
-    make handoff-top-check VIEWS_SDC=constraints/mre_func.sdc HANDOFF_SIGNOFF=build/signoff/full_eco2 \
-      VIEWS_CHECK=build/eco2/handoff/top_check_889
+    make handoff-top-check VIEWS_SDC=constraints/mre_func.sdc HANDOFF_SIGNOFF=build/signoff/full_eco3 \
+      VIEWS_CHECK=build/eco3/handoff/top_check_889
 
 The period moves the top and the flat setup slacks alike. In the release run
 of 2.2 (run 28) this check at 889 ps passed, with the same ranges of the
@@ -327,7 +327,7 @@ Parasitics
 
 ``mre_slow.spef`` and ``mre_fast.spef`` are the sign-off's own extraction of
 the final layout, on which the sign-off timed the block
-(``build/signoff/fast_eco2/parasitics/SS.spef`` and ``FF.spef``). The extraction
+(``build/signoff/fast_eco3/parasitics/SS.spef`` and ``FF.spef``). The extraction
 does not depend on the period, so they serve both grades. ``make
 handoff-parasitics`` first compares the sign-off's copy of the layout with the
 final DEF byte for byte, and fails if they differ. The two files are

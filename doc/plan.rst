@@ -823,6 +823,93 @@ registers lose 39 to 78 ps of setup and keep at least +130 ps, and
 ``cap_profile[53]`` loses 10 ps of +495 ps. Hold at FF improves at every one
 of them. ``make eco2-paths`` gives the table at both grades.
 
+Keep TTL on six masks (release 2.3)
+-----------------------------------
+
+Release 2.3 makes release 2.2's change again, with the same logic, the same
+patched copy and the same two spare NOR2s, chosen by 2.2's rule, but it
+changes only the masks V1, M2, V2, M3, V3 and M4. Function, ports, registers,
+cycles, grades, base layers and clock tree are 2.2's. The 2.1 sources and flow
+settings stay as released, ``MAX_ROUTING_LAYER`` included, because the 2.1
+route stage records it as an input.
+
+The ECO 3 stage (``make eco3-layout``) keeps each stage's database, so that a
+changed script reruns only that stage and those after it:
+
+==============  ===========================  ==============================================
+Stage           Script                       Result
+==============  ===========================  ==============================================
+Netlist         ``flow/eco3_netlist.tcl``    2.2's netlist change, with ``rd_out[53]``'s
+                                             2.1 wiring kept and the eight other changed
+                                             nets unrouted
+Routing         ``flow/eco3_route.tcl``      the branch and the eight nets on M2 to M4,
+                                             every other wire held
+Splice          ``flow/eco3_splice.py``      the routed wiring in the changed DEF, the
+                                             branch after the 26 old segments
+Final           ``flow/eco3_final.tcl``      database, netlist and parasitics
+==============  ===========================  ==============================================
+
+Holding the profile bit's wiring
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router takes a net with new pins up again as a whole, and it does not
+count held shapes as connecting a net's pins. In the routing session
+``rd_out[53]``'s net therefore holds its 2.1 shapes as fixed wiring of its own,
+and its pins are the two NOR2 B pins and a tap: the held M4 wire that leaves
+the macro pin eastward, found from the net's wiring and cut back by two M4
+pitches (96 nm) from the macro, beyond the end-of-line rules. The macro pin and
+``cap_profile[53]``'s D pin, which the held wiring already reaches, leave the
+net for the session, and so do the held shapes up to M4 inside their cells.
+Those lie at the register, 35 um west of any changed net. The splice appends
+the branch to the 26 old segments, checks them against the 2.1 DEF and checks
+that the branch reaches the tap.
+
+The tie nets and the AO221 and OR4 outputs are routed again on M2 to M4, and
+the two inverters' old outputs keep only their driver. Their 2.1 wiring used
+M2 and M3 only, and its pin drops sit on pins that the change hands to other
+nets, so none of it is kept. M4 spacing is 24 nm in the LEF (18 nm on M2 and
+M3).
+
+Routing and masks
+~~~~~~~~~~~~~~~~~
+
+M2 and M4 run east-west and M3 north-south. The branch leaves the tap on M3 at
+183.9 um, runs east on M4 and south on M3 to both NOR2s: 15.3 um of M2,
+178.8 um of M3 and 33.0 um of M4, against 2.2's 15.3, 173.4, 68.9 and 15.5 um
+of M5. The nets now carry 26.9 fF (2.2: 30.9 fF), and the resistance from the
+macro pin is 4.36 kOhm to the far NOR2 and 3.22 kOhm to the near one. The
+masks that differ from the 2.1 GDS are V1, M2, V2, M3, V3 and M4, and M1 reads
+unchanged, because each new VIA12's M1 part lies inside the NOR2's pin. The
+locked limits of 2.3 hold V4 to M9 against the 2.1 DEF.
+
+The clock root nets, which carry ``CTS_NDR_0`` (36 nm spacing on M2 to M4),
+run at x 132 to 141 um. ``make ndr-spacing`` measures every shape of the
+changed nets against them on the final DEF and fails below the rule: the
+nearest is ``rd_out[53]``'s held M5 wire, 8.0 um from ``hclk``, and the new
+wiring lies 17.3 um away.
+
+Timing of the branch
+~~~~~~~~~~~~~~~~~~~~
+
+``make eco3-paths`` times 2.1, 2.2 and 2.3 on each release's sign-off
+extraction at both grades. At 800 ps and SS:
+
+==========================================  ==========  ==========  ==========
+Figure                                      2.1         2.2         2.3
+==========================================  ==========  ==========  ==========
+``rd_out[53]`` through a NOR2 B pin, worst  n/a         +363.6 ps   +368.1 ps
+Capture registers, worst path               +169.7 ps   +130.6 ps   +132.9 ps
+``cap_profile[53]``                         +494.8 ps   +484.7 ps   +491.4 ps
+Hold at FF, capture registers, worst        +68.6 ps    +98.8 ps    +97.6 ps
+Slew at ``rd_out[53]``                      9.3 ps      21.5 ps     19.7 ps
+Net capacitance                             5.2 fF      30.9 fF     26.9 fF
+==========================================  ==========  ==========  ==========
+
+The paths through the B pins keep over 360 ps. The capture registers' worst
+paths still come from header macro 0 through the NOR2s' A inputs, and keep at
+least +132.9 ps at 800 ps and +221.9 ps at 889 ps. Every other margin of the
+design is 2.2's.
+
 History
 -------
 
@@ -844,4 +931,5 @@ to the input's pin after the tree, so that the timing views read the input
 wires as the routed layout does (run 23).
 
 Release 2.2 keeps release 2.1's sources and database and adds the keep-TTL
-term as a metal-only change on it (Metal-only change: keep TTL).
+term as a metal-only change on it (Metal-only change: keep TTL). Release 2.3
+makes the same change on six masks (Keep TTL on six masks).

@@ -1,6 +1,79 @@
 Spodumene-MRE releases
 ======================
 
+Release 2.3
+-----------
+
+Release 2.3 makes release 2.2's change, profile bit 53 (keep TTL), with the
+same function, logic, patched copy and spare NOR2s, on six masks instead of
+ten. Ports, registers, counters, cycles, latency, throughput, outline, pins,
+base layers, clock tree, grades and limits are those of 2.2, and the
+interface specification holds for both.
+
+* The ECO 3 stage routes on M2 to M4 with a layer range of its own and leaves
+  the 2.1 flow settings alone, so the 2.1 DEF still rebuilds byte for byte.
+* ``rd_out[53]``'s 2.1 wiring stays as it was, and a branch routed from its
+  M4 wire at the macro pin reaches the two NOR2 B pins (plan, Keep TTL on six
+  masks). The other eight changed nets are routed again on M2 to M4.
+* The locked limits of ``mre_fast_eco3`` and ``mre_eco3`` hold V4 to M9
+  against the 2.1 DEF, besides ports, pins, pin order, outline, base layers
+  and clock tree.
+
+The masks that 2.3 changes are V1, M2, V2, M3, V3 and M4 (``make
+gds-masks``, which fails on any other). M1 and every base layer read
+unchanged.
+
+The figures below come from the sign-off of both grades in run 30
+(runs/30_signoff_2_3.rst), on run 29's layout. Both configurations gave
+``SIGNOFF PASS``, and every project check passed on the 2.3 layout.
+
+=========================  ======================================  ======================================
+Figure                     1.25 GHz (``mre_fast_eco3``)            1.125 GHz (``mre_eco3``)
+=========================  ======================================  ======================================
+Setup, ``clk`` at SS       +58.2 ps, both modes                    +147.2 ps, both modes
+Hold, worst corner         +10.4 ps (FF)                           +10.4 ps (FF)
+Capture registers, setup   +132.9 ps (``cap_ttl_place[1]``)        +221.9 ps (``cap_ttl_place[1]``)
+Through the NOR2 B pins    +368.1 ps at worst                      +457.1 ps at worst
+Cells added, moved         none added, removed, moved, resized     the same layout
+Nets rerouted              9, every other wire held                the same layout
+Masks changed              6 (V1, M2, V2, M3, V3, M4)              the same layout
+Spares used                2 NOR2 of 850, reach 27.1 um            the same layout
+Static IR drop             2.42% VDD, 2.14% VSS                    2.23% VDD, 1.96% VSS
+Power, workload at TT      81.8 mW (estimate)                      74.8 mW (estimate)
+Mutants caught             27 of 30, 19 of 20                      27 of 30, 19 of 20
+Wire length                679,439 um                              the same layout
+=========================  ======================================  ======================================
+
+.. figure:: ../runs/eco3_2_3.png
+
+   The change on the 2.3 layout, drawn by ``make eco3-picture``. The ECO 3
+   notes in eco/ describe it.
+
+The views are written from the 2.3 database into ``build/eco3/handoff/`` by
+``make handoff`` and ``make bus-plan`` and checked as for 2.2
+(doc/handoff.rst). Their base layers, pins and abstract are 2.1's.
+
+Releases rebuild from their release commits: 2.2 from e3ee69b, 2.1 from
+c9bafdb, 2.0 from 1b9cdfe, and 1.0 and 1.1 from 9fc7df1. From a clean clone
+of the commit with an empty build folder, run ``make signoff
+SIGNOFF_ARGS=--release``, then ``make handoff`` and ``make bus-plan``. The
+clone of 2.2 and earlier must not sit beside the lock, whose 2.3 limits files
+those commits lack, so that the lock check has nothing to compare.
+
+Known limits of release 2.3, beyond those of 2.1 below:
+
+* In the routing session ``rd_out[53]``'s macro and register pins leave the
+  net, with the held shapes up to M4 inside those two cells, so the router
+  checked the branch against every shape but those, 35 um from any changed
+  net. ``make eco3-drc`` checks the final layout around the change with the
+  router's DRC, and sign-off's DRC checks a drawn fifth of the die's windows.
+* The branch runs two M3 trunks of about 105 um side by side, the router's
+  choice, for 26.9 fF on ``rd_out[53]``. Its slack through the NOR2s is over
+  360 ps at 800 ps.
+* The held nets are special wiring in the routing session, so new wires keep
+  the LEF's spacing from the clock root nets, not the clock rule's. ``make
+  ndr-spacing`` measures 17.3 um from the new wiring to the nearest of them.
+
 Release 2.2
 -----------
 
@@ -47,22 +120,80 @@ configurations (``mre_fast``, ``mre``, ``mre_fast_eco2`` and ``mre_eco2``) gave
 passed on both layouts, and the pending list is empty. Both layouts are those
 of runs 25 and 27, byte for byte.
 
-=========================  ====================================  ====================================
-Figure                     1.25 GHz (``mre_fast_eco2``)          1.125 GHz (``mre_eco2``)
-=========================  ====================================  ====================================
-Setup, ``clk`` at SS       +58.2 ps, both modes                  +147.2 ps, both modes
-Hold, worst corner         +10.4 ps at FF                        +10.4 ps (FF), +31.0 ps (SS)
-Capture registers, setup   +130.6 ps (``cap_ttl_place[1]``)      +219.6 ps (``cap_ttl_place[1]``)
-Cells added, moved         none added, removed, moved, resized   the same layout
-Nets rerouted              9, every other wire held              the same layout
-Spares used                2 NOR2 of 850, reach 27.1 um          the same layout
-Masks changed              10 (V1 to M6)                         the same layout
-Static IR drop             2.42% VDD, 2.14% VSS                  2.23% VDD, 1.96% VSS
-Power, workload at TT      81.8 mW (estimate)                    74.8 mW, of which macros 60.9 mW
-Mutants caught             27 of 30, 19 of 20                    27 of 30, 19 of 20
-Latency, throughput        12 cycles, 0.800 copies a cycle       12 cycles, 0.800 copies a cycle
-Die area                   49,659 um²                            49,659 um²
-=========================  ====================================  ====================================
+=========================  ======================================  ======================================
+Figure                     1.25 GHz (``mre_fast_eco2``)            1.125 GHz (``mre_eco2``)
+=========================  ======================================  ======================================
+Setup, ``clk`` at SS       +58.2 ps, both modes                    +147.2 ps, both modes
+Hold, worst corner         +10.4 ps (FF), +31.0 ps (SS)            +10.4 ps (FF), +31.0 ps (SS)
+Fabric clock, 4 ns         met, both modes                         met, both modes
+Scan shift, 10 ns          +358 ps setup, all 16 chains shift      the same
+Port budgets               met, port-register skew 13.8 ps         met, port-register skew 13.8 ps
+                           (at most 40 ps)                         (at most 44.5 ps)
+Capture registers, setup   +130.6 ps (``cap_ttl_place[1]``)        +219.6 ps (``cap_ttl_place[1]``)
+Cells added, moved         none added, removed, moved, resized     the same layout
+Nets rerouted              9, every other wire held                the same layout
+Spares used                2 NOR2 of 850, reach 27.1 um            the same layout
+Masks changed              10 (V1 to M6)                           the same layout
+Cells                      23,991 at synthesis of the patched      the same layout
+                           RTL, 41,558 placed, 40,708 without
+                           spares
+SLVT share                 4.85% (2,014 of 41,558 cells)           the same layout
+Clock tree at SS           266.1 to 298.7 ps, 32.6 ps skew         the same tree
+Clock-path slew            52.7 ps worst at SS, functional and     the same
+                           shift modes
+Static IR drop             2.42% VDD, 2.14% VSS                    2.23% VDD, 1.96% VSS
+Power, workload at TT      81.8 mW, of which macros 66.8 mW        74.8 mW, of which macros 60.9 mW
+                           (estimate)
+Mutants caught             27 of 30, 19 of 20                      27 of 30, 19 of 20
+Latency, throughput        12 cycles, 0.800 copies a cycle         12 cycles, 0.800 copies a cycle
+                           (1.0 G copies/s)                        (0.9 G copies/s)
+Die area                   49,659 um²                              49,659 um²
+=========================  ======================================  ======================================
+
+In the release run, ``signoff run signoff/mre_fast_eco2.toml --release`` on
+the 2.2 layout ended:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        16 of 16 items passed, 120 s
+   PASS  equiv        6 of 6 items passed, 223 s
+   PASS  coverage     3 of 3 items passed, 231 s
+   PASS  mutants      7 of 7 items passed, 254 s
+   PASS  gatesim      24 of 24 items passed, 386 s
+   PASS  frozen       6 of 6 items passed, 396 s
+   PASS  slack        36 of 36 items passed, 409 s
+   PASS  lvs          7 of 7 items passed, 563 s
+   PASS  routing      5 of 5 items passed, 795 s
+   PASS  ir           2 of 2 items passed, 961 s
+   PASS  drc          3 of 3 items passed, 1044 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 89 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS mre_fast_eco2: 31 passed; not applicable: antenna, rebuilt, levels
+
+``mre_eco2`` ended ``SIGNOFF PASS mre_eco2: 31 passed; not applicable:
+antenna, rebuilt, levels``, ``mre_fast`` on the rebuilt 2.1 layout the same
+with 31 passed, and ``mre`` with 30 passed (frozen not applicable). The goals
+of both ECO configurations held the cells added, removed, resized and moved at
+0 and the nets rerouted at 9. Their fault takes the keep-TTL term back out of
+the copy, which fails the bench's ``keep_ttl`` run. The faults of the 2.1
+configurations take the source-port rule back out of the RTL, which fails the
+``routed_source`` and ``edits`` runs, and make DRAIN miss a walk that starts in
+the cycle of the write, which fails the ``drain`` run. The project's own
+checks, which ``make signoff`` runs after the sign-off runs, all passed on both
+layouts, and ``make check-review`` held each design review row to its passing
+runs in all four sign-offs.
+
+.. figure:: ../runs/layout_2_2.png
+
+   Routed layout of release 2.2, run 27's, which run 28 rebuilt byte for
+   byte. Drawn by ``make eco2-picture-final PICTURE_RESOLUTION=0.4``.
+
+The floorplan picture of the README (runs/floorplan_2_3.png), drawn by
+``make picture-floorplan``, is the same for 2.2 and 2.3, whose cells are
+2.1's. The ECO 2 notes in eco/ give
+the change itself, with its picture and its figures against 2.1.
 
 The views are those of release 2.1, written from the 2.2 database into
 ``build/eco2/handoff/`` by ``make handoff`` and ``make bus-plan`` and checked
@@ -134,18 +265,30 @@ the lock.
 Figure                     1.25 GHz (``mre_fast``)             1.125 GHz (``mre``)
 =========================  ==================================  ==================================
 Setup, ``clk`` at SS       +55.9 ps, both modes                +144.9 ps, both modes
-Hold, worst corner         +10.4 ps at FF                      +10.4 ps (FF), +31.0 ps (SS)
+Hold, worst corner         +10.4 ps (FF), +31.0 ps (SS)        +10.4 ps (FF), +31.0 ps (SS)
+Fabric clock, 4 ns         met, both modes                     met, both modes
+Scan shift, 10 ns          +358 ps setup, all 16 chains shift  the same
+Port budgets               met, port-register skew 13.8 ps     met, port-register skew 13.8 ps
 Clock tree at SS           266.1 to 298.7 ps, 32.6 ps skew     the same tree
+Clock-path slew            52.7 ps worst at SS                 the same
 Static IR drop             2.42% VDD, 2.14% VSS                2.23% VDD, 1.96% VSS
 Power, workload at TT      81.8 mW (estimate)                  74.8 mW, of which macros 60.9 mW
-Spare cells                850 in 50 clusters, reach 27.1 um   the same layout
-Placed cells               41,558, 40,708 without spares       the same layout
+Spare cells                850 in 50 clusters, all tied,       the same layout
+                           reach 27.1 um
+Cells                      24,040 at synthesis, 41,558         the same layout
+                           placed, 40,708 without spares
 SLVT share                 4.85% of cells, 4.95% without       the same layout
                            spares
 Mutants caught             27 of 30, 19 of 20                  27 of 30, 19 of 20
 Latency, throughput        12 cycles, 0.800 copies a cycle     12 cycles, 0.800 copies a cycle
 Die area                   49,659 um²                          49,659 um²
 =========================  ==================================  ==================================
+
+.. figure:: ../runs/layout_2_1.png
+
+   Routed layout of release 2.1, run 24's, which run 25 rebuilt. Drawn by
+   ``make picture-final PICTURE_RESOLUTION=0.4``. The spare clusters are
+   drawn in the plan (Spare cells).
 
 The views are those of release 2.0, written from the 2.1 database by ``make
 handoff`` and ``make bus-plan`` and checked the same way (doc/handoff.rst).
@@ -208,12 +351,17 @@ Figure                     1.25 GHz (``mre_fast``)             1.125 GHz (``mre`
 Setup, ``clk`` at SS       +47.5 ps, both modes                +136.5 ps, both modes
 Hold, worst corner         +10.5 ps at FF                      +10.5 ps (FF), +31.3 ps (SS)
 Clock tree at SS           247.0 to 280.6 ps, 33.6 ps skew     the same tree
-Static IR drop             2.41% VDD, 2.13% VSS                           2.21% VDD, 1.95% VSS
+Static IR drop             2.41% VDD, 2.13% VSS                2.21% VDD, 1.95% VSS
 Power, workload at TT      81.1 mW (estimate)                  74.1 mW, of which macros 60.8 mW
 SLVT share                 4.67% of cells                      the same layout
 Latency, throughput        12 cycles, 0.800 copies a cycle     12 cycles, 0.800 copies a cycle
 Die area                   49,659 um²                          49,659 um²
 =========================  ==================================  ==================================
+
+.. figure:: ../runs/layout_2_0.png
+
+   Routed layout of release 2.0, run 20's, which run 21 rebuilt. Drawn by
+   ``make picture-final``.
 
 The hand-off views and the bus plan are written from the 2.0 database into
 ``build/flow/handoff/`` by ``make handoff`` and ``make bus-plan``.
@@ -312,6 +460,11 @@ Latency, throughput        12 cycles, 0.800 copies a cycle     12 cycles, 0.800 
 Die area                   49,659 um²                          49,659 um²
 =========================  ==================================  ==================================
 
+.. figure:: ../runs/layout_1_1.png
+
+   Routed layout of release 1.1, made by run 16 and rebuilt by run 17. Drawn
+   by ``make eco1-picture`` at release 1.1's commit.
+
 The hand-off views and the bus plan of release 1.1 are written from its
 database into ``build/eco1/handoff/`` by ``make handoff`` and ``make
 bus-plan``. doc/handoff.rst describes each one and how to use it.
@@ -380,7 +533,12 @@ Latency, throughput        12 cycles, 0.800 copies a cycle
 Die area                   49,659 um² (goal 49,650 to 49,660)
 =========================  ====================================================
 
-The README gives every target against its measured figure.
+.. figure:: ../runs/layout.png
+
+   Routed layout of release 1.0, run 13's, which run 15 rebuilt. Drawn by
+   ``make picture-final`` and scaled to 700 pixels wide.
+
+The README of that commit gives every target against its measured figure.
 
 Views
 ~~~~~
