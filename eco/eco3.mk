@@ -54,6 +54,30 @@ $(ECO3_LAYOUT)/$(DESIGN).gds: $(ECO3_LAYOUT)/$(DESIGN).odb flow/gds.py
 
 endif
 
+# The splice must fail on a branch wire moved up to M5, on a changed old segment of rd_out[53]'s net
+# and on a session without the tap pin
+ECO3_SPLICE_BAD = $(ECO3)/splice_bad
+ECO3_SPLICE = python3 flow/eco3_splice.py --start $(ECO3_START:.odb=.def) --nets $(ECO3_LAYOUT)/changed_nets.txt \
+  --branch $$(cat $(ECO3_LAYOUT)/branch_net.txt)
+.PHONY: eco3-splice-bad
+eco3-splice-bad:
+	@rm -rf $(ECO3_SPLICE_BAD) && mkdir -p $(ECO3_SPLICE_BAD)
+	sed '0,/^      NEW M4 ( 183897 147036 ) ( 213669 \* )$$/s//      NEW M5 ( 183897 147036 ) ( 213669 * )/' \
+	  $(ECO3_LAYOUT)/route.def > $(ECO3_SPLICE_BAD)/m5.def
+	! $(ECO3_SPLICE) --netlist $(ECO3_LAYOUT)/netlist.def --routed $(ECO3_SPLICE_BAD)/m5.def --out $(ECO3_SPLICE_BAD)/out.def \
+	  > $(ECO3_SPLICE_BAD)/m5.log
+	grep 'FAIL net _08882_: wire on M5 outside M2-M4' $(ECO3_SPLICE_BAD)/m5.log
+	sed '0,/^      NEW M4 ( 148617 133836 ) ( 148716 \* )$$/s//      NEW M4 ( 148617 133836 ) ( 148764 * )/' \
+	  $(ECO3_LAYOUT)/netlist.def > $(ECO3_SPLICE_BAD)/old.def
+	! $(ECO3_SPLICE) --netlist $(ECO3_SPLICE_BAD)/old.def --routed $(ECO3_LAYOUT)/route.def --out $(ECO3_SPLICE_BAD)/out.def \
+	  > $(ECO3_SPLICE_BAD)/old.log
+	grep 'FAIL net _08882_: its wiring in .* is not its wiring in' $(ECO3_SPLICE_BAD)/old.log
+	sed 's/( PIN eco3_tap ) //' $(ECO3_LAYOUT)/route.def > $(ECO3_SPLICE_BAD)/tap.def
+	! $(ECO3_SPLICE) --netlist $(ECO3_LAYOUT)/netlist.def --routed $(ECO3_SPLICE_BAD)/tap.def --out $(ECO3_SPLICE_BAD)/out.def \
+	  > $(ECO3_SPLICE_BAD)/tap.log
+	grep 'FAIL net _08882_ does not reach the tap pin' $(ECO3_SPLICE_BAD)/tap.log
+	@echo "eco3-splice-bad: the wire on M5, the changed old segment and the missing tap fail as they should"
+
 # Picture of the change: the used spares, the changed nets and the capture registers
 .PHONY: eco3-picture eco3-picture-final eco3-checks
 eco3-picture:
