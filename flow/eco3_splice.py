@@ -162,10 +162,16 @@ for name in names:
         segment.replace("*", "") for segment in new_segments))]
     if not any(inside(point, tap) for point in points):
         fail(f"net {name}: no point of the branch lies on the tap")
-    body = [f"      + ROUTED {start_segments[0]}"] + [f"      NEW {segment}" for segment in start_segments[1:] + new_segments]
-    lines = netlist[netlist_entries[name][0]:netlist_entries[name][1]]
-    header = "".join(lines).split("+ ROUTED", 1)[0].rstrip()
-    replacements[name] = header + "\n" + "\n".join(body) + " ;\n"
+    # Keep both files' lines as written, so that the DEF reads back and writes out the same
+    old_lines = netlist[slice(*netlist_entries[name])]
+    new_lines = routed[slice(*routed_entries[name])]
+    if not old_lines[1].lstrip().startswith("+ ROUTED") or not new_lines[1].lstrip().startswith("+ ROUTED"):
+        fail(f"net {name}: the wiring does not begin on the line after the pins")
+    if not old_lines[-1].endswith(" ;\n") or not new_lines[-1].endswith(" ;\n"):
+        fail(f"net {name}: the last line does not end with ' ;'")
+    old_lines[-1] = old_lines[-1][:-len(" ;\n")] + "\n"
+    new_lines[1] = new_lines[1].replace("+ ROUTED", "NEW", 1)
+    replacements[name] = "".join(old_lines + new_lines[1:])
     print(f"eco3 splice: {name}: {len(connections(old_head))} pins, {len(start_segments)} segments of {args.start} "
           f"unchanged, {len(new_segments)} segments of branch from the tap to {', '.join(' '.join(pin) for pin in session)}")
 
