@@ -313,7 +313,8 @@ its pin shows at its own port. On the 2.1 layout (run 25) the 1,859 ports timed
 on both sides read between +1.77 ps (``eg_desc[55]``) and +2.27 ps
 (``hwdata[30]``) from flat timing at SS, and between +0.77 ps (``eg_hdr[256]``)
 and +1.12 ps (``ing_data[68]``) at FF. On the 2.2 layout (run 28) they read
-+1.78 to +2.27 ps at SS and +0.78 to +1.12 ps at FF. The 20 AHB inputs that no path reaches
++1.78 to +2.27 ps at SS and +0.78 to +1.12 ps at FF. On the 2.3 layout (run 31) they read
++1.77 to +2.27 ps at SS and +0.78 to +1.12 ps at FF. The 20 AHB inputs that no path reaches
 are timed on neither side. The second bad case scales the clock-to-output arcs
 of ``eg_desc[0]`` to 120%, which raises its hold slack in the top by 43.2 ps
 while its group's worst port stays at +0.92 ps, so only the check of every port

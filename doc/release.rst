@@ -23,9 +23,15 @@ The masks that 2.3 changes are V1, M2, V2, M3, V3 and M4 (``make
 gds-masks``, which fails on any other). M1 and every base layer read
 unchanged.
 
-The figures below come from the sign-off of both grades in run 30
-(runs/30_signoff_2_3.rst), on run 29's layout. Both configurations gave
-``SIGNOFF PASS``, and every project check passed on the 2.3 layout.
+Release 2.3 of Spodumene-MRE is commit 03a85e5. Every figure and view below
+comes from one run (run 31, runs/31_release_2_3.rst) on a clean clone of that
+commit beside the lock, with an empty build folder: ``make signoff
+SIGNOFF_ARGS=--release``, then ``make handoff`` and ``make bus-plan``. All four
+configurations (``mre_fast``, ``mre``, ``mre_fast_eco3`` and ``mre_eco3``) gave
+``SIGNOFF PASS`` with the release bars and nothing open, every project check
+passed on both layouts, and the pending list is empty. Both layouts equal the
+main build's of runs 25 and 30 byte for byte, and run 30 gives the sign-off in
+more detail.
 
 =========================  ======================================  ======================================
 Figure                     1.25 GHz (``mre_fast_eco3``)            1.125 GHz (``mre_eco3``)

@@ -112,3 +112,12 @@ net and requires the others to be exactly the start's:
 
 Its bad case, a copy of the final DEF with an M4 wire of ``eco3_ttl_edit``
 across the branch, fails on that short (``make eco3-drc-bad``).
+
+The splice of this run wrote the old segments of ``rd_out[53]``'s net without
+the trailing blanks that the DEF writer leaves after a ``RECT`` patch. Sign-off
+reads the DEF and writes it out again, and the hand-off compares that export
+with the layout's DEF byte for byte, so the first release run's hand-off
+stopped on it (run 31). The splice now keeps both files' lines as written
+(commit 03a85e5), and its DEF (SHA-256 beginning ``136421ade2079960``) equals
+sign-off's export of this run's DEF byte for byte. Nothing but blanks changed,
+so every figure above holds for it.

@@ -40,6 +40,7 @@ Run  Stage reached              Tool              WNS (ps)      TNS (ps)  Hold (
 28   release 2.2, clean clone   layout, sign-off  +58.2         0         +10.4      0          0    25,096         28_release_2_2.rst
 29   ECO 3 on release 2.1       layout            +56.5 (flow)  0         +11.0      0          0    25,096         29_eco3.rst
 30   2.3 sign-off, both grades  layout, sign-off  +58.2         0         +10.4      0          0    25,096         30_signoff_2_3.rst
+31   release 2.3, clean clone   layout, sign-off  +58.2         0         +10.4      0          0    25,096         31_release_2_3.rst
 ===  =========================  ================  ============  ========  =========  =========  ===  =============  ===========================
 
 Run 08's slack figures are sign-off's, on its own extraction of the routed
@@ -99,4 +100,6 @@ whole sign-off of that layout at both grades with the project's checks, and
 the rows of ``mre_fast_eco3`` and ``mre_eco3`` in ``signoff.csv`` come from
 it. ``eco3_2_3.png`` is the change, drawn by ``make eco3-picture``, and
 ``floorplan_2_3.png``, the README's picture, is drawn by ``make
-picture-floorplan`` from the same layout.
+picture-floorplan`` from the same layout. Run 31, the release of 2.3, rebuilt
+both layouts from a clean clone beside the lock, after a first attempt that
+a full disk and the splice's dropped blanks stopped.

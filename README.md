@@ -31,10 +31,12 @@ changes six masks, V1 to M4. Ports, registers, cycles, outline, pins and
 limits are those of 2.1 ([ECO 3](eco/README.rst)). Release 2.2 made the same
 change on ten masks and rebuilds from its own commit.
 
-The figures below come from the sign-off of both grades in run 30
-([record](runs/30_signoff_2_3.rst)), on run 29's layout (commit 26b8c73) with
-the configurations of commit a621db9. Both configurations gave `SIGNOFF PASS`
-with nothing open, and every project check passed.
+Release 2.3 is commit 03a85e5. Its release run ([run 31](runs/31_release_2_3.rst))
+took a clean clone of that commit beside the lock, with an empty build folder,
+and ran `make signoff SIGNOFF_ARGS=--release`, `make handoff` and `make
+bus-plan`. All four configurations gave `SIGNOFF PASS` with nothing open, and
+every project check and hand-off check passed. The figures below come from
+that run.
 
 ## Targets and results
 
@@ -119,11 +121,13 @@ project's own checks then run on both layouts:
 | `make mutant-proofs` | the mutants that the bench leaves alive change no output |
 | `make check-review` | each design review row against its passing runs in all four sign-offs |
 
-In run 30 the two sign-offs of the 2.3 layout ended:
+In the release run the four sign-offs ended:
 
 ```
-SIGNOFF PASS mre_fast_eco3: 30 passed; not applicable: antenna, rebuilt, levels, record
-SIGNOFF PASS mre_eco3: 30 passed; not applicable: antenna, rebuilt, levels, record
+SIGNOFF PASS mre_fast: 31 passed; not applicable: antenna, rebuilt, levels
+SIGNOFF PASS mre: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+SIGNOFF PASS mre_fast_eco3: 31 passed; not applicable: antenna, rebuilt, levels
+SIGNOFF PASS mre_eco3: 31 passed; not applicable: antenna, rebuilt, levels
 ```
 
 ## Documents
