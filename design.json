@@ -51,13 +51,13 @@
     "top": "mre_tb",
     "files": ["tb/mre_tb.sv"],
     "inc": ["tb"],
-    "data": ["tests/cases/edit_hdr_in.hex", "tests/cases/edit_desc_in.hex", "tests/cases/edit_prof.hex",
-             "tests/cases/edit_copy.hex", "tests/cases/edit_hdr_out.hex", "tests/cases/edit_desc_out.hex"],
+    "data": ["tests/cases/edit/edit_hdr_in.hex", "tests/cases/edit/edit_desc_in.hex", "tests/cases/edit/edit_prof.hex",
+             "tests/cases/edit/edit_copy.hex", "tests/cases/edit/edit_hdr_out.hex", "tests/cases/edit/edit_desc_out.hex"],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=latency", "+test=mixed +seed=1", "+test=control", "+test=reset_core",
                  "+test=reset_fabric", "+test=reset_both", "+test=slots", "+test=ordering", "+test=drain",
-                 "+test=edits", "+test=routed_source"]
+                 "+test=keep_ttl", "+test=routed_source"]
   },
   "spec": "doc/interface.rst",
   "model": "model/mre_model.py",

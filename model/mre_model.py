@@ -141,16 +141,19 @@ class Profile(PackedWord):
     mac: int
     operation: int
     priority: int
+    keep_ttl: bool = False
     reserved: int = 0
 
-    WIDTHS = {"mac": 48, "operation": 2, "priority": 3, "reserved": 11}
+    WIDTHS = {"mac": 48, "operation": 2, "priority": 3, "keep_ttl": 1, "reserved": 10}
 
     @classmethod
     def unpack(cls, word):
-        return cls(bits(word, 0, 48), bits(word, 48, 2), bits(word, 50, 3), bits(word, 53, 11))
+        return cls(bits(word, 0, 48), bits(word, 48, 2), bits(word, 50, 3), bool(bits(word, 53, 1)),
+                   bits(word, 54, 10))
 
     def pack(self):
-        return self.mac | self.operation << 48 | self.priority << 50 | self.reserved << 53
+        return (self.mac | self.operation << 48 | self.priority << 50 | int(self.keep_ttl) << 53
+                | self.reserved << 54)
 
 
 @dataclass(frozen=True)
@@ -240,10 +243,10 @@ def edit(header, descriptor, port, vlan, profile, routed):
     if routed:
         edited[6:12] = profile.mac.to_bytes(6, "big")
 
-    # Decrement TTL on routed IPv4
+    # Decrement TTL on routed IPv4, unless the profile keeps it
     ttl_edited = False
     offset = ipv4_offset(source)
-    if routed and offset is not None:
+    if routed and offset is not None and not profile.keep_ttl:
         shift = {INSERT: 4, STRIP: -4}.get(operation, 0)
         ip = offset + shift
         if edited[ip + 8] != 0:

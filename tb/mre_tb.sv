@@ -353,6 +353,7 @@ module mre_tb;
       "framing":      bench::test_framing();
       "edits":        bench::test_edits();
       "routed_source": bench::test_routed_source();
+      "keep_ttl":     bench::test_keep_ttl();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -63,7 +63,7 @@
         e[8*(6+j) +: 8] = prof[8*(5-j) +: 8];
     end
 
-    // Decrement TTL of IPv4 headers of routed groups
+    // Decrement TTL of IPv4 headers of routed groups, unless the profile keeps the TTL
     ether = has_tag ? 16 : 12;
     ipv4 = hdr_byte(h, ether) == 8'h08 && hdr_byte(h, ether+1) == 8'h00 && hdr_byte(h, ether+2) >> 4 == 4'd4;
     ip = ether + 2;
@@ -73,7 +73,7 @@
       ip = ip - 4;
     ttl_done = 1'b0;
     ttl = e[8*(ip+8) +: 8];
-    if (routed && ipv4 && ttl != 8'd0) begin
+    if (routed && ipv4 && ttl != 8'd0 && !prof[53]) begin
       ttl_done = 1'b1;
       e[8*(ip+8) +: 8] = ttl - 8'd1;
       csum = {e[8*(ip+10) +: 8], e[8*(ip+11) +: 8]};

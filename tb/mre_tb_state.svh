@@ -128,6 +128,9 @@
   // Routed bit writes in the routed source-port run
   localparam int FLIPS = 8;
 
+  // Profile writes in the keep-TTL run
+  localparam int KEEP_WRITES = 8;
+
   // Ingress driver
   localparam int D_IDLE  = 0;
   localparam int D_GAP0  = 1;
