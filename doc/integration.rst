@@ -149,7 +149,8 @@ its credit is on ``eg_credit``, through the wires across the pipe and the
 queue. It must be at most ten ``clk`` cycles at either grade, which at
 1.25 GHz is 8.0 ns (8.9 ns at 1.125 GHz). A register stage that the queue or
 the wires across the pipe add to reach 1.25 GHz must still fit within the ten
-cycles.
+cycles. The queue may hold a credit longer to stop the block, but never across
+a core reset, for which the ten cycles must hold.
 
 The block itself adds five cycles (three from spending a credit to
 ``eg_valid``, two from ``eg_credit`` to a credit that can be spent), so with a

@@ -28,8 +28,10 @@ cycle for cycle, at every port and in every register read. Release 1.1's tests
 therefore apply at either period unchanged. These are the cycles that
 verification measures:
 
-* A copy of a packet that meets no other traffic leaves 12 cycles after the
-  cycle in which its beat 0 is accepted (Latency and throughput).
+* For a packet that meets no other traffic, the first copy of the head node
+  that is not dropped leaves 12 cycles after the cycle in which its beat 0 is
+  accepted, and each leading node whose copies are all dropped adds two cycles
+  (Latency and throughput).
 * With beat 0 accepted in cycle 0, a PKT_IN read that the core takes in cycle
   3 is the first to count the packet (Control registers).
 * DRAIN waits for a walk whose group read is issued in the cycle in which the
@@ -85,7 +87,7 @@ Bits       Field          Meaning
 =========  =============  =========================================================
 [11:0]     group          multicast group, 0 to 4,095
 [17:12]    source port    port the packet came in on
-[31:18]    length         packet length in bytes
+[31:18]    length         packet length in bytes, at most 16,379
 [63:32]    pointer        packet-buffer address of packet byte 128
 =========  =============  =========================================================
 
@@ -209,6 +211,8 @@ outcome for copies in flight.
 Dropped copies cost no editor cycle. The copies of one packet leave in list
 order. Copies of different packets may interleave, but the packets of one
 group reach each port and VLAN in the order in which they were accepted.
+Where a list names one port and VLAN more than once, this order holds for the
+copies of each list entry.
 
 Editing
 -------
@@ -284,10 +288,12 @@ Latency and throughput
 =============================  =========================================
 Figure                         Value
 =============================  =========================================
-Latency                        A copy of a packet that meets no other
-                               traffic leaves 12 cycles after the cycle
-                               in which its beat 0 is accepted (bound:
-                               16)
+Latency                        For a packet that meets no other traffic,
+                               the first copy of the head node that is
+                               not dropped leaves 12 cycles after the
+                               cycle in which its beat 0 is accepted
+                               (bound: 16). Each leading node whose
+                               copies are all dropped adds two cycles
 Throughput, four-copy groups   four copies per five cycles, once the
                                slots are in use, with credits returned
                                promptly and no control accesses. It is
@@ -297,6 +303,8 @@ Throughput, four-copy groups   four copies per five cycles, once the
                                which beat 0 waits for a free slot
 =============================  =========================================
 
+Other list sizes, and lists with dropped copies, have no throughput figure.
+
 Control registers
 -----------------
 
@@ -304,12 +312,14 @@ The AHB-Lite slave decodes haddr[19:0] and answers a transfer (``hsel``,
 ``htrans`` NONSEQ or SEQ, ``hready`` high) with OKAY or a two-cycle ERROR.
 Only aligned word transfers are served; another size or a misaligned address
 gets ERROR, as does an unmapped address. Writes to read-only registers are
-ignored with OKAY. IDLE and BUSY transfers get a zero-wait OKAY.
+ignored with OKAY, or get ERROR on the core side in and after a core reset, as
+below. IDLE and BUSY transfers get a zero-wait OKAY.
 
 Registers served on the ``hclk`` side answer with no wait state. The rest are
 served by the core through a request and acknowledge crossing, with wait
-states until the core answers; while the core is in reset they get ERROR. A
-write to a core-side resource is answered after the word is in its table.
+states until the core answers; while the core is in reset, and until STATUS[0]
+reads 0 after it, they get ERROR. A write to a core-side resource is answered
+after the word is in its table.
 
 ===========  ============  ======  ====  =================================================
 Address      Name          Access  Side  Contents
@@ -334,11 +344,14 @@ Address      Name          Access  Side  Contents
 0x50004+8p   PROF_HI[p]    RW      core  profile p, bits [63:32]
 ===========  ============  ======  ====  =================================================
 
-The 32-bit counters are cleared by a core reset and wrap.
+The 32-bit counters are cleared by a core reset and wrap. Bits outside a
+register's fields read as 0.
 
 Writing a 64-bit node or profile takes two writes: the low word, which the
 ``hclk`` side only holds, then the high word, which writes the whole entry in
-one table write. Write the low word first. Reads return the addressed half of
+one table write. Write the low word first. The ``hclk`` side holds one low word
+for nodes and one for profiles, and a high-word write uses the last low word
+written to its table, whatever its index. Reads return the addressed half of
 the stored entry. A write to one group or VLAN entry leaves the other entries
 of its table word as they were. Port state words are written on ``hclk``
 straight into both port-state tables, one half at a time; their reads go
@@ -357,9 +370,11 @@ new list.
 The core takes a read and a write of a core-side register in the same way.
 Two such transfers whose address phases end at the same point relative to
 ``clk``, each with no earlier request still in the crossing, are taken after
-the same number of ``clk`` cycles. The cycle in which a DRAIN write is taken
-can therefore be placed against ingress with a read of PKT_IN. With cycle 0 the
-cycle in which a packet's beat 0 is accepted:
+the same number of ``clk`` cycles, unless that point lies within the setup and
+hold window of the synchronizer's first flop, where either of two counts can
+occur. The cycle in which a DRAIN write is taken can therefore be placed
+against ingress with a read of PKT_IN. With cycle 0 the cycle in which a
+packet's beat 0 is accepted:
 
 =====  ===============================================================
 Cycle  Event
@@ -369,6 +384,11 @@ Cycle  Event
 3      First cycle in which a PKT_IN read taken by the core counts the
        packet
 =====  ===============================================================
+
+With a copy on ``eg_valid`` in cycle 0, a COPY_OUT read taken by the core in
+cycle 2 is the first to count it. A CREDITS read taken in cycle T counts the
+copies on ``eg_valid`` up to cycle T+2 and the credits on ``eg_credit`` up to
+cycle T-2.
 
 Where requests meet
 -------------------
@@ -385,8 +405,11 @@ Control table write against lookups    A walk sees the word before or after the
 Group or VLAN entry write              The other entries of the word keep their values,
                                        also against writes by lookups (there are none).
 Port-state write against a lookup      Each port's bit is the old or the new state.
+                                       A packet accepted after the write's OKAY
+                                       sees the new state.
 Profile write against editing          A copy is edited with the whole old or the
-                                       whole new profile.
+                                       whole new profile. A profile access is served
+                                       whether or not the editor holds a credit.
 Credit return and copy in one cycle    Both count; the count is unchanged.
 DRAIN write against new walks          A walk whose group read is issued in the cycle
                                        in which the DRAIN write is taken is waited
@@ -430,8 +453,9 @@ Reset                     Effect
 ``rst_n`` low             All slots free, walks and copies in flight dropped, credit count
                           back to EG_CREDITS, counters and DRAIN cleared, beat 0 expected.
                           ``ing_ready`` and ``eg_valid`` are low and ``eg_credit`` is
-                          ignored. A control access to the core gets ERROR; a write so
-                          answered may or may not have been done, and if done it is whole.
+                          ignored. A control access to the core gets ERROR, also after the
+                          reset until STATUS[0] reads 0; a write so answered may or may not
+                          have been done, and if done it is whole.
 ``hresetn`` low           The AHB-Lite slave returns to idle (``hreadyout`` high, OKAY).
                           Traffic goes on. A control request in flight is either done whole
                           or not at all; the held low word of a node or profile is lost.
