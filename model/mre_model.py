@@ -318,11 +318,11 @@ class Tables:
 
 # Walk and prune
 
-def prune_reason(copy, source_port, routed, drop_vector, tables):
+def prune_reason(copy, source_port, drop_vector, tables):
     """First reason that drops a copy, or None when it is sent."""
     if drop_vector >> copy.port & 1:
         return DROP_CONG
-    if copy.port == source_port and not routed:
+    if copy.port == source_port:
         return DROP_SRC
     if not tables.forwards(tables.instance(copy.vlan), copy.port):
         return DROP_STATE
@@ -485,8 +485,7 @@ class Engine:
             copy = Copy(packet.number, packet.copies_judged, node_copy.port, node_copy.vlan,
                         node_copy.profile, packet.routed)
             packet.copies_judged += 1
-            reason = prune_reason(node_copy, packet.descriptor.source, packet.routed, self.drop_vector,
-                                  self.tables)
+            reason = prune_reason(node_copy, packet.descriptor.source, self.drop_vector, self.tables)
             if reason is None:
                 packet.pending.append(copy)
             else:

@@ -586,48 +586,51 @@ class SourcePortTest(unittest.TestCase):
         write_vlan(engine, 100, 5)
         write_port_state(engine, 5, ((1 << 64) - 1) ^ 1 << 9)
         write_profile(engine, 1, plain_profile(mac=0x020000000001))
-        write_node(engine, 1, NodeCopy(9, 1, 1), NodeCopy(4, 2, 0), next_node=2)
+        write_node(engine, 1, NodeCopy(9, 1, 1), NodeCopy(4, 2, 1), next_node=2)
         write_node(engine, 2, NodeCopy(5, 3, 0), NodeCopy(9, 100, 0), next_node=3)
         write_node(engine, 3, NodeCopy(9, 2, 1), NodeCopy(9, 100, 1))
         write_group(engine, 1, head=1, routed=True)
         write_group(engine, 2, head=1)
         self.engine = engine
 
-    def walk(self, group):
-        packet = self.engine.accept_packet(descriptor(group=group, source=9).pack(), ipv4_header(ttl=9))
+    def walk(self, group, source=9):
+        packet = self.engine.accept_packet(descriptor(group=group, source=source).pack(), ipv4_header(ttl=9))
         return [(copy.port, copy.vlan, reason) for copy, reason in self.engine.run_walk(packet)]
 
     def counts(self):
         return [read_register(self.engine, address) for address in (0x00114, 0x00118, 0x0011C, 0x00120)]
 
-    def test_prune_reason_reads_the_routed_bit(self):
+    def test_prune_reason_order(self):
         tables = self.engine.tables
-        self.assertIsNone(model.prune_reason(NodeCopy(9, 1, 0), 9, True, 0, tables))
-        self.assertEqual(model.prune_reason(NodeCopy(9, 1, 0), 9, False, 0, tables), model.DROP_SRC)
-        self.assertEqual(model.prune_reason(NodeCopy(9, 100, 0), 9, True, 0, tables), model.DROP_STATE)
-        self.assertEqual(model.prune_reason(NodeCopy(9, 100, 0), 9, False, 0, tables), model.DROP_SRC)
-        self.assertEqual(model.prune_reason(NodeCopy(9, 1, 0), 9, True, 1 << 9, tables), model.DROP_CONG)
+        self.assertEqual(model.prune_reason(NodeCopy(9, 1, 0), 9, 0, tables), model.DROP_SRC)
+        self.assertEqual(model.prune_reason(NodeCopy(9, 100, 0), 9, 0, tables), model.DROP_SRC)
+        self.assertEqual(model.prune_reason(NodeCopy(9, 100, 0), 8, 0, tables), model.DROP_STATE)
+        self.assertEqual(model.prune_reason(NodeCopy(9, 1, 0), 9, 1 << 9, tables), model.DROP_CONG)
+        self.assertIsNone(model.prune_reason(NodeCopy(9, 1, 0), 8, 0, tables))
 
-    def test_routed_copies_to_the_source_follow_the_port_state(self):
+    def test_routed_copies_to_the_source_are_dropped(self):
         engine = self.engine
         judged = self.walk(1)
-        self.assertEqual(judged, [(9, 1, None), (4, 2, None), (5, 3, None), (9, 100, model.DROP_STATE),
-                                  (9, 2, None), (9, 100, model.DROP_STATE)])
-        sent = [engine.send() for _ in range(4)]
-        self.assertEqual([(copy.port, copy.vlan) for copy, _, _ in sent], [(9, 1), (4, 2), (5, 3), (9, 2)])
-        self.assertEqual(self.counts(), [4, 0, 0, 2])
+        self.assertEqual(judged, [(9, 1, model.DROP_SRC), (4, 2, None), (5, 3, None), (9, 100, model.DROP_SRC),
+                                  (9, 2, model.DROP_SRC), (9, 100, model.DROP_SRC)])
+        self.assertEqual([engine.send()[0].port for _ in range(2)], [4, 5])
+        self.assertEqual(self.counts(), [2, 0, 4, 0])
         self.assertEqual(engine.free_slots, model.SLOTS)
 
-    def test_routed_copy_to_the_source_is_edited(self):
+    def test_routed_copies_to_other_ports_are_edited(self):
         engine = self.engine
         self.walk(1)
         copy, header, copy_descriptor = engine.send()
-        self.assertEqual(copy.port, 9)
+        self.assertEqual(copy.port, 4)
         self.assertEqual(header[6:12], bytes.fromhex("020000000001"))
         self.assertEqual(header[22], 8)
         self.assertTrue(copy_descriptor.mac_edited)
         self.assertTrue(copy_descriptor.ttl_edited)
-        self.assertEqual(copy_descriptor.port, 9)
+
+    def test_routed_copies_follow_the_port_state_from_another_source(self):
+        judged = self.walk(1, source=4)
+        self.assertEqual(judged, [(9, 1, None), (4, 2, model.DROP_SRC), (5, 3, None), (9, 100, model.DROP_STATE),
+                                  (9, 2, None), (9, 100, model.DROP_STATE)])
 
     def test_bridged_copies_to_the_source_are_dropped(self):
         engine = self.engine
@@ -653,8 +656,30 @@ class SourcePortTest(unittest.TestCase):
         write_node(engine, 3, NodeCopy(9, 2, 0), NodeCopy(9, 3, 0))
         routed = self.walk(1)
         bridged = self.walk(2)
-        self.assertEqual(routed[4:], [(9, 2, None), (9, 3, None)])
+        self.assertEqual(routed[4:], [(9, 2, model.DROP_SRC), (9, 3, model.DROP_SRC)])
         self.assertEqual(bridged[4:], [(9, 2, model.DROP_SRC), (9, 3, model.DROP_SRC)])
+
+    def test_routed_and_bridged_groups_alternating(self):
+        engine = forwarding_engine()
+        write_node(engine, 11, NodeCopy(5, 1, 0), NodeCopy(9, 2, 0), next_node=12)
+        write_node(engine, 12, NodeCopy(12, 3, 0), NodeCopy(5, 2, 0), next_node=13)
+        write_node(engine, 13, NodeCopy(5, 3, 0))
+        write_group(engine, 20, head=11, routed=True)
+        write_group(engine, 21, head=11)
+        sent = []
+        for number in range(40):
+            group = 20 + number % 2
+            source = 5 if group == 20 or number % 4 == 1 else 7
+            packet = engine.accept_packet(descriptor(group=group, source=source).pack(), ipv4_header(ttl=9))
+            engine.run_walk(packet)
+            while engine.ready_packets():
+                sent.append((source, engine.send()[0].port))
+                engine.credit_return()
+        self.assertNotIn((5, 5), sent)
+        self.assertEqual(sorted(port for source, port in sent if source == 5), [9] * 30 + [12] * 30)
+        self.assertEqual(sorted(port for source, port in sent if source == 7), [5] * 30 + [9] * 10 + [12] * 10)
+        counts = [read_register(engine, address) for address in (0x00114, 0x00118, 0x0011C, 0x00120)]
+        self.assertEqual(counts, [110, 0, 90, 0])
 
 
 class IngressTest(unittest.TestCase):
@@ -790,6 +815,26 @@ class OrderTest(unittest.TestCase):
         engine.run_walks()
         engine.match(*self.expected(third, 0))
         self.assertEqual(engine.departures[0].packet, third.number)
+
+    def test_list_change_keeps_acceptance_order(self):
+        engine = forwarding_engine()
+        write_node(engine, 1, NodeCopy(40, 7, 0), NodeCopy(40, 7, 0), next_node=2)
+        write_node(engine, 2, NodeCopy(9, 7, 0), NodeCopy(10, 7, 0))
+        write_group(engine, 5, head=1)
+        older = engine.accept_packet(descriptor(group=5, pointer=0x100, source=63).pack(), counting_header())
+        engine.step_walk(older)
+        engine.step_walk(older)
+        write_group(engine, 5, head=2)
+        newer = engine.accept_packet(descriptor(group=5, pointer=0x200, source=63).pack(), counting_header())
+        engine.run_walks()
+        self.assertEqual([(copy.port, copy.vlan) for copy in newer.pending], [(9, 7), (10, 7)])
+        self.assertEqual([copy.port for copy in older.pending], [40, 40, 9, 10])
+        with self.assertRaises(model.Mismatch):
+            engine.send(newer)
+        for _ in range(4):
+            self.assertEqual(engine.send(older)[0].packet, older.number)
+            engine.credit_return()
+        self.assertEqual([engine.send(newer)[0].port for _ in range(2)], [9, 10])
 
     def test_unknown_copy_is_rejected(self):
         header, word = self.expected(self.first, 0)
