@@ -155,12 +155,23 @@ def layout(name, count):
 
 
 # Give each channel one cluster per channel step of height at least, and as many as its registers
-# need to lie within the planned reach; share the rest by each channel's cells
+# need to lie within the planned reach; share the rest by each channel's cells. A register that no
+# open point reaches within the planned reach, such as one placed deep in a macro column, sets its
+# channel's reach instead, with a 1 um margin for the bisection's step, so that the count stays
+# bounded.
 least = math.ceil(height / args.channel_step)
 count = {}
 for name in CHANNELS:
+    target = args.reach
+    if len(points[name]):
+        floor = reaches[name].min(axis=0)
+        far = int(floor.argmax())
+        if floor[far] > args.reach:
+            target = float(floor[far]) + 1.0
+            print(f"spare plan: {name} register at ({points[name][far][0]:.1f}, {points[name][far][1]:.1f}) lies"
+                  f" {floor[far]:.1f} um from the nearest open point, so the channel is laid out for {target:.1f} um")
     count[name] = least
-    while layout(name, count[name])[1] > args.reach:
+    while layout(name, count[name])[1] > target:
         count[name] += 1
 extra = args.clusters - sum(count.values())
 if extra < 0:
