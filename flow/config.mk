@@ -48,6 +48,11 @@ CORE_HEIGHT      = 172.800
 CORE_MARGIN      = 2.16
 MACRO_KEEPOUT    = 2.16
 SITE             = asap7sc7p5t
+
+# Channel widths in um, held at release 1.1's with the outline, because the macro columns and the
+# north pins follow them and the chip's floorplan fixes the pins
+CHANNEL_WIDTHS   = ingress=24.624 walker=13.392 prune=19.440 editor=46.756
+
 TAP_CELL         = TAPCELL_ASAP7_75t_L
 TAP_DISTANCE     = 25
 M7_RESERVED_STEP = 3

@@ -197,6 +197,15 @@ total = sum(channel_area.values())
 channel_width = {name: snap(least + spare * area / total, x_step) for name, area in channel_area.items()}
 channel_width["editor"] += free_width - sum(channel_width.values())
 
+# Hold the frozen channel widths, which place the macro columns and the north pins
+if env.get("CHANNEL_WIDTHS"):
+    frozen = dict((name, float(width)) for name, _, width in (item.partition("=") for item in env["CHANNEL_WIDTHS"].split()))
+    if sorted(frozen) != sorted(channel_width) or abs(sum(frozen.values()) - free_width) > 1e-6:
+        sys.exit(f"floorplan: CHANNEL_WIDTHS {env['CHANNEL_WIDTHS']} must give every channel and sum to {free_width:.3f} um")
+    for name in channel_width:
+        print(f"floorplan:   channel {name:8s} {frozen[name]:7.3f} um held, {channel_width[name]:7.3f} um by its logic")
+    channel_width = frozen
+
 # Lay the strips out west to east
 order = ["ingress", "group_node", "walker", "node_vlan", "prune", "pstate",
          "header_west", "editor", "header_east", "east"]
