@@ -159,6 +159,11 @@ module mre_tb;
     clk_rises++;
   end
 
+  // Time of the last hclk rising edge
+  realtime  hclk_rise_time = 0;
+
+  always @(posedge hclk) hclk_rise_time = $realtime;
+
   // Phase of each free-running hclk rising edge after the last clk rising edge, in ps
   int       clk_ps;
   bit       phase_seen [4096];
@@ -223,6 +228,15 @@ module mre_tb;
     end
     fail("bench asked for a clk cycle too far back");
     return 0;
+  endfunction
+
+  // True when a single transfer's data phase is under way and ends with OKAY at the next hclk rising edge, before
+  // a beat 0 sent to the driver now can be accepted, which is at the second clk rising edge from now; hclk must
+  // be free-running
+  function automatic bit okay_before_accept();
+    realtime accept_time;
+    accept_time = rise_time[int'((clk_rises - 1) % 16)] + 2 * period_ns;
+    return ahb_in_data && hreadyout && !hresp && !hclk_locked && hclk_rise_time + hclk_ns < accept_time;
   endfunction
 
   // Largest arc of the clk period that no hclk edge fell in
@@ -352,7 +366,7 @@ module mre_tb;
       "drain":        bench::test_drain();
       "framing":      bench::test_framing();
       "edits":        bench::test_edits();
-      "routed_source": bench::test_routed_source();
+      "source_port":  bench::test_source_port();
       "keep_ttl":     bench::test_keep_ttl();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
@@ -366,6 +380,9 @@ module mre_tb;
       if (gap * 50 > clk_ps)
         fail($sformatf("hclk phase against clk left a gap of %0d ps, over 2%% of the clk period", gap));
     end
+
+    if (order_misses > 0)
+      note($sformatf("%0d more copies out of order in groups already reported", order_misses));
 
     if (errors == 0) begin
       note($sformatf("%s done: %0d packets, %0d copies, %0d AHB transfers", test_name, accept_seq, copies_seen,

@@ -31,6 +31,7 @@
       if (hready)
         break;
     end
+    ahb_in_data = result != AHB_ABORT;
     @(negedge hclk);
     hsel = 1'b0;
     htrans = 2'b00;
@@ -47,9 +48,11 @@
       @(posedge hclk);
       if (!hresetn) begin
         result = AHB_ABORT;
+        ahb_in_data = 1'b0;
         break;
       end
       if (hreadyout) begin
+        ahb_in_data = 1'b0;
         if (hresp && !error_first)
           fail($sformatf("AHB ERROR at 0x%05h without its first cycle", addr));
         if (!hresp && error_first)
@@ -66,6 +69,7 @@
       if (waits > 2000) begin
         fail($sformatf("AHB transfer at 0x%05h gets no response", addr));
         result = AHB_ABORT;
+        ahb_in_data = 1'b0;
         break;
       end
     end
@@ -208,6 +212,15 @@
     e = E_NODE + n;
     reg_write(A_NODE + 8 * n, node[31:0]);
     sh_begin(e, node, strict);
+    reg_write(A_NODE + 8 * n + 4, node[63:32]);
+    sh_end(e);
+  endtask
+
+  // High word of a node whose low word was written earlier and is held on the hclk side
+  static task write_node_high(input int n, input logic [63:0] node);
+    int e /* verilator public */;
+    e = E_NODE + n;
+    sh_begin(e, node, 1'b0);
     reg_write(A_NODE + 8 * n + 4, node[63:32]);
     sh_end(e);
   endtask

@@ -16,6 +16,9 @@
     exp_drop[2] = 0;
     exp_discard = 0;
     accept_seq = 0;
+    order_misses = 0;
+    for (int g = 0; g < 4096; g++)
+      order_failed[g] = 1'b0;
     eqm_now = '0;
     drv_state = D_IDLE;
     drv_id = -1;
@@ -173,7 +176,7 @@
     if (eqm_now[port]) begin
       it.may_drop = 1'b1;
       it.reason = 2'(DROP_CONG);
-    end else if (port == src && !routed) begin
+    end else if (port == src) begin
       it.may_drop = 1'b1;
       it.reason = 2'(DROP_SRC);
     end else begin
@@ -412,7 +415,6 @@
   static function void sb_copy(input logic [1023:0] hdr, input logic [63:0] desc);
     int id;
     int pe;
-    bit [31:0] key;
     if (!ptr_to_id.exists(desc[31:0])) begin
       fail($sformatf("copy with unknown pointer %h (port %0d)", desc[31:0], desc[51:46]));
       return;
@@ -445,18 +447,45 @@
       return;
     end
 
-    // Packets of one group reach each port and VLAN in acceptance order
-    for (int c = 0; c < c_n[pe]; c++) begin
-      if (c_alive[pe][c]) begin
-        key = {2'd0, p_desc[id][11:0], desc[51:46], c_item[pe][c][c_pos[pe][c]-1].vlan};
-        break;
+    check_order(id, pe, desc[51:46]);
+    retire_if_done(id);
+  endfunction
+
+  // Packets of one group reach each port and VLAN in acceptance order. Where a list names one port and VLAN
+  // more than once, the order holds for each of those entries on its own, so the key counts the entries of
+  // the same port and VLAN ahead of the one that this copy matched.
+  static function void check_order(input int id, input int pe, input logic [5:0] port);
+    bit [39:0] key;
+    item_t it;
+    int entry;
+    int c;
+    int j;
+    c = 0;
+    while (c < c_n[pe] - 1 && !c_alive[pe][c])
+      c++;
+    j = c_pos[pe][c] - 1;
+    it = c_item[pe][c][j];
+    entry = 0;
+    for (int k = 0; k < j; k++) begin
+      if (c_item[pe][c][k].port == port && c_item[pe][c][k].vlan == it.vlan)
+        entry++;
+    end
+    key = {8'(entry), p_desc[id][11:0], port, it.vlan};
+    if (order_seq.exists(key) && order_seq[key] > p_seq[id]) begin
+      int other;
+      other = order_id[key];
+      if (!order_failed[p_desc[id][11:0]]) begin
+        order_failed[p_desc[id][11:0]] = 1'b1;
+        fail($sformatf("group %0d out of order at port %0d VLAN %0d%s: packet %0d (accepted in cycle %0d) leaves in cycle %0d, after packet %0d (accepted in cycle %0d) left in cycle %0d",
+                       p_desc[id][11:0], port, it.vlan, choose(entry > 0, $sformatf(", entry %0d", entry + 1), ""),
+                       id, p_accept[id], cyc, other, p_accept[other], order_cycle[key]));
+      end else begin
+        order_misses++;
       end
     end
-    if (last_seq.exists(key) && last_seq[key] > p_seq[id])
-      fail($sformatf("group %0d: packet %0d reaches port %0d VLAN %0d after a later packet", p_desc[id][11:0], id,
-                     desc[51:46], key[11:0]));
-    last_seq[key] = p_seq[id];
-    retire_if_done(id);
+    order_seq[key] = p_seq[id];
+    order_id[key] = id;
+    order_cycle[key] = cyc;
   endfunction
 
   static function void report_mismatch(input int id, input int pe, input logic [1023:0] hdr, input logic [63:0] desc);
@@ -545,6 +574,18 @@
     end
   endfunction
 
+  // Pending packets that still owe a copy; a packet whose list ends in dropped copies stays pending after its last
+  // copy, until the next quiet point
+  static function int open_packets();
+    int count;
+    count = 0;
+    foreach (pending[k]) begin
+      if (complete_candidate(p_pool[pending[k]]) < 0)
+        count++;
+    end
+    return count;
+  endfunction
+
   static function bit sb_all_complete();
     foreach (pending[k]) begin
       if (complete_candidate(p_pool[pending[k]]) < 0)
@@ -560,5 +601,7 @@
     exp_drop[1] = 0;
     exp_drop[2] = 0;
     exp_discard = 0;
-    last_seq.delete();
+    order_seq.delete();
+    order_id.delete();
+    order_cycle.delete();
   endfunction

@@ -63,9 +63,11 @@
     sh_done[e][sh_count[e]-1] = cyc + 1;
   endfunction
 
-  // Close the newest version at the cycle of its write's OKAY, so that only packets accepted later must see it
+  // Close the newest version at the cycle of its write's OKAY, so that only packets accepted later must see it.
+  // Packets accepted between the OKAY and this call lose the older versions at the next rebuild.
   static function void sh_end_at(input int e, input longint done);
     sh_done[e][sh_count[e]-1] = done;
+    rebuild_due = 1'b1;
   endfunction
 
   // Drop the newest version after a write that was not done

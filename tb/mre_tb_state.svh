@@ -54,7 +54,7 @@
   // Every list a pending packet may still follow, one per choice of table versions
   localparam int POOL    = 512;
   localparam int MAXC    = 8;
-  localparam int MAXI    = 32;
+  localparam int MAXI    = 64;
   localparam int MAXPROF = 4;
 
   typedef struct packed {
@@ -88,7 +88,13 @@
   int            exp_drop [3];
   int            exp_discard;
   int            accept_seq;
-  int            last_seq [bit [31:0]];
+
+  // Last packet of a group at each port, VLAN and list entry: {entry, group, port, VLAN}
+  int            order_seq   [bit [39:0]];
+  int            order_id    [bit [39:0]];
+  longint        order_cycle [bit [39:0]];
+  bit            order_failed [4096];
+  int            order_misses;
 
   // Table shadow: every entry keeps its recent versions and when each write ended
   localparam int E_GROUP  = 0;
@@ -125,7 +131,7 @@
   int            b2_group;
   int            same_port_share;
 
-  // Routed bit writes in the routed source-port run
+  // Routed bit writes in the source-port run
   localparam int FLIPS = 8;
 
   // Profile writes in the keep-TTL run
@@ -191,6 +197,7 @@
 
   int            ahb_transfers;
   bit            ahb_now = 1'b0;
+  bit            ahb_in_data = 1'b0;
   realtime       ahb_done_time;
   longint        group_okay_cycle;
   logic [31:0]   seq_addr   [64];

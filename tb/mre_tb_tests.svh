@@ -891,12 +891,13 @@
     check_counters("slots");
   endtask
 
-  // Packets of one group keep their order at every port and VLAN
+  // Packets of one group keep their order at every port and VLAN, also across list changes
   static task test_ordering();
     int long_group /* verilator public */;
     int mid_group /* verilator public */;
     int short_group /* verilator public */;
     start_up(0);
+    list_writes();
     setup_instances(2, 10);
     setup_vlans(6, 0);
     setup_profiles(4);
@@ -931,6 +932,317 @@
     end
     wait_quiet(20000, "ordering");
     check_counters("ordering");
+  endtask
+
+  // Group and node writes that shorten a list while packets of the group walk it. Instance 0 forwards every
+  // port, VLANs 77 and 78 map to it, and eqm_drop flags port 40 alone, so copies to port 40 cost no editor cycle.
+  static task list_writes();
+    int filler /* verilator public */;
+    logic [63:0] reserved /* verilator public */;
+    inst_used[0] = 1'b1;
+    inst_ids.push_back(0);
+    write_pstate(0, '1);
+    for (int v = 77; v <= 78; v++) begin
+      vlan_used[v] = 1'b1;
+      vlan_ids.push_back(v);
+      write_vlan(v, 8'd0);
+    end
+    setup_profiles(4);
+    group_used[5] = 1'b1;
+    for (int n = 1; n <= 31; n++)
+      take_node(n);
+    set_eqm(64'd1 << 40);
+    copy_log_on = 1'b1;
+
+    // One-copy filler group, which takes the credits before a case that holds them
+    reserved = (64'd1 << 9) | (64'd1 << 10) | (64'd1 << 40) | (64'd1 << 63);
+    filler = free_group();
+    build_group(filler, 1, 1'b0, 1'b0, ~reserved, -1);
+    reserved |= grp_ports[filler];
+
+    // The head write: group 5 heads nodes 1 to 31, packet A in cycle 0, the write from about cycle 4, packet B
+    // in cycle 36
+    head_write(5, 1, 4, 36, 1, 0, filler, reserved);
+
+    // The head write at other points of A's walk, with a second walk of the old list, and with credits held
+    head_write(free_group(), -1, 16, 0, 1, 0, filler, reserved);
+    head_write(free_group(), -1, 28, 0, 2, 0, filler, reserved);
+    head_write(free_group(), -1, 4, 0, 1, 3, filler, reserved);
+    head_write(free_group(), -1, 10, 0, 2, 2, filler, reserved);
+
+    // A node write in the middle of a list that unlinks a long tail under two or three walks
+    mid_write(free_group(), 24, 16, 2, 0, 0, filler, reserved);
+    mid_write(free_group(), 28, 12, 3, 0, 0, filler, reserved);
+    mid_write(free_group(), 24, 16, 2, 3, 0, filler, reserved);
+    mid_write(free_group(), 20, 10, 2, 2, 1, filler, reserved);
+    mid_write(free_group(), 28, 8, 3, 2, 1, filler, reserved);
+    twice_named(reserved);
+
+    set_eqm('0);
+    check_counters("ordering after the list writes");
+  endtask
+
+  // A list that names one port and VLAN in its first and last node, under packets back to back. Their walks
+  // interleave, so a later packet's first copy to that port may leave between an earlier packet's two, which
+  // the order per list entry allows.
+  static task twice_named(input logic [63:0] reserved);
+    logic [25:0] copies [$];
+    int sizes [$];
+    int order [$];
+    logic [63:0] pool /* verilator public */;
+    int ports [4] /* verilator public */;
+    int group /* verilator public */;
+    int head /* verilator public */;
+    int from /* verilator public */;
+    int crossed /* verilator public */;
+    pool = ~reserved;
+    for (int k = 0; k < 4; k++) begin
+      ports[k] = int'(pick_port(~pool, '1));
+      pool[ports[k]] = 1'b0;
+    end
+    copies = '{fixed_copy(ports[0], 77), fixed_copy(ports[1], 77), fixed_copy(ports[2], 77), fixed_copy(ports[3], 77),
+               fixed_copy(ports[0], 77)};
+    sizes = '{2, 2, 1};
+    write_list(copies, sizes, head);
+    group = free_group();
+    write_group(group, {3'b000, 1'b0, 1'b1, 11'(head)}, 1'b0);
+    grp_ports[group] = ~pool;
+    note($sformatf("ordering: GROUP[%0d] names port %0d VLAN 77 in its first and last node, 12 packets back to back",
+                   group, ports[0]));
+    from = copy_descs.size();
+    for (int k = 0; k < 12; k++)
+      send(new_packet(group, 63));
+    wait_quiet(5000, "ordering");
+
+    // Count the places where the copies to that port change from one packet to another before the first has
+    // sent both
+    for (int k = from; k < copy_descs.size(); k++) begin
+      if (int'(copy_descs[k][51:46]) == ports[0])
+        order.push_back(ptr_to_id[copy_descs[k][31:0]]);
+    end
+    crossed = 0;
+    for (int k = 0; k + 1 < order.size(); k++) begin
+      int seen /* verilator public */;
+      seen = 0;
+      for (int j = 0; j <= k; j++)
+        seen += int'(order[j] == order[k]);
+      if (seen == 1 && order[k+1] != order[k])
+        crossed++;
+    end
+    note($sformatf("ordering: %0d copies to port %0d VLAN 77, %0d times a later packet's copy came between the two of an earlier one",
+                   order.size(), ports[0], crossed));
+  endtask
+
+  // Node with two copies to port 40, or with copies to a port of `pool` in VLANs 77 and 78 when `send_copies`
+  // is set, so that no list names one port and VLAN twice among the copies that leave
+  static function logic [63:0] tail_node(input bit send_copies, input int next, inout logic [63:0] pool);
+    logic [5:0] port;
+    if (!send_copies)
+      return {11'(next), fixed_copy(40, 77), 1'b1, fixed_copy(40, 77)};
+    port = pick_port(~pool, '1);
+    pool[port] = 1'b0;
+    return {11'(next), fixed_copy(port, 78), 1'b1, fixed_copy(port, 77)};
+  endfunction
+
+  // Take every credit with filler copies and hold the rest back, so that the copy FIFO fills behind them
+  static task take_credits(input int filler);
+    credit_hold = 1'b1;
+    for (int k = 0; k < EG_CREDITS - outstanding; k++)
+      send(new_packet(filler, pick_src(filler, 0)));
+    wait_copies(copies_seen + EG_CREDITS - outstanding, 2000, "ordering");
+  endtask
+
+  // Send packet `id` so that its beat 0 is accepted in cycle `at`, or as soon after as the block takes it
+  static task send_at(input int id, input longint at);
+    @(negedge clk);
+    while (cyc < at - 1)
+      @(negedge clk);
+    send(id);
+    wait_packet(id, 400);
+  endtask
+
+  // Cycle of the copy of packet `id` to `port` logged from index `from`, or -1
+  static function longint copy_cycle(input int id, input int port, input int from);
+    for (int k = from; k < copy_descs.size(); k++) begin
+      if (ptr_to_id.exists(copy_descs[k][31:0]) && ptr_to_id[copy_descs[k][31:0]] == id &&
+          int'(copy_descs[k][51:46]) == port)
+        return copy_cycles[k];
+    end
+    return -1;
+  endfunction
+
+  // Cycles of the copies to port 9 from cycle `start`, and the packets that skipped the old list's copy to
+  // `marker`, when one is given
+  static function string port9_text(input int ids [$], input int from, input longint start, input int marker);
+    string text;
+    text = "";
+    foreach (ids[k])
+      text = {text, $sformatf("%s%s %0d%s", choose(k == 0, "", ", "),
+                              (k == ids.size() - 1) ? "B" : $sformatf("A%0d", k + 1), copy_cycle(ids[k], 9, from) - start,
+                              choose(marker >= 0 && copy_cycle(ids[k], marker, from) < 0, " (new list)", ""))};
+    return text;
+  endfunction
+
+  // Group `group` heads a list of 31 nodes: 30 with two copies each, then one with copies to ports 9 and 10 in
+  // VLAN 77. Packet A is accepted in cycle 0, a second walk of that list follows in cycle 6 when `olds` is 2,
+  // and a write of GROUP[group] that starts in cycle `write_at` moves the head to the last node. Packet B is
+  // accepted in cycle `b_at`, or just after the write's OKAY if that is later. With `sent_every` at 0 the
+  // first 30 nodes copy to port 40 only; otherwise every `sent_every`-th node sends two copies, and the credits
+  // are held until 100 cycles after B, so that the copy FIFO fills and the walks stall.
+  static task head_write(input int group, input int first_node, input int write_at, input int b_at, input int olds,
+                         input int sent_every, input int filler, input logic [63:0] reserved);
+    int nodes [$];
+    int ids [$];
+    logic [63:0] pool /* verilator public */;
+    longint start /* verilator public */;
+    longint write_start /* verilator public */;
+    longint okay /* verilator public */;
+    realtime done_before /* verilator public */;
+    int from /* verilator public */;
+    int b_id /* verilator public */;
+    pool = ~reserved;
+    for (int k = 0; k < 31; k++)
+      nodes.push_back((first_node > 0) ? first_node + k : alloc_node());
+    write_node(nodes[30], {11'd0, fixed_copy(10, 77), 1'b1, fixed_copy(9, 77)}, 1'b0);
+    for (int k = 29; k >= 0; k--)
+      write_node(nodes[k], tail_node(sent_every > 0 && k % sent_every == 0, nodes[k+1], pool), 1'b0);
+    write_group(group, {3'b000, 1'b0, 1'b1, 11'(nodes[0])}, 1'b0);
+    grp_ports[group] = ~pool | (64'd1 << 9) | (64'd1 << 10);
+    if (sent_every > 0)
+      take_credits(filler);
+    note($sformatf("ordering: GROUP[%0d] heads nodes %0d to %0d, %s; head moved to node %0d from cycle %0d of packet A, %0d old walk%s",
+                   group, nodes[0], nodes[30],
+                   (sent_every > 0) ? $sformatf("one node in %0d sends two copies, credits held", sent_every) :
+                                      "copies to port 40 dropped",
+                   nodes[30], write_at, olds, choose(olds > 1, "s", "")));
+
+    // Packet A just after an hclk edge, so that the write can start in cycle write_at or one cycle later. Then
+    // the write, any second old walk, and B side by side.
+    from = copy_descs.size();
+    ids.push_back(new_packet(group, 63));
+    @(negedge hclk);
+    send(ids[0]);
+    wait_packet(ids[0], 400);
+    start = p_accept[ids[0]];
+    if (olds > 1)
+      ids.push_back(new_packet(group, 63));
+    b_id = new_packet(group, 63);
+    done_before = ahb_done_time;
+    fork
+      begin
+        if (olds > 1)
+          send_at(ids[1], start + 6);
+      end
+      begin
+        @(negedge hclk);
+        while (cyc < start + write_at)
+          @(negedge hclk);
+        write_start = cyc;
+        ahb_now = 1'b1;
+        write_group(group, {3'b000, 1'b0, 1'b1, 11'(nodes[30])}, 1'b0);
+        okay = group_okay_cycle;
+      end
+
+      // Send B so that it is accepted in cycle b_at, or in the first cycle after the OKAY if that is later
+      begin
+        @(negedge clk);
+        while (cyc < start + b_at - 1 || (ahb_done_time == done_before && !okay_before_accept()))
+          @(negedge clk);
+        send(b_id);
+        wait_packet(b_id, 400);
+      end
+    join
+    ids.push_back(b_id);
+    if (p_accept[b_id] <= okay)
+      fail($sformatf("ordering: packet B accepted in cycle %0d, not after the OKAY in cycle %0d", p_accept[b_id],
+                     okay));
+    if (sent_every > 0) begin
+      wait_clk(100);
+      credit_hold = 1'b0;
+    end
+    wait_quiet(5000, "ordering");
+    check_counters("ordering");
+    note($sformatf("ordering: write cycles %0d to %0d (OKAY), B accepted in cycle %0d; port 9 copies leave in cycles %s",
+                   write_start - start, okay - start, p_accept[b_id] - start, port9_text(ids, from, start, -1)));
+  endtask
+
+  // Group `group` heads a list H, M, T1 to T`tail`, F. H copies to one port in VLANs 77 and 78, M to one port,
+  // F to ports 9 and 10 in VLAN 77, and each T node as for head_write, except that T1 always sends, so that
+  // the copies show which list a walk took and the drop counts follow from them. `walks` packets walk it,
+  // accepted `spacing` cycles apart, and a node write of M that starts 6 cycles after the last of them unlinks
+  // the tail. Packet B is accepted just after the write's OKAY. With `b_first` set, B is accepted before the
+  // write instead, and the credits are held, so that B waits at its first node read while the write lands.
+  static task mid_write(input int group, input int tail, input int spacing, input int walks, input int sent_every,
+                        input bit b_first, input int filler, input logic [63:0] reserved);
+    int nodes [$];
+    int ids [$];
+    logic [63:0] pool /* verilator public */;
+    logic [63:0] middle /* verilator public */;
+    longint start /* verilator public */;
+    longint write_start /* verilator public */;
+    longint okay /* verilator public */;
+    int from /* verilator public */;
+    int b_id /* verilator public */;
+    int marker /* verilator public */;
+    bit hold /* verilator public */;
+    hold = sent_every > 0 || b_first;
+    pool = ~reserved;
+    for (int k = 0; k < tail + 3; k++)
+      nodes.push_back(alloc_node());
+    write_node(nodes[tail + 2], {11'd0, fixed_copy(10, 77), 1'b1, fixed_copy(9, 77)}, 1'b0);
+    for (int k = tail + 1; k >= 2; k--) begin
+      logic [63:0] word /* verilator public */;
+      word = tail_node(k == 2 || (sent_every > 0 && k % sent_every == 0), nodes[k+1], pool);
+      write_node(nodes[k], word, 1'b0);
+      if (k == 2)
+        marker = int'(word[5:0]);
+    end
+    middle = {11'(nodes[2]), 26'(rand32()), 1'b0, fixed_copy(pick_port(~pool, '1), 77)};
+    pool[middle[5:0]] = 1'b0;
+    write_node(nodes[1], middle, 1'b0);
+    write_node(nodes[0], tail_node(1'b1, nodes[1], pool), 1'b0);
+    write_group(group, {3'b000, 1'b0, 1'b1, 11'(nodes[0])}, 1'b0);
+
+    // Write M's low word now, which the next pointer leaves as it is, so that the write under the walks is
+    // the high word alone and lands sooner
+    reg_write(A_NODE + 8 * nodes[1], middle[31:0]);
+    grp_ports[group] = ~pool | (64'd1 << 9) | (64'd1 << 10);
+    if (hold)
+      take_credits(filler);
+    note($sformatf("ordering: GROUP[%0d] list of %0d nodes, %s; node %0d unlinks the %0d-node tail under %0d walks %0d cycles apart%s",
+                   group, tail + 3, (sent_every > 0) ? $sformatf("one tail node in %0d sends two copies, credits held", sent_every) :
+                   "tail copies to port 40 dropped", nodes[1], tail, walks, spacing,
+                   choose(b_first, ", B waiting for credits at the write", "")));
+
+    // The walks of the old list, B among them when it comes first, then the write
+    from = copy_descs.size();
+    ids.push_back(new_packet(group, 63));
+    send(ids[0]);
+    wait_packet(ids[0], 400);
+    start = p_accept[ids[0]];
+    for (int k = 1; k < walks; k++) begin
+      ids.push_back(new_packet(group, 63));
+      send_at(ids[k], start + k * spacing);
+    end
+    b_id = new_packet(group, 63);
+    if (b_first)
+      send_at(b_id, start + walks * spacing);
+    wait_clk(6);
+    write_start = cyc;
+    middle[63:53] = 11'(nodes[tail + 2]);
+    write_node_high(nodes[1], middle);
+    okay = cycle_at(ahb_done_time);
+    if (!b_first)
+      send_at(b_id, cyc + 2);
+    ids.push_back(b_id);
+    if (hold) begin
+      wait_clk(60);
+      credit_hold = 1'b0;
+    end
+    wait_quiet(5000, "ordering");
+    check_counters("ordering");
+    note($sformatf("ordering: write cycles %0d to %0d, B accepted in cycle %0d; port 9 copies leave in cycles %s",
+                   write_start - start, okay - start, p_accept[b_id] - start, port9_text(ids, from, start, marker)));
   endtask
 
   // DRAIN and node reuse
@@ -1348,16 +1660,16 @@
     end
 
     // One packet at a time, compared with the vector's expected words. The second pass sends each vector
-    // from its own egress port, where a bridged copy must be dropped and a routed one sent with its edits.
+    // from its own egress port, where the copy must be dropped, routed or bridged.
     vector_mode = 1'b1;
     for (int pass = 0; pass < 2; pass++) begin
-      int routed_sent /* verilator public */;
+      int routed_dropped /* verilator public */;
       int bridged_dropped /* verilator public */;
       note(choose(pass == 0, "edits: 64 vectors through the block",
                   "edits: the 64 vectors again, each from its egress port as source port"));
       mismatches = 0;
       sent = 0;
-      routed_sent = 0;
+      routed_dropped = 0;
       bridged_dropped = 0;
       for (int k = 0; k < VECTORS; k++) begin
         int id /* verilator public */;
@@ -1365,7 +1677,7 @@
         bit dropped /* verilator public */;
         longint start /* verilator public */;
         source = (pass == 0) ? int'(v_desc_in[k][17:12]) : int'(v_copy[k][5:0]);
-        dropped = source == int'(v_copy[k][5:0]) && !v_copy[k][18];
+        dropped = source == int'(v_copy[k][5:0]);
         id = new_packet(base_group + k, source);
         p_hdr[id] = v_hdr_in[k];
         p_desc[id] = {v_desc_in[k][63:18], 6'(source), 12'(base_group + k)};
@@ -1385,26 +1697,25 @@
         if (dropped) begin
           exp_drop[DROP_SRC]++;
           if (vector_seen != 0)
-            fail($sformatf("edits: vector %0d of a bridged group from its egress port %0d gave %0d copies, expected none",
-                           k, source, vector_seen));
+            fail($sformatf("edits: vector %0d of a %s group from its egress port %0d gave %0d copies, expected none",
+                           k, choose(v_copy[k][18], "routed", "bridged"), source, vector_seen));
+          else if (v_copy[k][18])
+            routed_dropped++;
           else
             bridged_dropped++;
         end else if (vector_seen != 1) begin
           fail($sformatf("edits: vector %0d gave %0d copies", k, vector_seen));
         end else if (vector_desc != v_desc_out[k] || vector_hdr != v_hdr_out[k]) begin
           mismatches++;
-          fail($sformatf("edits: vector %0d%s: eg_desc %h, expected %h%s", k,
-                         choose(source == int'(v_copy[k][5:0]), " from its egress port", ""), vector_desc,
-                         v_desc_out[k], choose(vector_hdr != v_hdr_out[k], ", eg_hdr differs", "")));
-        end else if (source == int'(v_copy[k][5:0])) begin
-          routed_sent++;
+          fail($sformatf("edits: vector %0d: eg_desc %h, expected %h%s", k, vector_desc, v_desc_out[k],
+                         choose(vector_hdr != v_hdr_out[k], ", eg_hdr differs", "")));
         end
       end
       if (pass == 0)
         note($sformatf("edits: %0d of %0d vectors match", sent - mismatches, sent));
       else
-        note($sformatf("edits: from the egress port, %0d routed vectors sent with their edits, %0d bridged dropped",
-                       routed_sent, bridged_dropped));
+        note($sformatf("edits: from the egress port, %0d routed and %0d bridged vectors dropped in DROP_SRC",
+                       routed_dropped, bridged_dropped));
     end
     vector_mode = 1'b0;
     wait_quiet(2000, "edits");
@@ -1667,18 +1978,18 @@
     note($sformatf("control: %0d back-to-back writes and reads agree", entries.size()));
   endtask
 
-  // Routed and bridged copies to the source port
+  // Copies to the source port, routed and bridged
 
   static function logic [25:0] fixed_copy(input int port, input int vlan);
     return {8'(prof_ids[rand_range(0, prof_ids.size() - 1)]), 12'(vlan), 6'(port)};
   endfunction
 
   // Outcome of one copy of a packet from `source`, from the tables as written
-  static function int source_outcome(input logic [25:0] copy, input bit routed, input int source);
+  static function int source_outcome(input logic [25:0] copy, input int source);
     logic [63:0] state;
     if (eqm_now[copy[5:0]])
       return DROP_CONG;
-    if (int'(copy[5:0]) == source && !routed)
+    if (int'(copy[5:0]) == source)
       return DROP_SRC;
     state = sh_latest(E_PSTATE + int'(sh_latest(E_VLAN + int'(copy[17:6]))[5:0]));
     return state[copy[5:0]] ? SENT : DROP_STATE;
@@ -1707,7 +2018,7 @@
     head = next;
   endtask
 
-  static task test_routed_source();
+  static task test_source_port();
     string shape_text [4] = '{"first, in lane 0", "last, in lane 1", "in both lanes of one node",
                               "last, alone in lane 0"};
     string state_text [4] = '{"forwarding", "forwarding", "blocked", "blocked"};
@@ -1731,10 +2042,13 @@
     setup_instances(1, 0);
     setup_vlans(4, 1);
     setup_profiles(4);
+    group_used[20] = 1'b1;
+    group_used[21] = 1'b1;
 
     // Run the framing steps first, because the bench has room for twelve runs only
     framing_steps();
     copy_log_on = 1'b1;
+    source_pair();
 
     // VLANs 0 and 1 forward every port, VLANs 2 and 3 map to an instance that blocks only the source port
     source = rand_range(0, 63);
@@ -1759,7 +2073,7 @@
     end
 
     // Ten lists, each shared by a routed and a bridged group
-    note($sformatf("routed_source: source port %0d, ten lists each read by a routed and a bridged group", source));
+    note($sformatf("source_port: source port %0d, ten lists each read by a routed and a bridged group", source));
     for (int l = 0; l < 10; l++) begin
       int sizes [$];
       int head /* verilator public */;
@@ -1801,7 +2115,7 @@
     total[DROP_STATE] = exp_drop[DROP_STATE];
     for (int phase = 0; phase < 2; phase++) begin
       set_eqm((phase == 1) ? 64'd1 << source : '0);
-      note($sformatf("routed_source: one packet per group from port %0d, port %0d %s", source, source,
+      note($sformatf("source_port: one packet per group from port %0d, port %0d %s", source, source,
                      choose(phase == 1, "congested", "not congested")));
       for (int l = 0; l < 10; l++) begin
         for (int r = 0; r < 2; r++) begin
@@ -1818,12 +2132,12 @@
           p_hdr[id][8 * (kind == 0 ? 22 : 26) +: 8] = 8'(rand_range(1, 255));
           first = copy_descs.size();
           send(id);
-          wait_quiet(2000, "routed_source");
+          wait_quiet(2000, "source_port");
           for (int k = 0; k < 4; k++)
             count[k] = 0;
           foreach (copies[l][j]) begin
             int outcome /* verilator public */;
-            outcome = source_outcome(copies[l][j], r == 0, source);
+            outcome = source_outcome(copies[l][j], source);
             count[outcome]++;
             total[outcome]++;
             if (outcome == SENT) begin
@@ -1837,7 +2151,7 @@
           else if (shape[l] == 2)
             state = {"both ", state};
           if (copy_descs.size() - first != ports.size()) begin
-            fail($sformatf("routed_source: %s group, source port %s, %s: %0d copies sent, expected %0d",
+            fail($sformatf("source_port: %s group, source port %s, %s: %0d copies sent, expected %0d",
                            choose(r == 0, "routed", "bridged"), shape_text[shape[l]], state,
                            copy_descs.size() - first, ports.size()));
           end else begin
@@ -1845,10 +2159,10 @@
               logic [63:0] desc /* verilator public */;
               desc = copy_descs[first + j];
               if (int'(desc[51:46]) != ports[j])
-                fail($sformatf("routed_source: copy %0d sent to port %0d, expected port %0d", j, desc[51:46],
+                fail($sformatf("source_port: copy %0d sent to port %0d, expected port %0d", j, desc[51:46],
                                ports[j]));
               if (desc[55:54] != {r == 0, r == 0 && !keeps[j]})
-                fail($sformatf("routed_source: copy %0d to port %0d has MAC and TTL edit bits %b", j, desc[51:46],
+                fail($sformatf("source_port: copy %0d to port %0d has MAC and TTL edit bits %b", j, desc[51:46],
                                desc[55:54]));
             end
           end
@@ -1856,17 +2170,18 @@
           reg_expect(A_DROP_CONG, '1, total[DROP_CONG], "DROP_CONG");
           reg_expect(A_DROP_SRC, '1, total[DROP_SRC], "DROP_SRC");
           reg_expect(A_DROP_STATE, '1, total[DROP_STATE], "DROP_STATE");
-          note($sformatf("routed_source: %s, source port %s, %s%s: %0d sent, DROP_CONG %0d, DROP_SRC %0d, %s %0d",
+          note($sformatf("source_port: %s, source port %s, %s%s: %0d sent, DROP_CONG %0d, DROP_SRC %0d, %s %0d",
                          choose(r == 0, "routed", "bridged"), shape_text[shape[l]], state,
                          choose(phase == 1, ", congested", ""), count[SENT], count[DROP_CONG], count[DROP_SRC],
                          "DROP_STATE", count[DROP_STATE]));
         end
       end
-      check_counters($sformatf("routed_source phase %0d", phase));
+      check_counters($sformatf("source_port phase %0d", phase));
     end
     set_eqm('0);
 
-    // A routed list of 16 copies that ends on the source port, so that one slot has 16 copies in flight
+    // A routed list of 16 copies whose last copy, to the source port, is dropped, so that one slot has 15
+    // copies in flight and one dropped behind them
     begin
       logic [25:0] long_copies [$];
       int sizes [$];
@@ -1886,39 +2201,39 @@
       write_group(long_group, {3'(rand32()), 1'b1, 1'b1, 11'(head)}, 1'b0);
     end
 
-    // Fill every slot with packets whose last copy is a routed copy to the source port, the first with 16 copies
-    note("routed_source: credits held, 72 packets that end in a routed copy to the source port, the first of 16 copies");
+    // Fill every slot with packets whose last copy, to the source port, is dropped, the first of 16 copies
+    note("source_port: credits held, 72 routed packets whose last copy goes to the source port, the first of 16 copies");
     filler = free_group();
     build_group(filler, 1, 1'b0, 1'b0, ~(64'd1 << source), -1);
     credit_hold = 1'b1;
     for (int k = 0; k < EG_CREDITS; k++)
       send(new_packet(filler, source));
-    wait_copies(copies_seen + EG_CREDITS, 2000, "routed_source");
+    wait_copies(copies_seen + EG_CREDITS, 2000, "source_port");
     accepted = exp_pkt_in;
     send(new_packet(long_group, source));
     for (int k = 1; k < SLOTS + 8; k++)
       send(new_packet(group[(k % 2 == 0) ? 8 : 2][0], source));
     wait_clk(600);
     if (exp_pkt_in - accepted != SLOTS)
-      fail($sformatf("routed_source: %0d packets taken with every copy stalled, expected %0d", exp_pkt_in - accepted,
+      fail($sformatf("source_port: %0d packets taken with every copy stalled, expected %0d", exp_pkt_in - accepted,
                      SLOTS));
     else
-      note($sformatf("routed_source: exactly %0d packets taken, one in every slot", SLOTS));
+      note($sformatf("source_port: exactly %0d packets taken, one in every slot", SLOTS));
     credit_hold = 1'b0;
-    wait_quiet(20000, "routed_source");
-    check_counters("routed_source after the slots were filled");
+    wait_quiet(20000, "source_port");
+    check_counters("source_port after the slots were filled");
 
-    // Stream the 16-copy list, so that every slot in turn holds 16 copies in flight
-    note("routed_source: 96 packets of the 16-copy list back to back");
+    // Stream the 16-copy list, so that every slot in turn holds 15 copies in flight and a dropped one
+    note("source_port: 96 packets of the 16-copy list back to back");
     accepted = exp_pkt_in;
     for (int k = 0; k < 96; k++)
       send(new_packet(long_group, source));
-    wait_accepted(accepted + 96, 20000, "routed_source");
-    wait_quiet(20000, "routed_source");
-    check_counters("routed_source after the 16-copy packets");
+    wait_accepted(accepted + 96, 20000, "source_port");
+    wait_quiet(20000, "source_port");
+    check_counters("source_port after the 16-copy packets");
 
     // Reuse the slots under traffic of every list
-    note("routed_source: 192 packets of all twenty groups from the source port, back to back, credit stalls");
+    note("source_port: 192 packets of all twenty groups from the source port, back to back, credit stalls");
     stall_on = 1'b1;
     fork
       credit_stalls(150);
@@ -1926,29 +2241,104 @@
     accepted = exp_pkt_in;
     for (int k = 0; k < 3 * SLOTS; k++)
       send(new_packet(groups[rand_range(0, groups.size() - 1)], source));
-    wait_accepted(accepted + 3 * SLOTS, 20000, "routed_source");
+    wait_accepted(accepted + 3 * SLOTS, 20000, "source_port");
     stall_on = 1'b0;
     credit_hold = 1'b0;
-    wait_quiet(20000, "routed_source");
-    check_counters("routed_source");
+    wait_quiet(20000, "source_port");
+    check_counters("source_port");
 
     // The first list starts with a copy to the source port in a forwarding VLAN
     begin
-      int sent [2] /* verilator public */;
-      for (int r = 0; r < 2; r++) begin
-        sent[r] = 0;
-        foreach (copies[0][j])
-          sent[r] += int'(source_outcome(copies[0][j], r == 0, source) == SENT);
-      end
-      routed_flip(heads[0], long_group, source, sent[0], sent[1]);
+      int sent /* verilator public */;
+      sent = 0;
+      foreach (copies[0][j])
+        sent += int'(source_outcome(copies[0][j], source) == SENT);
+      routed_flip(heads[0], long_group, source, sent);
     end
   endtask
 
-  // Flip the routed bit of a group by AHB-Lite while its packets have copies to their source port in flight.
-  // A packet accepted after a write's OKAY must take the new bit; one accepted before may take either; all
-  // copies and counts of a packet follow one bit; and the packets take each new bit in acceptance order.
-  static task routed_flip(input int head, input int long_group, input int source, input int routed_sent,
-                          input int bridged_sent);
+  // Groups 20 (routed) and 21 (bridged) share the list {(5, a), (9, b)}, {(12, c), (5, b)}, {(5, c)}, which
+  // names port 5 in both lanes and in three VLANs. Of 40 packets, alternating, 30 come from port 5: all 20
+  // of group 20 and every other one of group 21. The rest come from a port outside the list.
+  static task source_pair();
+    string counter_text [4] = '{"DROP_CONG", "DROP_SRC", "DROP_STATE", "COPY_OUT"};
+    logic [31:0] counter_addr [4] = '{A_DROP_CONG, A_DROP_SRC, A_DROP_STATE, A_COPY_OUT};
+    int expected [4] = '{0, 90, 0, 110};
+    logic [25:0] copies [$];
+    int sizes [$];
+    logic [31:0] count_start [4] /* verilator public */;
+    logic [31:0] count_end [4] /* verilator public */;
+    int vlan [3] /* verilator public */;
+    int from_five [64] /* verilator public */;
+    int from_other [64] /* verilator public */;
+    int head /* verilator public */;
+    int other /* verilator public */;
+    int first /* verilator public */;
+    logic [63:0] ports /* verilator public */;
+    for (int k = 0; k < 3; k++)
+      vlan[k] = vlan_ids[k];
+    ports = (64'd1 << 5) | (64'd1 << 9) | (64'd1 << 12);
+    other = int'(pick_port(ports, '1));
+    copies = '{fixed_copy(5, vlan[0]), fixed_copy(9, vlan[1]), fixed_copy(12, vlan[2]), fixed_copy(5, vlan[1]),
+               fixed_copy(5, vlan[2])};
+    sizes = '{2, 2, 1};
+    write_list(copies, sizes, head);
+    write_group(20, {3'(rand32()), 1'b1, 1'b1, 11'(head)}, 1'b0);
+    write_group(21, {3'(rand32()), 1'b0, 1'b1, 11'(head)}, 1'b0);
+    grp_ports[20] = ports;
+    grp_ports[21] = ports;
+    note($sformatf("source_port: groups 20 routed and 21 bridged on one list, (5, %0d) (9, %0d), (12, %0d) (5, %0d), (5, %0d), 40 packets, 30 from port 5 and 10 of group 21 from port %0d",
+                   vlan[0], vlan[1], vlan[2], vlan[1], vlan[2], other));
+
+    // Send the packets back to back, every port forwarding and no congestion
+    for (int k = 0; k < 4; k++)
+      reg_read(counter_addr[k], count_start[k]);
+    first = copy_descs.size();
+    for (int k = 0; k < 40; k++) begin
+      int g /* verilator public */;
+      g = (k % 2 == 0) ? 20 : 21;
+      send(new_packet(g, (g == 20 || (k / 2) % 2 == 0) ? 5 : other));
+    end
+    wait_quiet(5000, "source_port");
+
+    // Check the ports of the copies and the counters
+    foreach (from_five[p]) begin
+      from_five[p] = 0;
+      from_other[p] = 0;
+    end
+    for (int k = first; k < copy_descs.size(); k++) begin
+      int id /* verilator public */;
+      id = ptr_to_id[copy_descs[k][31:0]];
+      if (p_desc[id][17:12] == 6'd5)
+        from_five[copy_descs[k][51:46]]++;
+      else
+        from_other[copy_descs[k][51:46]]++;
+    end
+    if (from_five[5] != 0)
+      fail($sformatf("source_port: %0d copies of packets from port 5 left on port 5", from_five[5]));
+    if (from_five[9] != 30 || from_five[12] != 30)
+      fail($sformatf("source_port: packets from port 5 sent %0d copies to port 9 and %0d to port 12, expected 30 each",
+                     from_five[9], from_five[12]));
+    if (from_other[5] != 30 || from_other[9] != 10 || from_other[12] != 10)
+      fail($sformatf("source_port: packets from port %0d sent %0d, %0d and %0d copies to ports 5, 9 and 12, expected 30, 10 and 10",
+                     other, from_other[5], from_other[9], from_other[12]));
+    for (int k = 0; k < 4; k++) begin
+      reg_read(counter_addr[k], count_end[k]);
+      if (count_end[k] - count_start[k] != 32'(expected[k]))
+        fail($sformatf("source_port: %s rose by %0d over the 40 packets, expected %0d", counter_text[k],
+                       count_end[k] - count_start[k], expected[k]));
+    end
+    note($sformatf("source_port: packets from port 5 sent %0d copies to port 5, %0d to port 9 and %0d to port 12; DROP_SRC +%0d, COPY_OUT +%0d, DROP_CONG +%0d, DROP_STATE +%0d",
+                   from_five[5], from_five[9], from_five[12], count_end[1] - count_start[1], count_end[3] - count_start[3],
+                   count_end[0] - count_start[0], count_end[2] - count_start[2]));
+    check_counters("source_port after groups 20 and 21");
+  endtask
+
+  // Flip the routed bit of a group by AHB-Lite while its packets, each with a copy to its source port, are in
+  // flight. A packet accepted after a write's OKAY must take the new bit; one accepted before may take either;
+  // all copies of a packet follow one bit; and the packets take each new bit in acceptance order. The copy to
+  // the source port is dropped under either bit, so every packet sends `sent` copies.
+  static task routed_flip(input int head, input int long_group, input int source, input int sent);
     int ids [$];
     longint okay [$];
     longint started [$];
@@ -1971,7 +2361,7 @@
     okay.push_back(-1);
     started.push_back(-1);
     value.push_back(1'b1);
-    note($sformatf("routed_source: GROUP[%0d] routed bit flipped %0d times by AHB-Lite under its packets, with and without the 16-copy list, credit stalls",
+    note($sformatf("source_port: GROUP[%0d] routed bit flipped %0d times by AHB-Lite under its packets, with and without the 16-copy list, credit stalls",
                    flip_group, FLIPS));
 
     // Packets from the source port. Before every other flip a third of them are of the 16-copy list, which
@@ -1992,7 +2382,7 @@
         if (g == flip_group)
           ids.push_back(id);
         send(id);
-        while (flipping && (drv_q.size() >= 2 || pending.size() >= 24))
+        while (flipping && (drv_q.size() >= 2 || open_packets() >= 24))
           @(posedge clk);
       end
       begin
@@ -2016,8 +2406,8 @@
     join
     stall_on = 1'b0;
     credit_hold = 1'b0;
-    wait_quiet(20000, "routed_source");
-    check_counters("routed_source after the routed bit flips");
+    wait_quiet(20000, "source_port");
+    check_counters("source_port after the routed bit flips");
 
     // The bit each packet took, from its copies
     foreach (copy_descs[k]) begin
@@ -2029,7 +2419,7 @@
             copies_of[id] = 0;
             bit_of[id] = copy_descs[k][55];
           end else if (bit_of[id] != copy_descs[k][55]) begin
-            fail($sformatf("routed_source: packet %0d of GROUP[%0d] has routed and bridged copies", id, flip_group));
+            fail($sformatf("source_port: packet %0d of GROUP[%0d] has routed and bridged copies", id, flip_group));
           end
           copies_of[id]++;
         end
@@ -2051,15 +2441,14 @@
       int after /* verilator public */;
       id = ids[k];
       if (!copies_of.exists(id)) begin
-        fail($sformatf("routed_source: packet %0d of GROUP[%0d] sent no copy", id, flip_group));
+        fail($sformatf("source_port: packet %0d of GROUP[%0d] sent no copy", id, flip_group));
         continue;
       end
-      if (copies_of[id] != (bit_of[id] ? routed_sent : bridged_sent))
-        fail($sformatf("routed_source: %s packet %0d of GROUP[%0d] sent %0d copies, expected %0d",
-                       choose(bit_of[id], "routed", "bridged"), id, flip_group, copies_of[id],
-                       bit_of[id] ? routed_sent : bridged_sent));
+      if (copies_of[id] != sent)
+        fail($sformatf("source_port: %s packet %0d of GROUP[%0d] sent %0d copies, expected %0d",
+                       choose(bit_of[id], "routed", "bridged"), id, flip_group, copies_of[id], sent));
       if (p_seq[id] <= last_seq)
-        fail("routed_source: bench lost the acceptance order of the flipped group");
+        fail("source_port: bench lost the acceptance order of the flipped group");
       last_seq = p_seq[id];
       after = 0;
       for (int f = 1; f <= FLIPS; f++) begin
@@ -2072,7 +2461,7 @@
       if (value[version] != bit_of[id])
         version++;
       if (version > FLIPS || started[version] >= first_copy_cycle[id]) begin
-        fail($sformatf("routed_source: packet %0d of GROUP[%0d], accepted in cycle %0d after %0d OKAYs, first copy in cycle %0d, takes routed bit %0d out of the window",
+        fail($sformatf("source_port: packet %0d of GROUP[%0d], accepted in cycle %0d after %0d OKAYs, first copy in cycle %0d, takes routed bit %0d out of the window",
                        id, flip_group, p_accept[id], after, first_copy_cycle[id], bit_of[id]));
         version = after;
       end else if (version > after) begin
@@ -2082,10 +2471,10 @@
       end
     end
     for (int f = 1; f <= FLIPS; f++)
-      note($sformatf("routed_source: flip %0d to %s%s with %0d packets in flight, OKAY after cycle %0d: %0d packets accepted since the last OKAY, %0d took the new bit, up to %0d cycles before the OKAY",
+      note($sformatf("source_port: flip %0d to %s%s with %0d packets in flight, OKAY after cycle %0d: %0d packets accepted since the last OKAY, %0d took the new bit, up to %0d cycles before the OKAY",
                      f, choose(value[f], "routed", "bridged"), choose(f % 2 == 1, " beside the 16-copy list", ""),
                      in_flight[f-1], okay[f], accepted[f-1], early[f], earliest[f]));
-    note($sformatf("routed_source: %0d packets of GROUP[%0d] each on one routed bit, in acceptance order, %0d accepted after the last OKAY",
+    note($sformatf("source_port: %0d packets of GROUP[%0d] each on one routed bit, in acceptance order, %0d accepted after the last OKAY",
                    ids.size(), flip_group, accepted[FLIPS]));
   endtask
 
