@@ -72,6 +72,7 @@ module mre_walker
   logic [CONTEXTS-1:0] ctx_busy;
   logic [CONTEXTS-1:0] ctx_ready;
   logic [CONTEXTS-1:0] ctx_mark;
+  logic [CONTEXTS-1:0] ctx_stale;
   logic [CONTEXTS-1:0] ctx_routed;
   logic [SLOT_W-1:0]   ctx_slot [CONTEXTS];
   logic [PORT_W-1:0]   ctx_src  [CONTEXTS];
@@ -99,6 +100,34 @@ module mre_walker
     end
   end
 
+  // Find the oldest busy context
+  logic [CONTEXTS-1:0] older_busy [CONTEXTS];
+  logic [CONTEXTS-1:0] oldest_busy;
+
+  always_comb begin
+    for (int i = 0; i < CONTEXTS; i++) begin
+      for (int j = 0; j < CONTEXTS; j++) begin
+        if (j < i) begin
+          older_busy[i][j] = ctx_busy[j] & ctx_first[pair_index(j, i)];
+        end else if (j > i) begin
+          older_busy[i][j] = ctx_busy[j] & ~ctx_first[pair_index(i, j)];
+        end else begin
+          older_busy[i][j] = 1'b0;
+        end
+      end
+      oldest_busy[i] = ctx_busy[i] & ~(|older_busy[i]);
+    end
+  end
+
+  // Walk one context at a time while a walk in flight at a group or node write is left. Such a walk may
+  // follow the old list while a younger one follows the new, so only the oldest walk reads nodes until
+  // it ends; the copies then enter the copy FIFO in acceptance order.
+  logic                serial;
+  logic [CONTEXTS-1:0] may_read;
+
+  assign serial   = |ctx_stale;
+  assign may_read = ctx_ready & (serial ? oldest_busy : '1);
+
   // Pick the lowest free context
   logic [CONTEXTS-1:0] first_free;
 
@@ -121,7 +150,7 @@ module mre_walker
   logic side_grant;
 
   assign side_request = (cq_table == TABLE_VLAN) | (cq_table == TABLE_PSTATE);
-  assign node_want    = res_ok & (|ctx_ready);
+  assign node_want    = res_ok & (|may_read);
 
   // Keep VLAN and port-state accesses a cycle apart, so that their held request is not overwritten before the
   // prune tables use it. The grants have no reset term, because every unit that sees one in the first reset
@@ -399,10 +428,12 @@ module mre_walker
       ctx_busy  <= '0;
       ctx_ready <= '0;
       ctx_mark  <= '0;
+      ctx_stale <= '0;
     end else begin
       ctx_busy  <= busy_next;
       ctx_ready <= (ctx_ready & ~node_sel) | (a_ctx & {CONTEXTS{walk_continue}});
       ctx_mark  <= (ctx_mark | {CONTEXTS{drain_start}}) & busy_next;
+      ctx_stale <= (ctx_stale | {CONTEXTS{table_we}}) & busy_next;
     end
   end
 
@@ -517,6 +548,8 @@ module mre_walker
   ready_is_busy: assert property (@(posedge clk) disable iff (rst_q !== 1'b0) (ctx_ready & ~ctx_busy) == '0);
   one_capture: assert property (@(posedge clk) disable iff (rst_q !== 1'b0)
     $countones({a_group_walk, a_node_walk, a_ctl_read, a_ctl_write}) <= 1);
+  serial_reads_oldest: assert property (@(posedge clk) disable iff (rst_q !== 1'b0)
+    (node_go & serial) |-> (node_sel == oldest_busy));
   capture_has_context: assert property (@(posedge clk) disable iff (rst_q !== 1'b0)
     walk_capture |-> $onehot(a_ctx & ctx_busy & ~ctx_ready));
 

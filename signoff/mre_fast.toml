@@ -148,11 +148,16 @@ what = "unread_input"
 names = ["haddr[20]", "haddr[21]", "haddr[22]", "haddr[23]", "haddr[24]", "haddr[25]", "haddr[26]", "haddr[27]", "haddr[28]", "haddr[29]", "haddr[30]", "haddr[31]", "htrans[0]", "hburst[0]", "hburst[1]", "hburst[2]", "hprot[0]", "hprot[1]", "hprot[2]", "hprot[3]"]
 reason = "the AHB-Lite slave decodes haddr[19:0] and htrans[1] only, and the interface specification leaves hburst and hprot unused"
 
-# A routed group's copy to its source port that is dropped, as release 1.0 did, must fail the bench's
-# run of the source-port rule
+# A routed group's copy to its source port that is sent must fail the bench's run of the source-port
+# rule
 [[fault]]
 patch = "tests/faults/source_rule.patch"
-fails = "bench:run/test=routed_source"
+fails = "bench:run/test=source_port"
+
+# Walks that read nodes in any order after a group or node write must fail the bench's ordering run
+[[fault]]
+patch = "tests/faults/walk_order.patch"
+fails = "bench:run/test=ordering"
 
 # A drain that misses a walk whose group read is issued in the cycle in which the core takes the
 # DRAIN write must fail the bench's drain run
