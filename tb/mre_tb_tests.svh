@@ -976,6 +976,9 @@
     mid_write(free_group(), 24, 16, 2, 3, 0, filler, reserved);
     mid_write(free_group(), 20, 10, 2, 2, 1, filler, reserved);
     mid_write(free_group(), 28, 8, 3, 2, 1, filler, reserved);
+
+    // A head write under packets accepted back to back, at sixteen points of the stream
+    write_sweep(16, reserved);
     twice_named(reserved);
 
     set_eqm('0);
@@ -1243,6 +1246,109 @@
     check_counters("ordering");
     note($sformatf("ordering: write cycles %0d to %0d, B accepted in cycle %0d; port 9 copies leave in cycles %s",
                    write_start - start, okay - start, p_accept[b_id] - start, port9_text(ids, from, start, marker)));
+  endtask
+
+  // A write of GROUP[g] under packets of the group accepted back to back. The write reads the table word in one
+  // walker slot and writes the merged word in a later one, and a walk whose group read falls between the two
+  // takes the old head. Each pass gives a new group a list of 31 nodes: the first sends to one port in VLANs 77
+  // and 78, which shows the packets that took the list, the next 29 copy to port 40, and the last to ports 9
+  // and 10 in VLAN 77. The write starts at an hclk edge and moves the head to the last node, and six packets
+  // follow, the first accepted pass + 2 cycles after the write starts, so that the group reads move across both
+  // slots one cycle a pass.
+  static task write_sweep(input int passes, input logic [63:0] reserved);
+    int nodes [$];
+    int ids [$];
+    logic [63:0] pool /* verilator public */;
+    logic [63:0] word /* verilator public */;
+    int marker /* verilator public */;
+    int group /* verilator public */;
+    int from /* verilator public */;
+    longint write_start /* verilator public */;
+    longint okay /* verilator public */;
+    longint last_old /* verilator public */;
+    int split /* verilator public */;
+    bit first_old /* verilator public */;
+    bit crossed /* verilator public */;
+    string old_text /* verilator public */;
+    string new_text /* verilator public */;
+    string port_text /* verilator public */;
+    pool = ~reserved;
+    for (int k = 0; k < 31; k++)
+      nodes.push_back(alloc_node());
+    write_node(nodes[30], {11'd0, fixed_copy(10, 77), 1'b1, fixed_copy(9, 77)}, 1'b0);
+    for (int k = 29; k >= 0; k--) begin
+      word = tail_node(k == 0, nodes[k+1], pool);
+      write_node(nodes[k], word, 1'b0);
+    end
+    marker = int'(word[5:0]);
+    note($sformatf("ordering: list of nodes %0d to %0d, the first to port %0d, copies to port 40 dropped; head moved to node %0d under six packets back to back, %0d passes",
+                   nodes[0], nodes[30], marker, nodes[30], passes));
+    last_old = -1;
+    split = 0;
+    first_old = 1'b0;
+    crossed = 1'b0;
+    for (int pass = 0; pass < passes; pass++) begin
+      group = free_group();
+      write_group(group, {3'b000, 1'b0, 1'b1, 11'(nodes[0])}, 1'b0);
+      grp_ports[group] = ~pool | (64'd1 << 9) | (64'd1 << 10);
+      ids.delete();
+      for (int k = 0; k < 6; k++)
+        ids.push_back(new_packet(group, 63));
+      from = copy_descs.size();
+
+      // Start the write at an hclk edge and the packets beside it
+      @(negedge hclk);
+      write_start = cyc;
+      fork
+        begin
+          ahb_now = 1'b1;
+          write_group(group, {3'b000, 1'b0, 1'b1, 11'(nodes[30])}, 1'b0);
+          okay = group_okay_cycle;
+        end
+        begin
+          @(negedge clk);
+          while (cyc < write_start + pass + 1)
+            @(negedge clk);
+          foreach (ids[k])
+            send(ids[k]);
+        end
+      join
+      wait_quiet(5000, "ordering");
+
+      // Sort the packets by the list that they took, in cycles from the write's start
+      old_text = "";
+      new_text = "";
+      port_text = "";
+      foreach (ids[k]) begin
+        port_text = {port_text, $sformatf("%s%0d", choose(k == 0, "", ", "), copy_cycle(ids[k], 9, from) - write_start)};
+        if (copy_cycle(ids[k], marker, from) >= 0) begin
+          old_text = {old_text, $sformatf(" %0d", p_accept[ids[k]] - write_start)};
+          if (p_accept[ids[k]] - write_start > last_old)
+            last_old = p_accept[ids[k]] - write_start;
+        end else begin
+          new_text = {new_text, $sformatf(" %0d", p_accept[ids[k]] - write_start)};
+        end
+      end
+      if (old_text != "" && new_text != "")
+        split++;
+      if (copy_cycle(ids[0], marker, from) >= 0)
+        first_old = 1'b1;
+      else if (first_old)
+        crossed = 1'b1;
+      note($sformatf("ordering: pass %0d, GROUP[%0d] written from cycle 0, OKAY in cycle %0d; %s; port 9 copies leave in cycles %s",
+                     pass, group, okay - write_start,
+                     (old_text == "") ? {"all packets, accepted in cycles", new_text, ", took the new list"} :
+                     (new_text == "") ? {"all packets, accepted in cycles", old_text, ", took the old list"} :
+                     {"packets accepted in cycles", old_text, " took the old list and", new_text, " the new"}, port_text));
+    end
+    check_counters("ordering");
+    note($sformatf("ordering: %0d of %0d passes split the packets between the lists, the last packet on the old list accepted in cycle %0d",
+                   split, passes, last_old));
+
+    // Fail unless the first packet went from the old list to the new over the passes, so that its group read
+    // crossed both slots of the write
+    if (!crossed)
+      fail("ordering: the passes did not carry the first packet from the old list to the new one");
   endtask
 
   // DRAIN and node reuse
