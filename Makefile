@@ -22,7 +22,7 @@ export PLATFORM_DIR TECH_LEF CELL_LEF MACRO_LEF MACRO_LIB SLOW_LIB RC_TCL SYNTH_
 export CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_HEIGHT CHANNEL_WIDTHS CORE_MARGIN MACRO_KEEPOUT SITE TAP_CELL TAP_DISTANCE M7_RESERVED_STEP
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED
 export FAST_LIB TYPICAL_LIB CTS_ROOT_BUF CTS_BUF_LIST CTS_WIRE_LAYER CTS_MAX_SKEW CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_GATE_CELL
-export CLOCK_SKEW_SHARE CLOCK_INSERTION_SHARE SETUP_MARGIN HOLD_MARGIN ECO_HOLD_MARGIN FILL_CELLS
+export CLOCK_SKEW_SHARE CLOCK_INSERTION_SHARE CLOCK_LEAF_MARGIN SETUP_MARGIN HOLD_MARGIN ECO_HOLD_MARGIN FILL_CELLS
 
 .PHONY: synth floorplan pdn scan global place cts route eco gds clock-report clock-report-bad clock-slew clock-slew-bad picture-final picture-spares signoff ci-flow check-floorplan check-floorplan-bad check-vt check-vt-bad check-review check-review-bad equiv early picture FORCE
 
@@ -164,7 +164,7 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 
 # ECO on the routed database: incremental hold and slew repair with an incremental route
 $(BUILD)/final/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
-	$(call record_inputs,$< $(FUNC_SDC) flow/eco.tcl $(LAYOUT_CORNERS),$(ECO_HOLD_MARGIN) $(FILL_CELLS))
+	$(call record_inputs,$< $(FUNC_SDC) flow/eco.tcl $(LAYOUT_CORNERS),$(ECO_HOLD_MARGIN) $(FILL_CELLS) $(CTS_BUF_LIST) $(CLOCK_SKEW_SHARE) $(CLOCK_LEAF_MARGIN))
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
 	$(LAYOUT) flow/eco.tcl 2>&1 | tee $(@D)/eco.log

@@ -87,6 +87,9 @@ CTS_CLUSTER_DIAMETER = 30
 CLOCK_SKEW_SHARE = 5
 CLOCK_INSERTION_SHARE = 40
 
+# Margin in ps under the skew share, beyond which the routed design's late clock leaves are sized up
+CLOCK_LEAF_MARGIN = 8
+
 # Timing repair after the tree, at both corners, in ps
 SETUP_MARGIN    = 10
 HOLD_MARGIN     = 5

@@ -20,12 +20,52 @@ puts "eco: before"
 report_worst_slack -max
 report_worst_slack -min
 
+# Size up the clock leaves that the routed wires left late. The tree is built on wires estimated on
+# M5, and a gated branch's leaves come out of routing several ps later than the rest, beyond the
+# skew share of the period. Each tree buffer that drives a register later than the earliest one by
+# more than that share less CLOCK_LEAF_MARGIN takes the next larger tree buffer, up to three times.
+set period [get_property [get_clocks clk] period]
+set window [expr {$::env(CLOCK_SKEW_SHARE) * $period / 100.0 - $::env(CLOCK_LEAF_MARGIN)}]
+set sinks [all_registers -clock clk -rise_clock clk -edge_triggered -clock_pins]
+set sizes $::env(CTS_BUF_LIST)
+remove_fillers
+global_route -start_incremental
+unset_dont_use [get_lib_cells [lmap size $sizes {string cat */ $size}]]
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set earliest {}
+  foreach pin $sinks {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$earliest eq "" || $arrival < $earliest} {
+      set earliest $arrival
+    }
+  }
+  set leaves {}
+  foreach pin $sinks {
+    if {[get_property $pin arrival_max_rise] - $earliest <= $window} {
+      continue
+    }
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set leaf [get_cells -of_objects $driver]
+    set step [lsearch -exact $sizes [get_property $leaf ref_name]]
+    if {$step >= 0 && $step + 1 < [llength $sizes]} {
+      dict set leaves [get_full_name $leaf] [lindex $sizes [expr {$step + 1}]]
+    }
+  }
+  puts [format "eco: pass %d, %d clock leaves sized up, registers more than %.1f ps after the earliest at %.1f ps" \
+    $pass [dict size $leaves] $window $earliest]
+  if {[dict size $leaves] == 0} {
+    break
+  }
+  dict for {leaf size} $leaves {
+    replace_cell [get_cells $leaf] $size
+  }
+}
+set_dont_use $::env(PLACE_DONT_USE)
+
 # Repair slews and hold where the extracted wires miss, and route what changed. scan_en's tree is
 # repaired with its case analysis lifted, and every slew keeps a tenth of its limit in hand for the
 # difference between this extraction and sign-off's. Hold is repaired to ECO_HOLD_MARGIN, which
 # leaves the few ps that a flat read of the chip can lose inside the block.
-remove_fillers
-global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10
 set_case_analysis 0 [get_ports scan_en]
