@@ -9,13 +9,8 @@ include ci.mk
 include tools/checks.mk
 include tests/checks.mk
 include tests/mutants/mutants.mk
-include eco/eco.mk
-include eco/eco3.mk
 include flow/handoff.mk
-include flow/masks.mk
-include flow/spacing.mk
 include flow/picture.mk
-include flow/eco3_paths.mk
 
 export DESIGN RTL_FILES COPY_FIFO_DEPTH FUNC_SDC SHIFT_SDC BUILD THREADS
 export PLATFORM_DIR TECH_LEF CELL_LEF MACRO_LEF MACRO_LIB SLOW_LIB RC_TCL SYNTH_DONT_USE PLACE_DONT_USE SETUP_DONT_USE
@@ -221,17 +216,14 @@ clock-slew-bad: $(BUILD)/cts/$(DESIGN).odb
 	grep -m 3 'MISS clock' $(BUILD)/clock_slew_bad/run.log
 	@echo "clock-slew-bad: the weakened tree fails as it should"
 
-# Sign-off of release 2.1 and of ECO 3 on it (release 2.3). The 2.1 layout is signed off at 800 ps as
-# mre_fast and at 889 ps as mre, the ECO's layout as mre_fast_eco3 and mre_eco3, then the project's own
-# checks run on both layouts, the clock ones at both grades. Everything runs before any verdict is
-# taken. Scan shift runs once a layout, because both grades shift at the 10 ns shift clock. Release
-# 2.2's layout and its configurations, mre_fast_eco2 and mre_eco2, rebuild from its own commit.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# Sign-off of the layout at 800 ps as mre_fast and at 889 ps as mre, then the project's own checks,
+# the clock ones at both grades. Everything runs before any verdict is taken. Scan shift runs once,
+# because both grades shift at the 10 ns shift clock. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS = build/signoff
-SIGNOFF_CONFIGS = fast:mre_fast full:mre fast_eco3:mre_fast_eco3 full_eco3:mre_eco3
+SIGNOFF_CONFIGS = fast:mre_fast full:mre
 submake = $(MAKE) --no-print-directory
-signoff: gds design-files sdc-grades release11-floorplan eco2-start eco2-copy eco2-synth eco3-gds
+signoff: gds design-files sdc-grades release11-floorplan
 	@mkdir -p $(SIGNOFF_LOGS)
 	verdict=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
@@ -248,7 +240,6 @@ signoff: gds design-files sdc-grades release11-floorplan eco2-start eco2-copy ec
 	$(submake) spare-report SPARE_POWER_REPORTS="$(SIGNOFF_LOGS)/fast/report.json $(SIGNOFF_LOGS)/full/report.json" || verdict=1; \
 	$(submake) xcheck || verdict=1; \
 	$(submake) mutant-proofs || verdict=1; \
-	$(submake) eco3-checks || verdict=1; \
 	$(submake) check-review || verdict=1; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  tail -n 1 $(SIGNOFF_LOGS)/$${config%%:*}.log | grep '^SIGNOFF PASS' || { echo "signoff: $${config#*:} did not pass"; verdict=1; }; \
@@ -289,27 +280,19 @@ check-vt-bad: $(BUILD)/final/$(DESIGN).odb
 # Each row of the design review against the last whole sign-off of both grades and the clock report
 REVIEW_FAST_REPORT ?= build/signoff/fast/report.json
 REVIEW_REPORT ?= build/signoff/full/report.json
-REVIEW_ECO_FAST_REPORT ?= build/signoff/fast_eco3/report.json
-REVIEW_ECO_REPORT ?= build/signoff/full_eco3/report.json
 REVIEW_ARGS = --review $(1) --design build/design/mre_fast.json --report $(REVIEW_FAST_REPORT) \
   --design design.json --report $(REVIEW_REPORT) \
-  --design $(ECO2)/design_fast.json --report $(REVIEW_ECO_FAST_REPORT) --design $(ECO2)/design.json --report $(REVIEW_ECO_REPORT) \
   $(foreach sdc,$(FUNC_SDC) $(GRADE_SDC),$(foreach corner,slow typical fast,\
     --log 'the clock report=$(BUILD)/final/clock_$(basename $(notdir $(sdc)))_$(corner).log')) \
   $(foreach stage,place final,--log 'the spare report=$(BUILD)/$(stage)/spare_report.log' \
     --log 'the scan shift=$(CHECKS)/scan/$(stage)/scan.log') \
-  --log 'the spare report=$(ECO3)/final/spare_report.log' --log 'the scan shift=$(ECO3)/checks/scan/final/scan.log' \
-  $(foreach sdc,$(FUNC_SDC) $(GRADE_SDC),$(foreach corner,slow typical fast,\
-    --log 'the clock report=$(ECO3)/final/clock_$(basename $(notdir $(sdc)))_$(corner).log')) \
-  --log 'the floorplan check=$(BUILD)/check_floorplan.log' --log 'the splice=$(ECO3)/final/splice.log' \
-  --log 'the mask list=$(GDS_MASKS_LOG)' --log 'the clock spacing check=$(NDR_SPACING_LOG)' \
-  --log 'the timing table=$(ECO3_PATHS)/table.txt'
-check-review: build/design/mre_fast.json $(ECO2)/design.json $(ECO2)/design_fast.json
+  --log 'the floorplan check=$(BUILD)/check_floorplan.log'
+check-review: build/design/mre_fast.json
 	@mkdir -p $(BUILD)
 	python3 tests/review/check_review.py $(call REVIEW_ARGS,doc/design_review.rst) | tee $(BUILD)/check_review.log
 
 # The same check must fail on a row that names a run the bench does not have
-check-review-bad: build/design/mre_fast.json $(ECO2)/design.json $(ECO2)/design_fast.json
+check-review-bad: build/design/mre_fast.json
 	@mkdir -p $(BUILD)
 	sed 's/``drain``/``unlink``/' doc/design_review.rst > $(BUILD)/review_bad.rst
 	! python3 tests/review/check_review.py $(call REVIEW_ARGS,$(BUILD)/review_bad.rst) > $(BUILD)/check_review_bad.log

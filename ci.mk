@@ -1,9 +1,8 @@
-# Continuous integration: the model's tests and the bench of release 2.1 at both grades, the ECO
-# copy's model tests, bench, coverage and mutants at 800 ps, since that copy's RTL is what ships, and
-# the flow through placement on the 800 ps constraints. 2.1's coverage and mutants run in make signoff.
+# Continuous integration: the model's tests, the bench at both grades with coverage and mutants at
+# 800 ps, and the flow through placement on the 800 ps constraints
 
 CI_OUT = build/ci
-CI_STEPS = ci-model ci-bench-fast ci-bench ci-eco ci-flow
+CI_STEPS = ci-model ci-bench-fast ci-bench ci-flow
 
 .PHONY: ci $(CI_STEPS)
 
@@ -24,10 +23,10 @@ ci:
 ci-model:
 	python3 -m unittest discover -s tests -t . -v
 
-# Lock, design and bench of the 1.25 GHz grade; pending rows keep the verdict OPEN
+# Lock, design, bench, coverage and mutants of the 1.25 GHz grade; pending rows keep the verdict OPEN
 ci-bench-fast: design-files
 	@mkdir -p $(CI_OUT)
-	signoff run signoff/mre_fast.toml --only lock,design,bench --out build/signoff/ci_fast \
+	signoff run signoff/mre_fast.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_fast \
 	  | tee $(CI_OUT)/bench_fast_report.txt
 	tail -n 1 $(CI_OUT)/bench_fast_report.txt | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 
@@ -36,12 +35,3 @@ ci-bench:
 	@mkdir -p $(CI_OUT)
 	signoff run signoff/mre.toml --only lock,design,bench --out build/signoff/ci | tee $(CI_OUT)/bench_report.txt
 	tail -n 1 $(CI_OUT)/bench_report.txt | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
-
-# The ECO copy that release 2.3 ships: its model tests, then its lock, design, bench, coverage and
-# mutants at 800 ps
-ci-eco: eco2-copy
-	@mkdir -p $(CI_OUT)
-	cd $(ECO2) && python3 -m unittest discover -s tests -t . -v
-	signoff run signoff/mre_fast_eco3.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_fast_eco3 \
-	  | tee $(CI_OUT)/eco3_bench_fast_report.txt
-	tail -n 1 $(CI_OUT)/eco3_bench_fast_report.txt | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'

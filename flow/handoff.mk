@@ -1,11 +1,10 @@
 # Hand-off views and bus plan
 
-# Release 2.3: the ECO 3 final layout and its sign-off at 800 ps (mre_fast_eco3). The layout is the
-# same for both grades, and only the constraints differ. Earlier releases' views rebuild from their
-# commits.
-HANDOFF_LAYOUT = $(ECO3)/final
-HANDOFF_SIGNOFF = build/signoff/fast_eco3
-HANDOFF = $(ECO3)/handoff
+# The final layout and its sign-off at 800 ps (mre_fast). The layout is the same for both grades,
+# and only the constraints differ. Earlier releases' views rebuild from their commits.
+HANDOFF_LAYOUT = $(BUILD)/final
+HANDOFF_SIGNOFF = build/signoff/fast
+HANDOFF = $(BUILD)/handoff
 
 HANDOFF_VIEWS = $(DESIGN).gds $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN)_slow_latency.tsv \
   $(DESIGN)_fast_latency.tsv $(DESIGN).v $(DESIGN).pg.v $(DESIGN)_slow.spef $(DESIGN)_fast.spef \

@@ -3,8 +3,8 @@
 # The picture in the README is drawn from the released layout's final DEF, which is only read. The
 # DEF is not a prerequisite, so that the picture never starts a rebuild of that layout, and a DEF
 # that is not there fails the script. For a new release, set both names to it.
-FLOORPLAN_PICTURE_DEF ?= build/eco3/final/$(DESIGN).def
-FLOORPLAN_PICTURE ?= runs/floorplan_2_3.png
+FLOORPLAN_PICTURE_DEF ?= $(BUILD)/final/$(DESIGN).def
+FLOORPLAN_PICTURE ?= runs/floorplan_2_4.png
 FLOORPLAN_PICTURE_BAD = build/picture_floorplan_bad
 FLOORPLAN_PICTURE_RUN = $(PYTHON_EXE) flow/picture_floorplan.py --lef $(CELL_LEF) $(MACRO_LEF)
 

@@ -39,11 +39,6 @@ OWN_CHECKS = {
     "the spare report": r"^spares: pass \d+ complete clusters",
     "the floorplan check": r"^check: all passed$",
     "the scan shift": r"^scan: PASS \d+ chains$",
-    "the splice": r"^eco3 splice: \S+: \d+ pins, \d+ segments of \S+ unchanged, \d+ segments of branch ",
-    "the mask list": r"^gds masks: masks outside the allowed list that differ: none\n"
-                     r"gds masks: base layers that differ: none\ngds masks: PASS",
-    "the clock spacing check": r"^ndr spacing: PASS on \d+ layers",
-    "the timing table": r"^eco3 table: pass, releases 2\.1 2\.2 2\.3, every slack positive$",
 }
 
 # Read the rows: each starts with '* - ' and its fifth cell is the run that covers it
