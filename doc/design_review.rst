@@ -14,14 +14,14 @@ read against the requirements and the released project (G), without a run,
 which gave three serious and two minor rows. The spare cells and the bench
 changes of release 2.1 were read the same way against the sign-off tool's
 notes on spares and frozen checks (H), which gave three serious and two minor
-rows. The metal-only change of release 2.2 (ECO 2) was read against the
-requirements, the plan, the locked limits and the released RTL, netlist, DEF
-and slack report of 2.1 (I), which gave two serious and four minor rows.
-Release 2.3 (ECO 3) makes the same change on six masks. It was read against
-the requirements, the plan, the 2.1 and 2.2 DEFs, the ECO stage's scripts, the
-run records and a frozen check of the 2.2 layout with the upper layers held
-(J), which gave five serious and five minor rows. Because 2.3 carries 2.2's
-change with 2.2's copy, the rows of I are now held to the 2.3 configurations.
+rows. The metal-only changes of releases 2.2 and 2.3 (I and J) gave seven
+serious and nine minor rows. Those on the ECO stages stay with the stages'
+notes (eco/README.rst, Review), since release 2.4 builds its layout from RTL
+that holds the keep-TTL term. Rows I2, I5 and I6, on the bench and CI, stay
+here. Release 2.4 changes how walks are ordered (plan, Walk order) and drops
+every copy to its source port. The fault that it mends (K1) and the plan of
+the mend were read against the requirements, the plan and the interface
+specification, without the RTL or the bench (K2 to K5).
 
 Every row below was shown with a failing case, and each names the bench run
 (``+test=NAME``) or the flow run that covers it. From release 2.0 each row is
@@ -208,7 +208,7 @@ held to the sign-offs of both grades. The fixes are part of the specification
      - Serious
      - A beat with ``ing_last`` high is discarded when beat 0 is expected,
        and counted in BEAT_DISCARD.
-     - ``routed_source``, which runs the framing steps first
+     - ``source_port``, which runs the framing steps first
    * - E4
      - The plan called ``hresetn`` synchronous "as AMBA defines it", but the
        AMBA protocol allows its assertion to be asynchronous, which this
@@ -225,10 +225,11 @@ held to the sign-offs of both grades. The fixes are part of the specification
        routed copy straight back to (P5, V20), which release 1.0 dropped. The
        block has no incoming VLAN to compare.
      - Minor
-     - The specification and the integration notes require a routed group's
-       list to hold no port and VLAN on which its packets arrive, with one
-       group for each incoming interface.
-     - ``routed_source``
+     - Every copy to the packet's source port is dropped, routed or bridged
+       (K3), so no routed copy returns to the port that its packet came in
+       on. The control-plane rule of releases 1.1 to 2.3, one group for each
+       incoming interface, is withdrawn.
+     - ``source_port``
    * - F2
      - The ECO's sign-off with the released design file would judge the 1.0
        RTL and bench, and gate simulation would run the 1.0 bench on the ECO
@@ -237,7 +238,7 @@ held to the sign-offs of both grades. The fixes are part of the specification
      - Minor
      - make writes a design file for the patched copy (build/eco1), and the
        ECO's sign-off configuration names it.
-     - ``mixed``, ``routed_source``
+     - ``mixed``, ``source_port``
    * - F3
      - The 1.0 ECO stage repairs slew and hold, legalizes and fills again, so
        running it on the ECO's database moves cells, and reusing the 1.0 GDS
@@ -256,7 +257,7 @@ held to the sign-offs of both grades. The fixes are part of the specification
      - Minor
      - The ECO's bench draws such nodes in routed and bridged groups, and the
        directed run checks COPY_OUT, DROP_SRC and DROP_STATE for them.
-     - ``routed_source``
+     - ``source_port``
    * - F5
      - The mutant proofs start with ``rst_n`` and ``hresetn`` both asserted,
        which the specification did not require at power-up. From any other
@@ -365,7 +366,7 @@ held to the sign-offs of both grades. The fixes are part of the specification
      - Minor
      - The interface specification states a window (Routed bit written
        during traffic), and the bench checks exactly that window.
-     - ``routed_source`` at both grades
+     - ``source_port`` at both grades
    * - H5
      - dont_touch stops only the resizer, and six legalizations follow the
        spares' creation, so the clusters would drift from their planned
@@ -374,20 +375,6 @@ held to the sign-offs of both grades. The fixes are part of the specification
      - The spares and their ties are set FIXED after the first
        legalization, and the reach is measured on the final layout.
      - the spare report on the placed and final layouts
-   * - I1
-     - ``cap_ttl_place[2]`` is not behind the planned inverter. The inverter
-       after the AO221 drives ``cap_ttl_edit`` and the gates of
-       ``cap_ttl_place[0]`` and ``[1]`` only, and ``cap_ttl_place[2]`` takes an
-       inverter after an OR4 that builds the term again. A routed, tagged IPv4
-       copy with a tag insert and bit 53 set would leave with its TTL-edited
-       bit clear but its TTL and checksum changed, and equivalence would fail
-       on ``cap_ttl_place[2]``.
-     - Serious
-     - A second spare NOR2, of the OR4 output and ``prof_rdata[53]``, takes
-       that inverter's load. The two NOR2s come from clusters 35 and 38, so
-       that every cluster keeps a NOR2. The ECO stage checks both cones and
-       stops on any other.
-     - the equiv check of ``mre_fast_eco3`` and ``mre_eco3``, and ``keep_ttl``
    * - I2
      - The ECO bench would read 2.1's edit vectors, because the bench reads
        ``tests/cases`` by a literal path, and 26 of the 44 routed IPv4
@@ -395,124 +382,70 @@ held to the sign-offs of both grades. The fixes are part of the specification
        bit 54 set under 2.1, so the bench would fail in both ECO
        configurations.
      - Serious
-     - The copy's vectors are regenerated in the copy by the patched
-       generator, the patched bench reads them by their path in the copy,
-       and the copy's design file lists them as bench data.
-     - ``keep_ttl``, which sends the copy's edit vectors first, in
-       ``mre_fast_eco3`` and ``mre_eco3``
-   * - I3
-     - A spare BUFx4 as a repeater on the new branch would leave its cluster
-       incomplete, and without cluster 44's the reach is 64.6 um.
-     - Minor
-     - No repeater is used. The branch adds about 26 fF to ``rd_out[53]``,
-       and its slew stays near 21 ps.
-     - the spare report on the ECO layout
-   * - I4
-     - The fallback with new cells would fail its own goal, because every
-       free site holds fill, and a new cell in place of fill counts as a
-       removed cell.
-     - Minor
-     - The replaced fillers would be listed under ``except`` and bound
-       ``cells_removed``. The metal-only form met both grades in 2.2 and
-       2.3, so the fallback was not taken and ``base_layers`` is kept.
-     - the frozen check of ``mre_fast_eco3`` and ``mre_eco3``
+     - The generator writes the vectors of the keep-TTL rule into
+       ``tests/cases/edit``, which the bench reads and the design file lists
+       as bench data. ``tests/cases`` keeps 2.1's vectors only as the
+       locked copies.
+     - ``keep_ttl``, which sends the edit vectors first, at both grades
    * - I5
      - The TTL draws write random profiles, and about one seed in sixteen
        sets bit 53 in all four, so no routed copy is TTL-edited and mutant 27
        can escape.
      - Minor
-     - The bench patch clears bit 53 in those profiles and adds bit 53 to the
-       scoreboard's TTL rule.
-     - the mutants check of ``mre_fast_eco3`` and ``mre_eco3``
+     - The bench clears bit 53 in those profiles, and the scoreboard's TTL
+       rule reads bit 53.
+     - the mutants check of ``mre_fast`` and ``mre``
    * - I6
      - CI would judge no mutants or coverage on the RTL that ships.
      - Minor
-     - CI runs the ECO copy's model tests, bench, coverage and mutants at
-       800 ps. 2.1's coverage and mutants run in ``make signoff``.
-     - the mutants check and the coverage check of ``mre_fast_eco3``
-   * - J1
-     - Keeping ``rd_out[53]``'s wiring by leaving it in place fails: run 26
-       left it routed and the router took the net up whole (none of its 26
-       old segments kept), and both the routing stage and the splice stop on
-       a changed net that is still routed.
+     - CI runs the model tests, and the bench, coverage and mutants at
+       800 ps.
+     - the mutants check and the coverage check of ``mre_fast``
+   * - K1
+     - Group 5 heads a 31-node list, and a GROUP[5] write points it at node
+       31 while packet A walks the old list. Packet B, accepted after the
+       write, reads only node 31 and ends its walk first, so B's copy to
+       port 9 in VLAN 77 leaves before A's. The same happens when a node
+       write in the middle of a list unlinks its tail between two walks'
+       reads of that node.
      - Serious
-     - The routing session holds the net's 2.1 shapes as fixed wiring of
-       the net itself, and routes the branch from a pin on the held M4 wire
-       at the macro pin, found from the net's wiring, to the two B pins. The
-       splice appends the branch to the 26 old segments and stops unless
-       they come out exactly as in the 2.1 DEF.
-     - the splice, and the frozen check and the lvs check of
-       ``mre_fast_eco3`` and ``mre_eco3``
-   * - J2
-     - Holding the upper layers in the 2.2 limits would fail the released
-       2.2 layout (V4 3, M5 3, V5 1, M6 1 changes) and rule out a fallback.
+     - A group or node write marks every busy walk. While a marked walk is
+       busy, only the oldest walk reads nodes, so the walks end one at a
+       time in acceptance order. The write is still granted at once, so a
+       control access never waits on traffic.
+     - ``ordering``
+   * - K2
+     - A group entry is written by a read-modify-write in two access slots.
+       Marks taken at the first slot would miss a walk whose group read falls
+       between the two, which reads the old head and would then interleave
+       with a younger walk on the new list.
      - Serious
-     - Release 2.3 has its own configurations, ``mre_fast_eco3`` and
-       ``mre_eco3``, whose locked limits hold V4 to M9. The 2.2
-       configurations stay as signed off in their release.
-     - the frozen check of ``mre_fast_eco3`` and ``mre_eco3``
-   * - J3
-     - Keeping the old net alone would still change V4 and M5, because the
-       2.2 router could use M5 to M7, and the ECO reads
-       ``MAX_ROUTING_LAYER``, which the 2.1 route stage records as an input.
+     - Marks are taken in the cycle in which the word is written into its
+       macro, the second slot, when such a walk is already busy.
+     - ``ordering``
+   * - K3
+     - The specification still sent a routed copy to its source port on to
+       the port state rule, kept the control-plane rule for routed lists and
+       promised release 1.1's cycles. A bench written from it would fail the
+       mended RTL in the case of groups 20 and 21.
      - Serious
-     - The ECO 3 stage routes with a layer range of its own, M2 to M4, and
-       the splice stops on a new wire or via outside it. The 2.1 settings
-       are unchanged, and the 2.1 DEF rebuilds byte for byte.
-     - the frozen check of ``mre_fast_eco3`` and ``mre_eco3``, and the mask
-       list
-   * - J4
-     - Keeping the old wiring of every changed net and adding branches would
-       short nets, because the tie nets' and the inverters' old pin drops
-       sit on pins that the change hands to other nets.
-     - Serious
-     - Only ``rd_out[53]``'s net keeps its wiring. The tie nets are
-       rerouted without the moved pins, and the inverters' old outputs keep
-       only their driver and no wiring.
-     - the drc check and the lvs check of ``mre_fast_eco3`` and
-       ``mre_eco3``
-   * - J5
-     - The timing budget compared the wrong paths: 2.2's new route was
-       mostly M3, and the capture registers' worst slack comes from header
-       macro 0, not through ``rd_out[53]``.
-     - Serious
-     - The timing table gives, for 2.1, 2.2 and 2.3 at both grades, each
-       path from ``rd_out[53]`` through a NOR2 B pin with its own slack, each
-       capture register's worst path, the branch's wiring by layer, its
-       resistance and capacitance, and the slews.
-     - the timing table, and the slack check of ``mre_fast_eco3`` and
-       ``mre_eco3``
-   * - J6
-     - The clock root nets with the non-default rule lie far from every
-       changed net, so a spacing check can fail only on its bad case.
+     - The specification drops every copy to its source port, routed or
+       bridged, after the congestion rule, and the routed bit governs only
+       the edits. The release 1.1 promise and the routed-list rule are
+       removed.
+     - ``source_port`` at both grades
+   * - K4
+     - A mark left by a walk that a core reset drops would force the
+       one-walk rule on later traffic, and an unknown mark after power-up
+       would make the node-read choice unknown.
      - Minor
-     - The clock spacing check runs on every ECO layout, so that later
-       changes are held to the rule, and has a bad case.
-     - the clock spacing check
-   * - J7
-     - The LEF's M4 spacing is 24 nm, not 18 nm.
+     - The core reset clears every mark, and a mark clears with its context.
+     - ``reset_core``, ``reset_both``
+   * - K5
+     - After a write in traffic, every walk waits for the walks in flight at
+       the write, two cycles a node, up to about 4,100 cycles behind a
+       2,047-node list, and the specification gave no such wait.
      - Minor
-     - Corrected in the plan. The clock spacing check reads the rule's
-       spacing from the DEF.
-     - the clock spacing check
-   * - J8
-     - The other eight changed nets use only M2 and M3 in 2.1, not M1 to
-       M4.
-     - Minor
-     - Corrected in the plan.
-     - the mask list
-   * - J9
-     - "The same two spares" contradicted a fallback with another pair.
-     - Minor
-     - The spares are chosen by 2.2's rule, and another pair by that rule
-       was one of the planned attempts. The rule picked the same pair.
-     - the spare report, and the equiv check of ``mre_fast_eco3`` and
-       ``mre_eco3``
-   * - J10
-     - M1 is not held, because every new VIA12 counts as an M1 change in the
-       frozen check.
-     - Minor
-     - None needed: a VIA12's M1 part lies inside the NOR2 pins' M1 strips,
-       and the mask list judges M1 from the merged GDS, where it must read
-       unchanged.
-     - the mask list
+     - The specification (Latency and throughput) states the one-walk spell
+       and that lists must be free of loops at every write.
+     - ``ordering``

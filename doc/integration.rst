@@ -161,14 +161,11 @@ ten cycles (Resets).
 Routed groups
 -------------
 
-From release 1.1 a routed group's copy to the packet's source port is not
-dropped for its port, so it can leave in another VLAN of that port. The block
-cannot tell the VLAN that a packet came in on. The control plane must therefore
-keep a routed group's list free of every port and VLAN on which that group's
-packets can arrive, and give each incoming interface of a routed flow its own
-group, as IP multicast routing leaves the incoming interface out of the list.
-Bridged groups are unchanged: their copies to the source port are dropped and
-counted in DROP_SRC.
+Every copy to the packet's source port is dropped and counted in DROP_SRC,
+for routed and bridged groups alike and in every VLAN of that port, so a
+routed packet is never sent back to the port that it came in on. The copies of
+a routed group that are sent get the source MAC and TTL edits (interface
+specification, Editing).
 
 Resets
 ------

@@ -21,12 +21,11 @@ Name                    Value       Meaning
 ``COPY_FIFO_DEPTH``     32          copy FIFO entries (8 to 32, set at synthesis)
 ======================  ==========  ==============================================
 
-Release 2.0 comes in two speed grades of one layout, with ``clk`` at 800 ps
+The block comes in two speed grades of one layout, with ``clk`` at 800 ps
 (1.25 GHz) or at 889 ps (1.125 GHz). Every rule and figure in this
-specification holds at both grades, which behave as release 1.1 does,
-cycle for cycle, at every port and in every register read. Release 1.1's tests
-therefore apply at either period unchanged. These are the cycles that
-verification measures:
+specification holds at both grades, which behave alike, cycle for cycle, at
+every port and in every register read. These are the cycles that verification
+measures:
 
 * For a packet that meets no other traffic, the first copy of the head node
   that is not dropped leaves 12 cycles after the cycle in which its beat 0 is
@@ -184,24 +183,15 @@ Order       Condition                                                     Counte
 ==========  ============================================================  ============
 1           copy 1 of a node with valid 1 clear: not a copy               none
 2           ``eqm_drop`` bit of the copy's port is 1                      DROP_CONG
-3           the group's routed bit is clear and the copy's port equals    DROP_SRC
-            the packet's source port
+3           the copy's port equals the packet's source port               DROP_SRC
 4           port state bit of the port, in the instance that the VLAN     DROP_STATE
             map gives for the copy's VLAN, is 0
 5           otherwise the copy is sent                                    COPY_OUT
 ==========  ============================================================  ============
 
-A copy that meets several conditions counts under the first. A bridged copy to
-the packet's source port is dropped. A routed copy to the source port goes on
-to the port state rule, so it is sent with the MAC and TTL edits or dropped in
-DROP_STATE. Release 1.0 dropped every copy to the source port in DROP_SRC,
-routed or not. Release 1.1 applies condition 3 to bridged groups only, and
-release 2.0 keeps that rule.
-
-The block cannot tell the VLAN that a packet came in on, so the control plane
-must keep a routed group's list free of every port and VLAN on which that
-group's packets can arrive, as IP multicast routing leaves out the incoming
-interface. Give each incoming interface of a routed flow its own group.
+A copy that meets several conditions counts under the first. Condition 3
+holds for routed and bridged groups alike, so no copy leaves on its packet's
+source port. The routed bit governs only the edits (Editing).
 
 ``eqm_drop`` is registered at its port and is read for a copy once, when its
 node is read, so a copy is judged against the vector as driven in some cycle between its packet's
@@ -304,6 +294,12 @@ Throughput, four-copy groups   four copies per five cycles, once the
 =============================  =========================================
 
 Other list sizes, and lists with dropped copies, have no throughput figure.
+
+After a group or node write, the walks in flight at the write, and those that
+start after it, read their nodes one walk at a time in acceptance order, one
+node every two cycles, until every walk that was in flight at the write has
+ended. A packet accepted then waits for the older walks' lists, so keep every
+list free of loops at every write.
 
 Control registers
 -----------------
@@ -421,8 +417,7 @@ Routed bit written during traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The routed bit of a packet is taken once, with its group read, and every copy
-of the packet carries it to the source-port rule, the MAC and TTL edits and
-the counters. The group read can be issued many cycles after beat 0 is
+of the packet carries it to the MAC and TTL edits. The group read can be issued many cycles after beat 0 is
 accepted while earlier walks hold the walker, so a write of a group's routed
 bit meets that group's packets in a window. The OKAY of the write is the
 ``hclk`` rising edge at which its data phase ends with ``hreadyout`` high and
@@ -431,10 +426,9 @@ bit meets that group's packets in a window. The OKAY of the write is the
 * A packet whose beat 0 is accepted at a ``clk`` edge after the OKAY takes the
   new bit.
 * A packet accepted at or before the OKAY takes the old bit or the new one.
-* Every copy and every count of one packet follow the same bit. Under the
-  routed bit its copy to the source port goes on to the port state rule, and
-  every copy is edited as a routed group's (see Editing). Under the bridged
-  bit that copy is dropped in DROP_SRC, and no copy gets the routed edits.
+* Every copy of one packet follows the same bit. Under the routed bit every
+  copy is edited as a routed group's (see Editing), and under the bridged bit
+  no copy gets the routed edits. The bit changes no drop or count.
 * The outcome is monotone in acceptance order: once a packet of the group
   has taken the new bit, every packet of the group accepted after it takes
   the new bit too.

@@ -7,7 +7,7 @@ the ingress pipeline as a 64-bit descriptor and a 128-byte header, walks the
 packet's replication list, drops the copies that must not leave, and sends one
 edited header and copy descriptor per surviving copy to the egress queue. It is
 one flat ASAP7 block of about 24,000 standard cells at synthesis and 22 SRAM
-macros. Release 2.1 is built for 800 ps (1.25 GHz) at the SS corner (0.63 V,
+macros. Release 2.4 is built for 800 ps (1.25 GHz) at the SS corner (0.63 V,
 100 C, 5% OCV), and the same layout is signed off at 889 ps (1.125 GHz) as the
 slower speed grade. Its base layers hold 50 clusters of spare cells for later
 metal-only changes.
@@ -33,8 +33,8 @@ The walker reads the packet's group entry and then follows its list of nodes.
 It keeps up to four packets in flight, and each of its access slots is a node
 read, a group read or a control access. Each node holds two copies, which go
 down the two lanes of the prune unit. A copy is dropped there when the congestion
-vector flags its port, when a bridged group's copy returns to the source port,
-or when its port is not forwarding in its VLAN's spanning-tree instance. The congestion drop is
+vector flags its port, when it returns to the packet's source port, or when
+its port is not forwarding in its VLAN's spanning-tree instance. The congestion drop is
 taken on the node read's output, at the earliest point in the block, so a
 dropped copy never costs an editor cycle. Dropping at the earliest point keeps
 doomed packets from using fabric and buffer capacity, as noted in
@@ -125,7 +125,8 @@ Unit           Job
 Ingress        Port registers, framing, slot allocation from a 64-entry free
                map, walk queue of {slot, group, source port}, beat bus
 Walker         Group read, then node reads, for up to four packet contexts.
-               Control first, then the oldest ready context, then a new packet
+               Control first, then the oldest ready context, then a new packet,
+               and one walk at a time after a group or node write (Walk order)
 Prune          Two lanes, one per copy of a node. Congestion and source-port
                drops at node capture, VLAN map and port-state lookups, forwarding
                decision
@@ -150,6 +151,29 @@ macro in that slot's cycle. The macros have no write mask, so a write of one
 group entry (16 of 64 bits) or one VLAN entry (8 of 128 bits) is a
 read-modify-write in two access slots, and both VLAN copies get the merged word.
 A profile access takes one editor cycle.
+
+Walk order
+~~~~~~~~~~
+
+Copies enter the copy FIFO in the order of their node reads, and the editor
+sends them in FIFO order. Over an unchanged list the walks of one group keep
+acceptance order, because the walker serves the oldest ready context first and
+a younger walk therefore reads each node after an older one. A group or node
+write in traffic can give two walks in flight different lists (interface
+specification, Where requests meet), and a younger walk on a shorter list would
+then end first and pass the older walk's copies. To avoid this, a group or node
+write marks every context that is busy in the cycle in which the word is
+written into its macro, which for a group entry is the second slot of its
+read-modify-write, so a walk whose group read falls between the two slots is
+marked too. While a marked context is busy, only the oldest busy context reads
+nodes, so the walks in flight at the write, and those that start after it, end
+one at a time in acceptance order. A mark clears when its walk ends, and the
+walker then returns to the oldest ready context.
+
+The write is still granted in the cycle in which it is requested, so a control
+access never waits on credits or traffic. One walk alone reads a node every
+second cycle, two copies, which is the editor's rate of one copy a cycle, so
+the single-walk spell costs little beyond the group reads that it delays.
 
 Memories
 --------
@@ -266,7 +290,7 @@ asynchronous one. Each domain can be reset alone.
 (``mre_sync``), is registered once more at the top (``core_rst``), and is
 registered again in each unit (``rst_q``), so that no reset net spans the die
 in one cycle. A reset of the core alone frees every slot, drops the walks and
-copies in flight, restores the credit count to ``EG_CREDITS``, clears the
+copies in flight with the walk-order marks, restores the credit count to ``EG_CREDITS``, clears the
 counters and DRAIN, and makes the ingress expect beat 0. Tables keep their
 contents. Traffic on the AHB-Lite bus goes on: the ``hclk`` registers answer,
 port-state writes are done, and a core-side access gets ERROR.
@@ -763,165 +787,18 @@ aims at 10 ps, which leaves room at FF for a flat read of the chip. Run 20
 gave +47.5 ps of setup at 800 ps, +10.5 ps of hold at FF, a tree of 247.0 to
 280.6 ps with 33.6 ps of skew at SS, and 4.67% of the cells in SLVT.
 
-Metal-only change: keep TTL (release 2.2)
------------------------------------------
-
-Release 2.2 gives profile bit 53 (keep TTL) its meaning in the metal layers of
-the routed 2.1 database: a routed IPv4 copy whose profile has the bit set
-keeps its TTL and checksum (interface specification, Editing). The RTL change
-is one term, ``read_ttl_edit = read_routed & read_ipv4 & read_ttl_live &
-~prof_rdata[53]``, which feeds the capture registers ``cap_ttl_edit`` and
-``cap_ttl_place[2:0]``. It is held in eco/ as patches, with the model, the
-vector generator and the bench, and ``make eco2-copy`` applies them to a copy
-under ``build/eco2``. Equivalence between the 2.1 netlist and a synthesis of
-the copy names exactly these four registers.
-
-Netlist change
-~~~~~~~~~~~~~~
-
-In the 2.1 netlist synthesis built the term twice. An inverter after an AO221
-drives ``cap_ttl_edit`` and the gates of ``cap_ttl_place[0]`` and ``[1]``, and
-a second inverter after an OR4 drives ``cap_ttl_place[2]``. The ECO stage
-(``make eco2-layout``) finds both from the registers' names and the profile
-macro's pin ``rd_out[53]``, checks that each cone is the expected one, and
-moves each inverter's loads to a spare NOR2 of the inverter's input and
-``rd_out[53]``. The inverters stay in place without load.
-
-==================  ===================  =====================================  ==========
-Spare               Inputs               Loads                                  Distance
-==================  ===================  =====================================  ==========
-``spare_c35_nor0``  AO221 output,        ``cap_ttl_edit``, the D gates of       19.0 um
-                    ``rd_out[53]``       ``cap_ttl_place[0]`` and ``[1]``
-``spare_c38_nor1``  OR4 output,          ``cap_ttl_place[2]``                   24.5 um
-                    ``rd_out[53]``
-==================  ===================  =====================================  ==========
-
-The two NOR2s come from two clusters, so that every cluster keeps a free NOR2
-and the reach stays 27.1 um. No cell is added, removed, moved or resized, and
-no spare buffer is used as a repeater.
-
-Routing and masks
-~~~~~~~~~~~~~~~~~
-
-Nine nets change: ``rd_out[53]``'s net, the AO221 and OR4 outputs, the two
-inverters' old outputs (now one pin each), the two NOR2 outputs and the two
-clusters' tie nets. The stage routes them in a session read from DEF, in
-which every other net is held as special wiring, so that the router moves no
-other wire. Their wiring is then put into the changed DEF. The router takes
-``rd_out[53]`` up again as a whole, and its old wiring ran on M2 to M6, so
-the change touches ten masks: V1, M2, V2, M3, V3, M4, V4, M5, V5 and M6
-(``make gds-masks``). No base layer differs.
-
-Timing of the new branch
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-The new branch runs from the profile macro north of the capture registers to
-the two clusters. It adds about 26 fF to ``rd_out[53]``, whose slew rises from
-9 to 21 ps, far inside the macro pin's limits. The NOR2 outputs switch in
-about 75 ps at SS. On the sign-off extraction at 800 ps and SS the capture
-registers lose 39 to 78 ps of setup and keep at least +130 ps, and
-``cap_profile[53]`` loses 10 ps of +495 ps. Hold at FF improves at every one
-of them. ``make eco2-paths`` gives the table at both grades.
-
-Keep TTL on six masks (release 2.3)
------------------------------------
-
-Release 2.3 makes release 2.2's change again, with the same logic, the same
-patched copy and the same two spare NOR2s, chosen by 2.2's rule, but it
-changes only the masks V1, M2, V2, M3, V3 and M4. Function, ports, registers,
-cycles, grades, base layers and clock tree are 2.2's. The 2.1 sources and flow
-settings stay as released, ``MAX_ROUTING_LAYER`` included, because the 2.1
-route stage records it as an input.
-
-The ECO 3 stage (``make eco3-layout``) keeps each stage's database, so that a
-changed script reruns only that stage and those after it:
-
-==============  ===========================  ==============================================
-Stage           Script                       Result
-==============  ===========================  ==============================================
-Netlist         ``flow/eco3_netlist.tcl``    2.2's netlist change, with ``rd_out[53]``'s
-                                             2.1 wiring kept and the eight other changed
-                                             nets unrouted
-Routing         ``flow/eco3_route.tcl``      the branch and the eight nets on M2 to M4,
-                                             every other wire held
-Splice          ``flow/eco3_splice.py``      the routed wiring in the changed DEF, the
-                                             branch after the 26 old segments
-Final           ``flow/eco3_final.tcl``      database, netlist and parasitics
-==============  ===========================  ==============================================
-
-Holding the profile bit's wiring
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The router takes a net with new pins up again as a whole, and it does not
-count held shapes as connecting a net's pins. In the routing session
-``rd_out[53]``'s net therefore holds its 2.1 shapes as fixed wiring of its own,
-and its pins are the two NOR2 B pins and a tap: the held M4 wire that leaves
-the macro pin eastward, found from the net's wiring and cut back by two M4
-pitches (96 nm) from the macro, beyond the end-of-line rules. The macro pin and
-``cap_profile[53]``'s D pin, which the held wiring already reaches, leave the
-net for the session, and so do the held shapes up to M4 inside their cells.
-Those lie at the register, 35 um west of any changed net. The splice appends
-the branch to the 26 old segments, checks them against the 2.1 DEF and checks
-that the branch reaches the tap.
-
-The tie nets and the AO221 and OR4 outputs are routed again on M2 to M4, and
-the two inverters' old outputs keep only their driver. Their 2.1 wiring used
-M2 and M3 only, and its pin drops sit on pins that the change hands to other
-nets, so none of it is kept. M4 spacing is 24 nm in the LEF (18 nm on M2 and
-M3).
-
-Routing and masks
-~~~~~~~~~~~~~~~~~
-
-M2 and M4 run east-west and M3 north-south. The branch leaves the tap on M3 at
-183.9 um, runs east on M4 and south on M3 to both NOR2s: 15.3 um of M2,
-178.8 um of M3 and 33.0 um of M4, against 2.2's 15.3, 173.4, 68.9 and 15.5 um
-of M5. The nets now carry 26.9 fF (2.2: 30.9 fF), and the resistance from the
-macro pin is 4.36 kOhm to the far NOR2 and 3.22 kOhm to the near one. The
-masks that differ from the 2.1 GDS are V1, M2, V2, M3, V3 and M4, and M1 reads
-unchanged, because each new VIA12's M1 part lies inside the NOR2's pin. The
-locked limits of 2.3 hold V4 to M9 against the 2.1 DEF.
-
-The clock root nets, which carry ``CTS_NDR_0`` (36 nm spacing on M2 to M4),
-run at x 132 to 141 um. ``make ndr-spacing`` measures every shape of the
-changed nets against them on the final DEF and fails below the rule: the
-nearest is ``rd_out[53]``'s held M5 wire, 8.0 um from ``hclk``, and the new
-wiring lies 17.3 um away.
-
-Timing of the branch
-~~~~~~~~~~~~~~~~~~~~
-
-``make eco3-paths`` times 2.1, 2.2 and 2.3 on each release's sign-off
-extraction at both grades. At 800 ps and SS:
-
-==========================================  ==========  ==========  ==========
-Figure                                      2.1         2.2         2.3
-==========================================  ==========  ==========  ==========
-``rd_out[53]`` through a NOR2 B pin, worst  n/a         +363.6 ps   +368.1 ps
-Capture registers, worst path               +169.7 ps   +130.6 ps   +132.9 ps
-``cap_profile[53]``                         +494.8 ps   +484.7 ps   +491.4 ps
-Hold at FF, capture registers, worst        +68.6 ps    +98.8 ps    +97.6 ps
-Slew at ``rd_out[53]``                      9.3 ps      21.5 ps     19.7 ps
-Net capacitance                             5.2 fF      30.9 fF     26.9 fF
-==========================================  ==========  ==========  ==========
-
-The paths through the B pins keep over 360 ps. The capture registers' worst
-paths still come from header macro 0 through the NOR2s' A inputs, and keep at
-least +132.9 ps at 800 ps and +221.9 ps at 889 ps. Every other margin of the
-design is 2.2's.
-
 History
 -------
 
 Release 1.0 (commit e9b70d2) dropped every copy whose port equals the packet's
-source port. Release 1.1 applies that rule to bridged groups only (interface
-specification, Copies). It was made as an ECO on the routed 1.0 database,
-which gained one OR2 gate on each prune lane's source compare, driven by the
-group's routed bit (``nd_routed``). The gates went into free sites of the 1.0
-layout, and no cell was moved (run 16). Releases 1.0 and 1.1 both rebuild from
-commit 9fc7df1 (doc/release.rst, run 17).
+source port. Release 1.1 applied that rule to bridged groups only, as an ECO
+on the routed 1.0 database, which gained one OR2 gate on each prune lane's
+source compare, driven by the group's routed bit (``nd_routed``). The gates
+went into free sites of the 1.0 layout, and no cell was moved (run 16).
+Releases 1.0 and 1.1 both rebuild from commit 9fc7df1 (doc/release.rst, run
+17).
 
-Release 2.0 carries the 1.1 rule in the RTL (``mre_prune``), the bench and the
+Release 2.0 carried the 1.1 rule in the RTL (``mre_prune``), the bench and the
 reference model, and builds its layout afresh at 800 ps with the outline, pins
 and bump landings of 1.1.
 
@@ -931,5 +808,10 @@ to the input's pin after the tree, so that the timing views read the input
 wires as the routed layout does (run 23).
 
 Release 2.2 keeps release 2.1's sources and database and adds the keep-TTL
-term as a metal-only change on it (Metal-only change: keep TTL). Release 2.3
-makes the same change on six masks (Keep TTL on six masks).
+term as a metal-only change on it, and release 2.3 makes the same change on six
+masks. Their scripts run at commit 03a85e5 (eco/README.rst).
+
+Release 2.4 carries the keep-TTL term in the RTL, drops every copy to its
+packet's source port, routed or bridged, and keeps walks in acceptance order
+across table writes (Walk order). Its layout is built afresh from that RTL
+with the outline, pins and bump landings of 1.1.
