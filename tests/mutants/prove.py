@@ -23,11 +23,11 @@ EDITS = {
     "14": ("rtl/mre_control_sequencer.sv",
            "        req_table = TABLE_GROUP;\n        req_addr  = '0;",
            "        req_table = TABLE_GROUP;\n        req_addr  = 11'h010;"),
-    "22": ("rtl/mre_control_sequencer.sv",
+    "23": ("rtl/mre_control_sequencer.sv",
            "        req_addr  = '0;\n      end\n    endcase",
            "        req_addr  = '0;\n      end\n    endcase\n    if (req_region == 3'd6) begin\n"
            "      req_table = TABLE_NODE;\n    end"),
-    "29": ("rtl/mre_slot_tracker.sv",
+    "30": ("rtl/mre_slot_tracker.sv",
            "allocated[s] <= (allocated[s] | (alloc_valid & (alloc_slot == SLOT_W'(s)))) & ~pick[s];",
            "allocated[s] <= (allocated[s] | 1'b1) & ~pick[s];"),
     "96": ("rtl/mre_editor.sv",
@@ -66,12 +66,12 @@ PROOFS = {
     "request": dict(harness="request_legal.sv", mutant=None, bad="request", engine="abc pdr"),
     "sequencer-14": dict(harness="sequencer_miter.sv", mutant="14", bad="104", engine="abc pdr", miter=True,
                          differ=[r"\.cmd_table$", r"\.cmd_addr$"]),
-    "sequencer-22": dict(harness="sequencer_miter.sv", mutant="22", bad="104", engine="abc pdr", miter=True,
+    "sequencer-23": dict(harness="sequencer_miter.sv", mutant="23", bad="104", engine="abc pdr", miter=True,
                          differ=[r"\.cmd_table$", r"\.cmd_addr$"]),
     "walker": dict(harness="walker_lemma.sv", mutant=None, bad="walker", engine="abc pdr", miter=True),
     "editor": dict(harness="editor_lemma.sv", mutant=None, bad="editor", engine="smtbmc z3", depth=2, miter=True),
     "lifecycle": dict(harness="slot_lifecycle.sv", mutant=None, bad="lifecycle", engine="abc pdr"),
-    "tracker-29": dict(harness="tracker_miter.sv", mutant="29", bad="18", engine="abc pdr", miter=True,
+    "tracker-30": dict(harness="tracker_miter.sv", mutant="30", bad="18", engine="abc pdr", miter=True,
                        differ=[r"\.allocated$"]),
     "profile-96": dict(harness="profile_miter.sv", mutant="96", bad="6", engine="smtbmc z3", depth=3, miter=True,
                        differ=[r"\.cap_profile$"], own_boxes=["u_prof"],
@@ -84,9 +84,9 @@ PROOFS = {
 DRAWN = {
     "14": "bit 4 of a constant inverted in 'REGION_PROF: begin', in the logic of u_control.u_sequencer.req_addr "
           "(Yosys's $pmux, pin A, bit 4 of 11)",
-    "22": "u_control.u_slave.req_region[2] stuck at 0 in 'REGION_NODE: begin', in the logic of "
+    "23": "u_control.u_slave.req_region[2] stuck at 0 in 'REGION_NODE: begin', in the logic of "
           "u_control.u_sequencer.req_table (Yosys's $eq, pin A, bit 2 of 3)",
-    "29": "'alloc_valid & (alloc_slot == SLOT_W'(s))' stuck at 1 in 'allocated[s] | (alloc_valid & "
+    "30": "'alloc_valid & (alloc_slot == SLOT_W'(s))' stuck at 1 in 'allocated[s] | (alloc_valid & "
           "(alloc_slot == SLOT_W'(s)))', in the logic of u_slot_tracker.allocated",
     "96": "u_editor.pq_take stuck at 1 in 'copy_issue | pq_take', in the logic of u_editor.prof_ce",
     "104": "u_control.u_sequencer.cq_write inverted",
@@ -98,8 +98,8 @@ DRAWN = {
 # Proofs that decide each mutant
 MUTANTS = {
     "14": ["request", "sequencer-14", "walker", "editor"],
-    "22": ["request", "sequencer-22", "walker", "editor"],
-    "29": ["lifecycle", "tracker-29"],
+    "23": ["request", "sequencer-23", "walker", "editor"],
+    "30": ["lifecycle", "tracker-30"],
     "96": ["profile-96"],
 }
 
