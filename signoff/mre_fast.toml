@@ -164,3 +164,9 @@ fails = "bench:run/test=ordering"
 [[fault]]
 patch = "tests/faults/drain_same_cycle.patch"
 fails = "bench:run/test=drain"
+
+# A routed IPv4 copy whose profile keeps the TTL that is edited all the same must fail the bench's
+# keep-TTL run
+[[fault]]
+patch = "tests/faults/keep_ttl.patch"
+fails = "bench:run/test=keep_ttl"
