@@ -354,10 +354,10 @@ held to the sign-offs of both grades. The fixes are part of the specification
        exactly 16. A TTL of 255 sets every bit and meets it, and a TTL of 16
        on an untagged header leaves it alive.
      - Serious
-     - The ``edits`` run sends routed and bridged IPv4 packets with TTLs 0,
-       1, 2, 4 to 128 and 255 in both tag states, and checks each copy's TTL,
-       checksum and TTL-edited bit.
-     - ``edits`` and the mutants check of ``mre_fast`` and ``mre``
+     - The edits sequence, which ``keep_ttl`` runs first, sends routed and
+       bridged IPv4 packets with TTLs 0, 1, 2, 4 to 128 and 255 in both tag
+       states, and checks each copy's TTL, checksum and TTL-edited bit.
+     - ``keep_ttl`` and the mutants check of ``mre_fast`` and ``mre``
    * - H4
      - The routed bit is taken with the group read, which can issue several
        cycles after acceptance while the walker's contexts are busy, so a

@@ -2,30 +2,28 @@ Spodumene-MRE hand-off
 ======================
 
 Spodumene-MRE is handed to chip integration as one flat hard block of
-280.368 x 177.120 um. Release 2.3 is one layout sold in two speed grades, with
+280.368 x 177.120 um. Release 2.4 is one layout sold in two speed grades, with
 ``clk`` at 800 ps (1.25 GHz) or at 889 ps (1.125 GHz), and the layout is
-signed off at both periods: as ``mre_fast_eco3`` at 800 ps and as ``mre_eco3``
-at 889 ps. It is release 2.1's layout with a change in V1 to M4 alone (plan,
-Keep TTL on six masks), so its base layers, pins and abstract are those of
-2.1. The grades differ only in their constraints. The GDS, the
-netlists, the parasitics, the timing views and the abstract are written once,
-from the ECO 3 final routed database (``build/eco3/final/mre.odb``), and each
-grade has its own functional SDC. The views of release 2.1 rebuild from its
-release commit, c9bafdb. Each view reads on its own in your tools, without
+signed off at both periods: as ``mre_fast`` at 800 ps and as ``mre`` at
+889 ps. Its outline, pins and pin order are those of release 1.1. The grades
+differ only in their constraints. The GDS, the netlists, the parasitics, the
+timing views and the abstract are written once, from the final routed
+database (``build/flow/final/mre.odb``), and each grade has its own functional
+SDC. The views of earlier releases rebuild from their release commits. Each view reads on its own in your tools, without
 this repository. How the block is placed and connected in the chip is in the
 integration notes.
 
 Views
 -----
 
-``make handoff`` writes the views into ``build/eco3/handoff/`` and then checks
+``make handoff`` writes the views into ``build/flow/handoff/`` and then checks
 them against the block's own sign-off at 800 ps. The timing views and the
 constraints rest on the sign-off's extraction of the final layout, so sign off
-the 1.25 GHz grade first (``signoff run signoff/mre_fast_eco3.toml --out
-build/signoff/fast_eco3``, which ``make signoff`` runs): the hand-off fails if
-the sign-off under ``build/signoff/fast_eco3`` was made on another layout.
-``make bus-plan`` writes the bus plan into the same folder. Both targets first
-bring the ECO's final database up to date, and ``make handoff`` its GDS too. To check another layout
+the 1.25 GHz grade first (``signoff run signoff/mre_fast.toml --out
+build/signoff/fast``, which ``make signoff`` runs): the hand-off fails if the
+sign-off under ``build/signoff/fast`` was made on another layout. ``make
+bus-plan`` writes the bus plan into the same folder. Both targets first bring
+the final database up to date, and ``make handoff`` its GDS too. To check another layout
 or sign-off run, set ``HANDOFF_LAYOUT`` (the folder of the final database,
 which must hold ``mre.odb``, ``mre.def``, ``mre.v`` and ``mre.gds``),
 ``HANDOFF_SIGNOFF`` (the sign-off run folder) and ``HANDOFF`` (the output
@@ -83,19 +81,14 @@ Check                  Holds                                          Bad input
                                                                       ``eg_desc[0]`` arcs scaled to 120%
 =====================  =============================================  =========================================
 
-The figures below that depend on the layout come from the hand-off of the
-release run of 2.1 (run 25, commit c9bafdb, DEF SHA-256 beginning
-``e1f2172e82dc6f05``). The hand-off of release 2.2 in its release run (run 28,
-commit e3ee69b, DEF SHA-256 beginning ``d9b10e6ecf94e10d``) wrote the same
-abstract, the same latency files and the same SDCs but for their first line,
-and its top-level check read every port within 0.01 ps of 2.1's. Every check
-above passed on both. A new layout writes its own figures into the logs and
-reports named beside each.
+The figures below that depend on the layout come from the hand-off of
+release 2.4's layout (run 34, DEF SHA-256 beginning ``236f3984b51913da``)
+where no other run is named with them. Every check above passed there. A new layout
+writes its own figures into the logs and reports named beside each.
 
 The netlist, the GDS and the DEF hold the 850 spare cells of release 2.1,
 named ``spare_cNN_KIND`` in 50 clusters, with every input tied low and every
-output open (plan, Spare cells), but for the two NOR2s that releases 2.2 and 2.3 use
-(``spare_c35_nor0`` and ``spare_c38_nor1``). The timing views and the SDCs need nothing
+output open (plan, Spare cells). The timing views and the SDCs need nothing
 for them, because the spare flops' tied clock pins reach no clock. A timer
 that reads the netlist with these SDCs lists the 50 spare flops' clock pins
 (``spare_cNN_flop/CLK``) as unclocked. Each is held low by its cluster's tie
@@ -279,11 +272,11 @@ The top takes its ``clk`` period from the SDC that the flat sessions read
 at 800 ps against the 1.25 GHz sign-off. To check the 1.125 GHz grade, run it
 against that grade's sign-off in a folder of its own::
 
-    make handoff-top-check VIEWS_SDC=constraints/mre_func.sdc HANDOFF_SIGNOFF=build/signoff/full_eco3 \
-      VIEWS_CHECK=build/eco3/handoff/top_check_889
+    make handoff-top-check VIEWS_SDC=constraints/mre_func.sdc HANDOFF_SIGNOFF=build/signoff/full \
+      VIEWS_CHECK=build/flow/handoff/top_check_889
 
 The period moves the top and the flat setup slacks alike. In the release run
-of 2.2 (run 28) this check at 889 ps passed, with the same ranges of the
+of 2.4 (run 34) this check at 889 ps passed, with the same ranges of the
 difference between the top and flat timing as at 800 ps.
 
 The tolerances are the sum of three terms. The first was measured at every port
@@ -312,15 +305,15 @@ tolerances. Every port is held to these tolerances, so a first cell far from
 its pin shows at its own port. On the 2.1 layout (run 25) the 1,859 ports timed
 on both sides read between +1.77 ps (``eg_desc[55]``) and +2.27 ps
 (``hwdata[30]``) from flat timing at SS, and between +0.77 ps (``eg_hdr[256]``)
-and +1.12 ps (``ing_data[68]``) at FF. On the 2.2 layout (run 28) they read
-+1.78 to +2.27 ps at SS and +0.78 to +1.12 ps at FF. On the 2.3 layout (run 31) they read
-+1.77 to +2.27 ps at SS and +0.78 to +1.12 ps at FF. The 20 AHB inputs that no path reaches
-are timed on neither side. The second bad case scales the clock-to-output arcs
-of ``eg_desc[0]`` to 120%, which raises its hold slack in the top by 43.2 ps
-while its group's worst port stays at +0.92 ps, so only the check of every port
-fails it. Hold at SS and setup at FF are not
-compared, and ``rst_n``, whose only constraint is a bound that ignores the
-clock latency, is left out of the top. The release run's figures are in the
+and +1.12 ps (``ing_data[68]``) at FF. On the 2.4 layout (run 34) they read
+between +1.80 ps (``scan_out[4]``) and +2.29 ps (``hwdata[29]``) at SS and
+between +0.74 ps (``eg_hdr[906]``) and +1.05 ps (``ing_data[244]``) at FF. The
+20 AHB inputs that no path reaches are timed on neither side. On the 2.1
+layout the second bad case scales the clock-to-output arcs of ``eg_desc[0]``
+to 120%, which raises its hold slack in the top by 43.2 ps while its group's
+worst port stays at +0.92 ps, so only the check of every port fails it. Hold
+at SS and setup at FF are not compared, and ``rst_n``, whose only constraint
+is a bound that ignores the clock latency, is left out of the top. The release run's figures are in the
 release notes (doc/release.rst).
 
 Parasitics
@@ -328,7 +321,7 @@ Parasitics
 
 ``mre_slow.spef`` and ``mre_fast.spef`` are the sign-off's own extraction of
 the final layout, on which the sign-off timed the block
-(``build/signoff/fast_eco3/parasitics/SS.spef`` and ``FF.spef``). The extraction
+(``build/signoff/fast/parasitics/SS.spef`` and ``FF.spef``). The extraction
 does not depend on the period, so they serve both grades. ``make
 handoff-parasitics`` first compares the sign-off's copy of the layout with the
 final DEF byte for byte, and fails if they differ. The two files are

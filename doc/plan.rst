@@ -269,7 +269,11 @@ and holds both trees to the skew and insertion delay above at every corner,
 measured at the flops. Release 1.1's tree measured 42.6 ps of skew and 323.7 ps
 of insertion at SS (run 17), within the 889 ps grade's figures and over the
 800 ps grade's, so the tree is rebuilt for 800 ps. The flow builds it from SLVT
-buffers, which count towards the SLVT share.
+buffers, which count towards the SLVT share. The tree builder balances on wires
+estimated on M5, and routing can leave a gated branch several ps later than
+the rest, so the routed ECO stage sizes up each leaf buffer that drives a flop
+more than 32 ps (the skew share less ``CLOCK_LEAF_MARGIN``) after the earliest
+one, in up to three passes, before its hold repair.
 
 The bench runs at the ``clk`` period of the design file that sign-off reads:
 design.json gives 889 ps, and ``make design-files`` writes
@@ -593,7 +597,7 @@ tie net is driven by its own cluster's TIELO and reaches that cluster's spares
 alone. After a metal-only change, give the report the spares that the change
 uses::
 
-    make spare-report SPARE_DEF=build/eco2/final/mre.def SPARE_USED=spare_c35_nor0,spare_c38_nor1
+    make spare-report SPARE_DEF=CHANGED.def SPARE_USED=spare_c35_nor0,spare_c38_nor1
 
 It prints the net on each pin of every used spare, and fails if a used spare
 still has an input on a tie net or a pin on no net, or if a listed name is not

@@ -1,6 +1,66 @@
 Spodumene-MRE releases
 ======================
 
+Release 2.4
+-----------
+
+Release 2.4 mends two faults of release 2.3 in the RTL and builds its layout
+afresh from it, with release 1.1's outline, pins and pin order.
+
+* The packets of one group reach each port and VLAN in acceptance order also
+  when a group or node write changes their list in traffic. After such a
+  write the walker reads nodes for one walk at a time, oldest first, until
+  every walk that was in flight at the write has ended (plan, Walk order).
+  The write is granted at once, as before.
+* Every copy to its packet's source port is dropped and counted in DROP_SRC,
+  routed or bridged, after the congestion rule (interface specification,
+  Copies). The routed bit governs only the source MAC and TTL edits.
+* The keep-TTL term of profile bit 53 is part of the editor's RTL.
+
+Ports, registers, formats, latency, throughput, grades and limits are those
+of 2.3. The channel widths of the floorplan are held at 1.1's, and the routed
+ECO stage sizes up late clock leaves (runs 33 and 34). The metal-only stages
+of 2.2 and 2.3 left the build and run at commit 03a85e5 (eco/README.rst).
+
+The figures below come from the sign-off of the layout at both grades (run
+34, runs/34_signoff_2_4.rst), in which both configurations gave ``SIGNOFF
+PASS`` and every project check passed, and the pending list is empty.
+
+=========================  ======================================  ======================================
+Figure                     1.25 GHz (``mre_fast``)                 1.125 GHz (``mre``)
+=========================  ======================================  ======================================
+Setup, ``clk`` at SS       +33.7 ps, both modes                    +122.7 ps, both modes
+Hold, worst corner         +9.8 ps (FF)                            +9.8 ps (FF)
+Port-register skew         15.7 ps (at most 40 ps)                 15.7 ps (at most 44.5 ps)
+Clock tree at SS           253.6 to 288.5 ps, skew 34.9 ps         the same tree
+Static IR drop             2.41% VDD, 2.11% VSS                    2.22% VDD, 1.93% VSS
+Power, workload at TT      81.7 mW (estimate)                      74.7 mW (estimate)
+Cells                      24,101 at synthesis, 39,764 placed      the same layout
+SLVT share                 7.24%                                   the same layout
+Spares                     850 in 50 clusters, reach 28.6 um       the same layout
+Mutants caught             27 of 30, 19 of 20                      27 of 30, 19 of 20
+Wire length                657,650 um                              the same layout
+Latency, throughput        12 cycles, 0.800 copies a cycle         12 cycles, 0.800 copies a cycle
+=========================  ======================================  ======================================
+
+.. figure:: ../runs/layout_2_4.png
+
+   Routed layout of release 2.4, drawn by ``make picture-final`` and scaled
+   to 700 pixels wide.
+
+The views are written into ``build/flow/handoff/`` by ``make handoff`` and
+``make bus-plan`` and checked as doc/handoff.rst describes.
+
+Known limits of release 2.4, beyond those of 2.1 below:
+
+* After a group or node write in traffic, a packet waits for the older walks'
+  lists, up to about 4,100 cycles behind a 2,047-node list.
+* A routed copy is dropped in every VLAN of its packet's source port.
+* The walk queue places in the prune channel, and the worst setup path runs
+  into the slot free map beside it.
+* ``tests/cases`` keeps release 2.1's edit vectors as the locked copies, and
+  the bench reads ``tests/cases/edit``.
+
 Release 2.3
 -----------
 
@@ -59,8 +119,8 @@ The views are written from the 2.3 database into ``build/eco3/handoff/`` by
 ``make handoff`` and ``make bus-plan`` and checked as for 2.2
 (doc/handoff.rst). Their base layers, pins and abstract are 2.1's.
 
-Releases rebuild from their release commits: 2.2 from e3ee69b, 2.1 from
-c9bafdb, 2.0 from 1b9cdfe, and 1.0 and 1.1 from 9fc7df1. From a clean clone
+Releases rebuild from their release commits: 2.3 from 03a85e5, 2.2 from
+e3ee69b, 2.1 from c9bafdb, 2.0 from 1b9cdfe, and 1.0 and 1.1 from 9fc7df1. From a clean clone
 of the commit with an empty build folder, run ``make signoff
 SIGNOFF_ARGS=--release``, then ``make handoff`` and ``make bus-plan``. The
 clone of 2.2 and earlier must not sit beside the lock, whose 2.3 limits files

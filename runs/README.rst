@@ -41,6 +41,9 @@ Run  Stage reached              Tool              WNS (ps)      TNS (ps)  Hold (
 29   ECO 3 on release 2.1       layout            +56.5 (flow)  0         +11.0      0          0    25,096         29_eco3.rst
 30   2.3 sign-off, both grades  layout, sign-off  +58.2         0         +10.4      0          0    25,096         30_signoff_2_3.rst
 31   release 2.3, clean clone   layout, sign-off  +58.2         0         +10.4      0          0    25,096         31_release_2_3.rst
+32   walk order, source port    simulation        n/a           n/a       n/a        n/a        n/a  n/a            32_walk_order_source.rst
+33   layout of the mended RTL   layout            +37.5 (flow)  0         +10.1      0          0    25,150         33_layout_2_4.rst
+34   2.4 sign-off, both grades  layout, sign-off  +33.7         0         +9.8       0          0    25,150         34_signoff_2_4.rst
 ===  =========================  ================  ============  ========  =========  =========  ===  =============  ===========================
 
 Run 08's slack figures are sign-off's, on its own extraction of the routed
@@ -103,3 +106,15 @@ it. ``eco3_2_3.png`` is the change, drawn by ``make eco3-picture``, and
 picture-floorplan`` from the same layout. Run 31, the release of 2.3, rebuilt
 both layouts from a clean clone beside the lock, after a first attempt that
 a full disk and the splice's dropped blanks stopped.
+
+Runs 32 to 35 are release 2.4, whose RTL mends the walk order across table
+writes and the source-port rule and carries the keep-TTL term. Run 32 ran the
+new bench cases on release 2.3's RTL and on the mended RTL. Run 33 built the
+layout from that RTL, with the spare plan, the channel widths and the clock
+leaves mended on the way; its WNS and hold are the layout tool's own figures
+at 800 ps, and its area is the layout tool's design area with the macros.
+Run 34 is the whole sign-off of that layout at both grades with the project's
+checks, and the rows of ``mre_fast`` and ``mre`` in ``signoff.csv`` come from
+it. ``layout_2_4.png`` is its layout, drawn by ``make picture-final`` and
+scaled to 700 pixels wide, and ``floorplan_2_4.png``, the README's picture,
+is drawn by ``make picture-floorplan`` from the same layout.

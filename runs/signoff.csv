@@ -1,19 +1,19 @@
 name,figure,value
 mre,bench_copies_per_cycle,0.8
 mre,bench_latency_cycles,12
-mre,cell_area_um2,6231.45
+mre,cell_area_um2,6084.72
 mre,core_area_um2,47701.1
 mre,die_area_um2,49658.8
 mre,excepted_endpoints,552
 mre,exceptions,26
-mre,hold_slack_ns,0.01041
+mre,hold_slack_ns,0.009766
 mre,max_delays_ns,11.689
 mre,period_ns,0.889
-mre,power_mw,74.7497
-mre,setup_slack_ns,0.144873
-mre,synth_cells,24040
-mre,timed_endpoints,43176
-mre,wire_length_um,679108
+mre,power_mw,74.6863
+mre,setup_slack_ns,0.122687
+mre,synth_cells,24101
+mre,timed_endpoints,43192
+mre,wire_length_um,657650
 mre_eco2,bench_copies_per_cycle,0.8
 mre_eco2,bench_latency_cycles,12
 mre_eco2,cell_area_um2,6231.45
@@ -46,19 +46,19 @@ mre_eco3,timed_endpoints,43176
 mre_eco3,wire_length_um,679439
 mre_fast,bench_copies_per_cycle,0.8
 mre_fast,bench_latency_cycles,12
-mre_fast,cell_area_um2,6231.45
+mre_fast,cell_area_um2,6084.72
 mre_fast,core_area_um2,47701.1
 mre_fast,die_area_um2,49658.8
 mre_fast,excepted_endpoints,552
 mre_fast,exceptions,26
-mre_fast,hold_slack_ns,0.01041
+mre_fast,hold_slack_ns,0.009766
 mre_fast,max_delays_ns,10.8
 mre_fast,period_ns,0.8
-mre_fast,power_mw,81.7849
-mre_fast,setup_slack_ns,0.055873
-mre_fast,synth_cells,24040
-mre_fast,timed_endpoints,43176
-mre_fast,wire_length_um,679108
+mre_fast,power_mw,81.7316
+mre_fast,setup_slack_ns,0.033687
+mre_fast,synth_cells,24101
+mre_fast,timed_endpoints,43192
+mre_fast,wire_length_um,657650
 mre_fast_eco2,bench_copies_per_cycle,0.8
 mre_fast_eco2,bench_latency_cycles,12
 mre_fast_eco2,cell_area_um2,6231.45
