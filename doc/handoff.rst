@@ -83,7 +83,8 @@ Check                  Holds                                          Bad input
 
 The figures below that depend on the layout come from the hand-off of
 release 2.4's layout (run 34, DEF SHA-256 beginning ``236f3984b51913da``)
-where no other run is named with them. Every check above passed there. A new layout
+where no other run is named with them. Every check above passed there, and the
+release run (run 35) rebuilt the same layout and gave the same figures. A new layout
 writes its own figures into the logs and reports named beside each.
 
 The netlist, the GDS and the DEF hold the 850 spare cells of release 2.1,

@@ -22,9 +22,14 @@ of 2.3. The channel widths of the floorplan are held at 1.1's, and the routed
 ECO stage sizes up late clock leaves (runs 33 and 34). The metal-only stages
 of 2.2 and 2.3 left the build and run at commit 03a85e5 (eco/README.rst).
 
-The figures below come from the sign-off of the layout at both grades (run
-34, runs/34_signoff_2_4.rst), in which both configurations gave ``SIGNOFF
-PASS`` and every project check passed, and the pending list is empty.
+Release 2.4 of Spodumene-MRE is commit 2ba1201. Every figure and view below
+comes from one run (run 35, runs/35_release_2_4.rst) on a clean clone of that
+commit beside the lock, with an empty build folder: ``make signoff
+SIGNOFF_ARGS=--release``, then ``make handoff`` and ``make bus-plan``. Both
+configurations gave ``SIGNOFF PASS`` with the release bars and nothing open,
+every project check passed, and the pending list is empty. The layout equals
+the main build's of run 34 byte for byte, and run 34 gives the sign-off in
+more detail.
 
 =========================  ======================================  ======================================
 Figure                     1.25 GHz (``mre_fast``)                 1.125 GHz (``mre``)

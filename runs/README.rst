@@ -44,6 +44,7 @@ Run  Stage reached              Tool              WNS (ps)      TNS (ps)  Hold (
 32   walk order, source port    simulation        n/a           n/a       n/a        n/a        n/a  n/a            32_walk_order_source.rst
 33   layout of the mended RTL   layout            +37.5 (flow)  0         +10.1      0          0    25,150         33_layout_2_4.rst
 34   2.4 sign-off, both grades  layout, sign-off  +33.7         0         +9.8       0          0    25,150         34_signoff_2_4.rst
+35   release 2.4, clean clone   layout, sign-off  +33.7         0         +9.8       0          0    25,150         35_release_2_4.rst
 ===  =========================  ================  ============  ========  =========  =========  ===  =============  ===========================
 
 Run 08's slack figures are sign-off's, on its own extraction of the routed
@@ -117,4 +118,5 @@ Run 34 is the whole sign-off of that layout at both grades with the project's
 checks, and the rows of ``mre_fast`` and ``mre`` in ``signoff.csv`` come from
 it. ``layout_2_4.png`` is its layout, drawn by ``make picture-final`` and
 scaled to 700 pixels wide, and ``floorplan_2_4.png``, the README's picture,
-is drawn by ``make picture-floorplan`` from the same layout.
+is drawn by ``make picture-floorplan`` from the same layout. Run 35, the
+release of 2.4, rebuilt the layout from a clean clone beside the lock.

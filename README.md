@@ -34,9 +34,12 @@ of profile bit 53, which release 2.3 made in the metal layers, is part of the
 RTL. The layout is built afresh from this RTL with release 1.1's outline,
 pins and pin order.
 
-The figures below come from the sign-off of this layout at both grades
-([run 34](runs/34_signoff_2_4.rst)), in which both configurations gave
-`SIGNOFF PASS` and every project check passed.
+Release 2.4 is commit 2ba1201. Its release run ([run 35](runs/35_release_2_4.rst))
+took a clean clone of that commit beside the lock, with an empty build folder,
+and ran `make signoff SIGNOFF_ARGS=--release`, `make handoff` and `make
+bus-plan`. Both configurations gave `SIGNOFF PASS` with nothing open, and
+every project check and hand-off check passed. The layout equals run 34's byte
+for byte, and the figures below come from that run.
 
 ## Targets and results
 
@@ -118,11 +121,11 @@ layout:
 | `make mutant-proofs` | the mutants that the bench leaves alive change no output |
 | `make check-review` | each design review row against its passing runs in both sign-offs |
 
-In run 34 the two sign-offs ended:
+In the release run the two sign-offs ended:
 
 ```
-SIGNOFF PASS mre_fast: 30 passed; not applicable: antenna, rebuilt, levels, record
-SIGNOFF PASS mre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+SIGNOFF PASS mre_fast: 31 passed; not applicable: antenna, rebuilt, levels
+SIGNOFF PASS mre: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 ```
 
 ## Documents
