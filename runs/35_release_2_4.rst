@@ -64,7 +64,8 @@ The ``-bad`` targets of the project's checks were not run in the release
 clone. On the main build's copy of the same layout, ``make check-review-bad``,
 ``clock-report-bad``, ``clock-slew-bad``, ``check-vt-bad``,
 ``picture-floorplan-bad``, ``bus-plan-bad`` and ``handoff-bad`` each failed
-its bad input as it should, and CI runs the floorplan, scan-chain and spare
-bad cases. ``make xcheck-bad``, ``scan-sim-bad`` and ``mutant-proofs-bad``
-were not run for this release. Release 2.3's layout and its ECO stages were
-not rebuilt; they run at commit 03a85e5.
+its bad input as it should, and so did ``make xcheck-bad``,
+``scan-sim-bad`` and ``mutant-proofs-bad`` (every proof's bad case refuted,
+mutants 23 and 30 included). CI runs the floorplan, scan-chain and spare bad
+cases. Release 2.3's layout and its ECO stages were not rebuilt; they run at
+commit 03a85e5.
