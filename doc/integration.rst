@@ -12,16 +12,15 @@ and to connect it.
 Speed grades
 ------------
 
-Release 2.0 is one layout sold in two speed grades, with ``clk`` at 800 ps
+The block is one layout sold in two speed grades, with ``clk`` at 800 ps
 (1.25 GHz) or at 889 ps (1.125 GHz), both at SS, 0.63 V and 100 C with 5% OCV.
 Parts that miss 1.25 GHz at test are sold at 1.125 GHz, so the layout is
 signed off at both periods.
 
-Release 2.0 drops in where release 1.1 sits, with no change to the chip's
-floorplan. The die is 280.368 x 177.120 um, every pin is at the same place, on
-the same layer and in the same order, and the M7 reservation and the bump
-landings are the same. Function, ports, registers and the cycles at the ports
-are those of release 1.1 at both grades.
+It drops in where release 1.1 sits, with no change to the chip's floorplan.
+The die is 280.368 x 177.120 um, every pin is at the same place, on the same
+layer and in the same order, and the M7 reservation and the bump landings are
+the same.
 
 Pins by edge
 ------------
